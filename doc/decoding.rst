@@ -1,0 +1,210 @@
+Decoding
+========
+
+This part of the specification fixes the code, the frame format and the
+decoder's arithmetic exactly. The reference model in ``model/`` follows it bit
+for bit, and the RTL must give the same hard decisions and the same extrinsic
+values at every step. Where the hardware is free to choose its own structure
+(pipelining, metric width, register exchange against traceback), only the
+results below are binding.
+
+Code and frame
+--------------
+
+A frame carries 4,096 information bits ``u[0]`` to ``u[4095]``. The first
+4,080 are payload and the last 16 are a CRC-16 of the payload.
+
+CRC
+   Polynomial 0x1021, initial value 0xFFFF, no reflection and no final
+   inversion. Payload bits enter MSB first in the order ``u[0]``, ``u[1]``,
+   and so on. The CRC's bit 15 becomes ``u[4080]`` and bit 0 becomes
+   ``u[4095]``. Run over all 4,096 decoded bits, the register then ends at
+   zero, and that is the check that sets ``out_crc_ok``.
+
+Outer code
+   A 4-state feedforward code with generators 7 and 5 (octal). The state
+   before step ``k`` is ``s = 2*u[k-1] + u[k-2]``. Step ``k`` emits
+   ``c0 = u[k] ^ u[k-1] ^ u[k-2]`` and ``c1 = u[k] ^ u[k-2]`` and moves to
+   ``2*u[k] + u[k-1]``. The encoder starts in state 0 and is not terminated.
+   Coded bit ``v[2k]`` is ``c0`` and ``v[2k+1]`` is ``c1``, for 8,192 coded
+   bits.
+
+Interleaver
+   A quadratic permutation polynomial ``pi(x) = (F1*x + F2*x*x) mod 8192``
+   with the coefficients in the table below. Inner input bit ``a[k]`` is
+   ``v[pi(k)]``.
+
+Inner code
+   A rate-1 accumulator, ``y[k] = y[k-1] ^ a[k]`` with ``y[-1] = 0``, not
+   terminated. Channel symbol ``k`` carries ``y[k]``.
+
+Channel
+   Each symbol arrives as a 4-bit two's-complement soft value ``ch[k]``
+   (-8 to +7). Positive values mean that ``y[k]`` is 0. The model's
+   quantizer gives -7 to +7; the decoder takes -8 as it comes.
+
+.. list-table:: Fixed parameters
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Note
+   * - ``F1``, ``F2``
+     - chosen by the model, see ``model/params.py``
+     - ``F1`` odd and ``F2`` even, so that ``pi`` is a permutation of 8,192
+   * - ``ACQ``
+     - 32
+     - acquisition steps ahead of a segment
+   * - ``RELIABILITY_DEPTH`` (``D``)
+     - 32 (24 to 48, even)
+     - reliability-update window
+   * - ``TAIL``
+     - ``max(32, D)``
+     - steps run past a segment end
+   * - ``RE_DEPTH``
+     - 32
+     - fixed delay of the ML state decision
+   * - ``L``
+     - ``2*D + 48``
+     - steps between the read of a step's a priori value and the write of
+       its extrinsic value
+
+Storage layout
+--------------
+
+Channel buffer word ``w`` (0 to 511) holds symbols ``2048*q + 4*w + m`` for
+segment ``q`` and lane ``m`` (both 0 to 3), at bits ``16*q + 4*m + 3`` down to
+``16*q + 4*m``. One read every four cycles feeds all four engines.
+
+Coded bit ``p`` lives in extrinsic bank ``p / 2048``, word ``(p mod 2048) / 4``,
+lane ``p mod 4`` at bits ``6*lane + 5`` down to ``6*lane``. An extrinsic value
+is 6-bit two's complement in -31 to +31, positive meaning 0. Information bit
+``u[k]`` shares its word with coded bits ``2k`` and ``2k+1``, so its hard
+decision lives in bank ``k / 1024``, word ``(k mod 1024) / 2``, bit
+``24 + (k mod 2)``. Bits 31 to 26 are written as zero.
+
+Schedule
+--------
+
+An iteration is an inner pass followed by an outer pass. The decoder runs
+``ITERATIONS`` iterations (CSR, 1 to 6, six by default). Four engines work in
+lockstep on four segments. Engine ``e`` at relative step ``r`` works on global
+step ``S*e + r``, where the segment length ``S`` is 2,048 in the inner pass
+and 1,024 in the outer pass. Every engine runs ``r`` from ``-ACQ`` to
+``S + TAIL - 1``, one step a cycle.
+
+Inputs by range of ``r``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Range
+     - Inner pass channel value
+     - Inner pass a priori value of ``a[k]``
+     - Outer pass a priori values of ``v[2k]``, ``v[2k+1]``
+   * - ``r < 0``, engine 1 to 3
+     - symbol ``S*e + r``, lane of segment ``e-1``
+     - bank read of ``pi(S*e + r)``
+     - bank ``e-1`` (the switch's rotate-by-one setting)
+   * - ``r < 0``, engine 0
+     - any (discarded)
+     - any (discarded)
+     - any (discarded)
+   * - ``0 <= r < S``
+     - symbol ``S*e + r``
+     - bank read of ``pi(S*e + r)``
+     - bank ``e``
+   * - ``r >= S``, engine 0 to 2
+     - symbol ``S*(e+1) + r - S``
+     - the value that engine ``e+1`` read at step ``r - S``
+     - the values that engine ``e+1`` read at step ``r - S``
+   * - ``r >= S``, engine 3
+     - 0
+     - 0
+     - 0
+
+In the first inner pass of a frame every a priori value is taken as 0, though
+the reads are still made. The hand-over in the third row exists because engine
+``e+1`` overwrites those positions ``L`` steps after reading them.
+
+Extrinsic values are written only for ``0 <= r < S``. In the last outer pass
+the engine writes the hard decision of ``u[k]`` and leaves the extrinsic lanes
+as they are. A pass starts only after every write of the pass before has
+reached its bank.
+
+Trellis and metrics
+-------------------
+
+Path metrics are maximised. A branch adds the a priori or channel value of
+each of its bits that is 0, and nothing for a bit that is 1.
+
+Inner trellis, two states ``n`` (the accumulator output)
+   Predecessor ``p`` is 0 or 1, input ``a = p ^ n``, and the branch metric is
+   ``(a == 0 ? La : 0) + (n == 0 ? ch : 0)``. The decision ``d(n)`` is ``p``.
+
+Outer trellis, four states ``n = 2*u[k] + u[k-1]``
+   Predecessor ``p = 2*u[k-1] + b`` for ``b`` in 0, 1, with
+   ``c0 = u[k] ^ u[k-1] ^ b`` and ``c1 = u[k] ^ b``. The branch metric is
+   ``(c0 == 0 ? La0 : 0) + (c1 == 0 ? La1 : 0)``. The decision ``d(n)`` is
+   ``b``.
+
+At each step, ``M(n) = max(M'(p0) + g0, M'(p1) + g1)``, where ``p0`` and
+``p1`` are the predecessors with decision 0 and 1. A tie takes decision 0. The
+metric difference ``delta(n)`` is ``min(63, |(M'(p0) + g0) - (M'(p1) + g1)|)``.
+
+Every engine starts at ``r = -ACQ`` with all metrics 0. Engine 0 instead
+loads ``M(0) = 0`` and ``M(n) = -128`` for the other states just before step
+``r = 0``, since both encoders start in state 0. Metrics may be held modulo
+any width that keeps their spread exact.
+
+Maximum-likelihood path
+-----------------------
+
+The best state ``b(t)`` at step ``t`` has the largest metric after step
+``t``, the lowest index on a tie. The survivor path of state ``n`` at step
+``t`` is traced back through the decisions: its state at step ``t-1`` is the
+predecessor that ``d(n)`` of step ``t`` selects.
+
+The ML state of step ``j``, ``m(j)``, is the state at step ``j`` of the
+survivor of ``b(t)`` with ``t = min(j + RE_DEPTH, S + TAIL - 1)``. The ML
+transition of step ``j`` runs from the predecessor that ``d(m(j))`` of step
+``j`` selects into ``m(j)``, and its bits are the ML bits of step ``j``
+(``a`` in the inner pass; ``u = m(j) >> 1``, ``c0`` and ``c1`` in the outer
+pass). Note that consecutive ML transitions need not join up; the rule above
+is what counts.
+
+Reliability update
+------------------
+
+Each output bit (``a``; or ``c0`` and ``c1``) of step ``i`` starts with
+reliability 63. For every step ``j`` from ``-ACQ + 1`` to ``S + TAIL - 1``,
+the competing path of ``j`` enters ``m(j)`` from the predecessor that
+``d(m(j))`` does not select, and is traced back from there through the
+decisions like a survivor. For each ``i`` from ``j`` down to ``j - D + 1``,
+and each output bit, where the competing path's bit at step ``i`` differs from
+the ML bit of step ``i``, the reliability of that bit becomes the smaller of
+itself and ``delta(m(j))`` of step ``j``.
+
+Extrinsic output
+----------------
+
+For an output bit with ML value ``x``, reliability ``R`` and a priori value
+``La`` (the value that entered its branch metrics, so 0 in the first inner
+pass), ``Lapp = (x == 0 ? R : -R)`` and the extrinsic value is
+``sat31(floor(3 * (Lapp - La) / 4))``, where ``sat31`` limits to -31 to +31.
+The extrinsic value of step ``r`` is written at the cycle when step
+``r + L`` is read.
+
+Hazards that the schedule removes
+---------------------------------
+
+- The four positions of one inner step fall in four different banks, since
+  ``pi(x + 2048*q) / 2048`` differs for every ``q`` (the contention-free
+  property of QPP for a window that divides the length). During acquisition
+  engine 0's read takes position ``8192 + r``, which keeps the property.
+- A bank has no collision handling. A read and a write in one cycle are ``L``
+  steps apart, a multiple of four, and for QPP ``pi(x) - pi(y)`` is then a
+  nonzero multiple of four, so they never touch one word. The outer pass
+  reads word ``r/2`` and writes word ``(r-L)/2``, which are also apart.
+- The model checks both rules exhaustively for the chosen ``F1``, ``F2`` and
+  ``L``, and the bench asserts them on every access.

@@ -1,0 +1,365 @@
+Interface
+=========
+
+navelwort-sccc takes 4-bit soft symbols from a demodulator in the demodulator's
+own clock, decodes each 8,192-symbol frame with six SCCC iterations, and sends
+the 512 decoded bytes on an 8-bit bus with a forwarded clock. Software sets it
+up over SPI. The TAP runs the memory BIST. The code, the frame format and the
+decoder arithmetic are in the decoding part of the specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - west
+     - (115.2 MHz)
+     - core clock
+   * - ``rst_n``
+     - in
+     - west
+     - async
+     - core reset, low active
+   * - ``ch_clk``
+     - in
+     - west
+     - (28.8 MHz)
+     - channel clock from the demodulator, asynchronous to ``clk``
+   * - ``ch_soft[3:0]``
+     - in
+     - west
+     - ``ch_clk`` rise
+     - soft symbol, two's complement, positive means bit 0
+   * - ``ch_valid``
+     - in
+     - west
+     - ``ch_clk`` rise
+     - ``ch_soft`` holds a symbol
+   * - ``ch_sof``
+     - in
+     - west
+     - ``ch_clk`` rise
+     - first symbol of a frame, with ``ch_valid``
+   * - ``out_clk``
+     - out
+     - east
+     - ``clk`` / 4
+     - forwarded output clock
+   * - ``out_data[7:0]``
+     - out
+     - east
+     - ``out_clk`` rise
+     - decoded byte, first decoded bit in bit 7
+   * - ``out_valid``
+     - out
+     - east
+     - ``out_clk`` rise
+     - ``out_data`` holds a byte
+   * - ``out_last``
+     - out
+     - east
+     - ``out_clk`` rise
+     - last byte of a frame
+   * - ``out_crc_ok``
+     - out
+     - east
+     - ``out_clk`` rise
+     - with ``out_last``: the frame's CRC matched; 0 at every other byte
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - async
+     - SPI target, mode 0, SCLK at most 10 MHz
+   * - ``spi_miso``
+     - out (tri-state)
+     - north
+     - async
+     - driven only while ``spi_cs_n`` is low and ``rst_n`` is high
+   * - ``irq``
+     - out
+     - north
+     - ``clk``
+     - interrupt, high active level
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - north
+     - ``tck``
+     - IEEE 1149.1 TAP, TCK at most 20 MHz
+   * - ``tdo``
+     - out (tri-state)
+     - north
+     - ``tck`` fall
+     - driven only in Shift-IR and Shift-DR
+   * - ``scan_en``, ``test_mode``
+     - in
+     - north
+     - static
+     - scan test controls, both 0 in operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - south
+     - scan clock
+     - scan chain ends; ``scan_out`` is 0 when ``test_mode`` is 0
+
+Channel input
+-------------
+
+``ch_soft``, ``ch_valid`` and ``ch_sof`` are sampled at the rising edge of
+``ch_clk``, 2 ns hold and 17 ns setup before the edge's 34.72 ns period ends
+(input delay 2 ns min, 17 ns max). A sample with ``ch_valid`` high is a
+symbol. A symbol with ``ch_sof`` high starts a frame, and the frame is
+complete after its 8,192nd symbol. Gaps (``ch_valid`` low) may fall anywhere.
+``ch_sof`` without ``ch_valid`` is ignored.
+
+- Symbols outside a frame (before the first ``ch_sof``, or after the 8,192nd)
+  are ignored.
+- A ``ch_sof`` before the frame is complete restarts the frame in the same
+  buffer. The partial frame is lost, ``IRQ_STATUS.SHORT_FRAME`` is set and
+  ``LOST_FRAMES`` counts it.
+- There are two frame buffers. A frame starts in the free buffer. If no buffer
+  is free at its ``ch_sof`` (one under decode or output, one complete and
+  waiting), the whole frame is dropped, ``IRQ_STATUS.LOST`` is set and
+  ``LOST_FRAMES`` counts it. A frame is never switched into the buffer under
+  decode.
+- With ``CTRL.ENABLE`` at 0, a ``ch_sof`` is ignored and not counted. A frame
+  already started completes, is decoded and is sent.
+- While the memory BIST runs, every ``ch_sof`` is dropped and counted in
+  ``LOST_FRAMES`` with ``IRQ_STATUS.LOST``, whatever ``CTRL.ENABLE`` holds.
+
+At the sustained rate (a symbol at every ``ch_clk`` edge) a frame arrives in
+32,768 ``clk`` cycles. Decoding starts when a frame is complete, ``CTRL.ENABLE``
+is 1, the decoder is idle and the previous frame's output has ended. It ends
+within 24,000 ``clk`` cycles of the frame's last symbol, and the last byte
+leaves within 26,500.
+
+Output bus
+----------
+
+``out_clk`` is ``clk`` divided by four, high for two ``clk`` cycles and low for
+two. The bus changes one ``clk`` cycle (8.68 ns) after each rising edge of
+``out_clk`` and holds until one cycle after the next, so the board samples it
+at the rising edge of ``out_clk`` with 8.68 ns of hold and at most 15 ns of
+output delay. Each byte stands for one ``out_clk`` period. A frame's 512 bytes
+leave on 512 consecutive ``out_clk`` periods with ``out_valid`` high, byte
+``n`` carrying ``u[8n]`` in bit 7 down to ``u[8n+7]`` in bit 0. ``out_last``
+and ``out_crc_ok`` go with byte 511. Between frames ``out_valid``,
+``out_last``, ``out_crc_ok`` and ``out_data`` are 0. ``out_clk`` runs whenever
+``rst_n`` is high.
+
+SPI
+---
+
+Mode 0: ``spi_mosi`` is sampled at the rising edge of ``spi_sclk`` and
+``spi_miso`` changes after the falling edge. The core samples the three inputs
+with ``clk``, so SCLK high and low times are at least 50 ns, ``spi_cs_n`` falls
+at least 50 ns before the first rising edge of SCLK and rises at least 50 ns
+after the last falling edge, and stays high at least 100 ns between
+transfers. ``spi_miso`` is valid 40 ns after a falling edge of ``spi_sclk``.
+
+A transfer is 24 bits, MSB first: a read/write bit (1 = write), a 7-bit
+register address and 16 data bits. For a write the target stores the data at
+the 24th rising edge. For a read the target takes the register's value at the
+8th rising edge and shifts it out on ``spi_miso`` from the 8th falling edge,
+so the master samples data bit 15 at the 9th rising edge. During the first
+eight bits ``spi_miso`` is 0. A transfer cut short by ``spi_cs_n`` rising is
+dropped, and a write takes no effect. Bits after the 24th are ignored.
+
+Registers
+---------
+
+Registers are 16 bits. Unused addresses read 0 and ignore writes, and so do
+unused bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5CCC
+     - product code
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x000C
+     - [0] ``ENABLE``; [3:1] ``ITERATIONS``, 1 to 6 (a write of 0 or 7 leaves
+       the field unchanged)
+   * - 0x02
+     - ``STATUS``
+     - R
+     - 0
+     - [0] capture busy (a frame is being received); [1] frame waiting;
+       [2] decoding; [3] output; [4] BIST running
+   * - 0x03
+     - ``IRQ_STATUS``
+     - R, write 1 to clear
+     - 0
+     - [0] ``FRAME_DONE`` (last byte sent); [1] ``CRC_ERROR``; [2] ``LOST``;
+       [3] ``SHORT_FRAME``; [4] ``BIST_DONE``
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x05
+     - ``FRAMES``
+     - R
+     - 0
+     - frames sent, modulo 65,536
+   * - 0x06
+     - ``CRC_ERRORS``
+     - R
+     - 0
+     - frames sent with a CRC mismatch, modulo 65,536
+   * - 0x07
+     - ``LOST_FRAMES``
+     - R
+     - 0
+     - frames dropped or cut short, modulo 65,536
+   * - 0x08
+     - ``DECODE_CYCLES``
+     - R
+     - 0
+     - ``clk`` cycles from the last decoded frame's last symbol leaving the
+       input FIFO to its decoder finishing, saturating at 65,535
+   * - 0x09
+     - ``LATENCY_CYCLES``
+     - R
+     - 0
+     - ``clk`` cycles from the same symbol to the frame's last byte being
+       launched, saturating at 65,535
+   * - 0x0A
+     - ``BIST_RESULT``
+     - R
+     - 0
+     - [9:0] fail per macro (``u_sv0`` to ``u_sv3``, ``u_ex0`` to ``u_ex3``,
+       ``u_ch0``, ``u_ch1``); [10] done; [11] refused; [12] aborted;
+       [13] running
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. An event and a clearing write to the same ``IRQ_STATUS`` bit in
+one cycle leave the bit set. A counter read in the cycle it increments gives
+either value, and the order is free. A write to ``CTRL`` takes effect at the
+next frame start, except that clearing ``ENABLE`` stops new frames at once.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 without a boundary-scan register. TDI and TMS are
+sampled at the rising edge of TCK, and TDO changes at the falling edge. TDO is
+driven in Shift-IR and Shift-DR only and is high impedance otherwise. The
+tester strobes TDO at the next falling edge of TCK; TDO is valid 22.5 ns after
+the falling edge that launched it (45% of the TCK period). TDI and TMS have
+25 ns of setup and hold at the rising edge.
+
+The instruction register is 4 bits and captures 0b0101.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0b0001
+     - ``IDCODE`` (after reset)
+     - 32 bits, 0x15CCC001: version 1, part 0x5CCC, manufacturer 0x000
+   * - 0b1000
+     - ``BIST_START``
+     - 1 bit, captures 0; Update-DR with 1 requests a BIST run
+   * - 0b1001
+     - ``BIST_STATUS``
+     - 16 bits, captures ``BIST_RESULT``; updates nothing
+   * - 0b1111 and every other code
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+A BIST request crosses to ``clk`` by a four-phase request and acknowledge. The
+``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and capture, decoding
+and output are idle (``STATUS`` bits [3:0] all 0, no partial frame). Otherwise
+it sets ``BIST_RESULT.refused`` and runs nothing. A request made while
+``rst_n`` is low, or while the ``clk`` side has not yet acknowledged an
+earlier request, is refused on the ``tck`` side, which sets ``refused`` in the
+captured status. A request found already high when the ``clk`` side leaves
+reset is acknowledged with ``aborted`` and runs nothing. An accepted request
+clears ``BIST_RESULT``, sets ``running``, and March C- then runs on all ten
+macros (through port A and then port B of each two-port macro), about 10,300
+``clk`` cycles. At the end ``running`` falls, ``done`` rises with the fail
+flags, and ``IRQ_STATUS.BIST_DONE`` is set. The macros' contents are lost.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 200 ns, with ``clk`` and ``ch_clk`` running
+     - every register of the ``clk`` and ``ch_clk`` domains: CSR, counters,
+       capture, both buffers' state, decoder, output, BIST controller and
+       result; ``tck``-side view of the core reset
+     - the TAP; memory contents
+   * - ``trst_n``
+     - 50 ns
+     - the TAP (Test-Logic-Reset, ``IDCODE``) and the ``tck`` side of the BIST
+       handshake
+     - everything in ``clk`` and ``ch_clk``, a BIST run in progress
+
+``rst_n`` is asserted asynchronously. Its release passes a two-stage
+synchronizer in each of ``clk`` and ``ch_clk``, so each domain leaves reset at
+its second or third rising edge after ``rst_n`` rises. Nothing is accepted
+while a domain is in reset: symbols, ``ch_sof`` and SPI transfers are ignored,
+and a transfer whose ``spi_cs_n`` fell less than 100 ns after ``rst_n`` rose is
+ignored until ``spi_cs_n`` rises again. A ``ch_sof`` at the third ``ch_clk``
+edge after ``rst_n`` rises, or later, starts a frame. Outputs during reset:
+``out_clk``, ``out_valid``, ``out_last``, ``out_crc_ok``, ``out_data`` and
+``irq`` low, ``spi_miso`` high impedance.
+
+``trst_n`` is asserted and released asynchronously, without a synchronizer, so
+that the TAP acts on the first rising edge of TCK after release. TMS must be
+high at the release and at the first rising edge after it. ``trst_n`` must be
+low at power-up.
+
+Resets of one domain alone:
+
+- ``rst_n`` alone, during a BIST run: the run stops, the ``clk`` side forgets
+  it, and a new request is needed. A request still high when the ``clk`` side
+  leaves reset ends with ``aborted``.
+- ``rst_n`` alone, during a frame: the frame is lost (not counted, since the
+  counters clear), output stops at once, and the next ``ch_sof`` after the
+  release starts afresh.
+- ``trst_n`` alone, during a BIST run: the run goes on and its result stays
+  readable in ``BIST_RESULT`` and, after a new ``BIST_STATUS`` instruction,
+  through the TAP.
+- ``trst_n`` alone, during a request: the ``tck`` side drops the request. The
+  ``clk`` side completes its handshake, and a run that it accepted goes on.
+
+Concurrent requests on one resource
+-----------------------------------
+
+- A bank read and write in the same cycle never touch one word (decoding
+  part of the specification). No other unit uses the banks during decoding.
+- Capture writes one buffer while the decoder reads the other; the two never
+  meet in one buffer.
+- The output formatter reads hard decisions from the banks only after
+  decoding has ended, and the next decode waits for the output to end.
+- BIST against traffic: refused unless idle, as above. Decoding never starts
+  during a run.
+- A BIST request and an SPI write of ``CTRL.ENABLE`` in the same cycle: the
+  request sees the value before the write.
