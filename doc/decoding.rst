@@ -50,8 +50,11 @@ Channel
      - Value
      - Note
    * - ``F1``, ``F2``
-     - chosen by the model, see ``model/params.py``
-     - ``F1`` odd and ``F2`` even, so that ``pi`` is a permutation of 8,192
+     - 127, 256
+     - ``F1`` odd and ``F2`` even, so that ``pi`` is a permutation of 8,192.
+       256 is the smallest ``F2``, and 127 the smallest ``F1`` with it, that
+       reach the largest QPP spread of this length, 128 (the least sum of the
+       cyclic distances of two positions before and after interleaving).
    * - ``ACQ``
      - 32
      - acquisition steps ahead of a segment
@@ -123,13 +126,21 @@ Inputs by range of ``r``:
      - 0
      - 0
 
-In the first inner pass of a frame every a priori value is taken as 0, though
-the reads are still made. The hand-over in the third row exists because engine
-``e+1`` overwrites those positions ``L`` steps after reading them.
+In the first inner pass of a frame every a priori value is taken as 0, the
+values handed over for the tail included, though the reads are still made. The
+hand-over for ``r >= S`` exists because engine ``e+1`` overwrites those
+positions ``L`` steps after reading them. A tail step takes its a priori values
+from the hand-over alone, and a bank read that an engine makes in the tail is
+discarded. Engine 0's acquisition inputs are discarded by the load before
+``r = 0``, and the model feeds it the inputs of global step ``4*S + r`` as the
+switch delivers them.
 
 Extrinsic values are written only for ``0 <= r < S``. In the last outer pass
-the engine writes the hard decision of ``u[k]`` and leaves the extrinsic lanes
-as they are. A pass starts only after every write of the pass before has
+the engine writes the hard decision of ``u[k]``, which is the ML bit ``u`` of
+its step, at the cycle when the extrinsic values would be written, and leaves
+the extrinsic lanes as they are. Every write enables only its own lanes (or its
+hard-decision bit) and bits 31 to 26 in the bit mask, so the rest of the word
+keeps its value. A pass starts only after every write of the pass before has
 reached its bank.
 
 Trellis and metrics
@@ -193,15 +204,20 @@ For an output bit with ML value ``x``, reliability ``R`` and a priori value
 pass), ``Lapp = (x == 0 ? R : -R)`` and the extrinsic value is
 ``sat31(floor(3 * (Lapp - La) / 4))``, where ``sat31`` limits to -31 to +31.
 The extrinsic value of step ``r`` is written at the cycle when step
-``r + L`` is read.
+``r + L`` is read. Cycle 0 of a pass is the read of ``r = -ACQ``, so the write
+of step ``r`` falls in cycle ``r + ACQ + L``, also when that is past the last
+read.
 
 Hazards that the schedule removes
 ---------------------------------
 
 - The four positions of one inner step fall in four different banks, since
   ``pi(x + 2048*q) / 2048`` differs for every ``q`` (the contention-free
-  property of QPP for a window that divides the length). During acquisition
-  engine 0's read takes position ``8192 + r``, which keeps the property.
+  property of QPP for a window that divides the length). They share one word
+  and lane, because ``pi(x + 2048*q) - pi(x)`` is a multiple of 2,048. During
+  acquisition engine 0's read takes position ``8192 + r``, which keeps the
+  property. A tail read, if made, takes position ``pi((S*e + r) mod 8192)`` in
+  the inner pass and word ``(r - S)/2`` of bank ``e`` in the outer pass.
 - A bank has no collision handling. A read and a write in one cycle are ``L``
   steps apart, a multiple of four, and for QPP ``pi(x) - pi(y)`` is then a
   nonzero multiple of four, so they never touch one word. The outer pass
