@@ -124,19 +124,22 @@ complete after its 8,192nd symbol. Gaps (``ch_valid`` low) may fall anywhere.
 - A ``ch_sof`` before the frame is complete restarts the frame in the same
   buffer. The partial frame is lost, ``IRQ_STATUS.SHORT_FRAME`` is set and
   ``LOST_FRAMES`` counts it.
-- There are two frame buffers. A frame starts in the free buffer. If no buffer
-  is free at its ``ch_sof`` (one under decode or output, one complete and
+- There are two frame buffers. A frame starts in the free buffer. A buffer is
+  free again once its frame has been decoded, since output reads the banks.
+  If no buffer is free at its ``ch_sof`` (one under decode, one complete and
   waiting), the whole frame is dropped, ``IRQ_STATUS.LOST`` is set and
   ``LOST_FRAMES`` counts it. A frame is never switched into the buffer under
   decode.
-- With ``CTRL.ENABLE`` at 0, a ``ch_sof`` is ignored and not counted. A frame
-  already started completes, is decoded and is sent.
+- With ``CTRL.ENABLE`` at 0, a ``ch_sof`` is ignored and not counted. Inside a
+  frame already started, its symbol is taken as an ordinary symbol, and that
+  frame completes, is decoded and is sent.
 - While the memory BIST runs, every ``ch_sof`` is dropped and counted in
   ``LOST_FRAMES`` with ``IRQ_STATUS.LOST``, whatever ``CTRL.ENABLE`` holds.
 
 At the sustained rate (a symbol at every ``ch_clk`` edge) a frame arrives in
-32,768 ``clk`` cycles. Decoding starts when a frame is complete, ``CTRL.ENABLE``
-is 1, the decoder is idle and the previous frame's output has ended. It ends
+32,768 ``clk`` cycles. Decoding starts when a frame is complete, the decoder is
+idle and the previous frame's output has ended. ``CTRL.ENABLE`` decides only
+whether a frame is taken at its ``ch_sof``. It ends
 within 24,000 ``clk`` cycles of the frame's last symbol, and the last byte
 leaves within 26,500.
 
@@ -325,8 +328,10 @@ Resets
 synchronizer in each of ``clk`` and ``ch_clk``, so each domain leaves reset at
 its second or third rising edge after ``rst_n`` rises. Nothing is accepted
 while a domain is in reset: symbols, ``ch_sof`` and SPI transfers are ignored,
-and a transfer whose ``spi_cs_n`` fell less than 100 ns after ``rst_n`` rose is
-ignored until ``spi_cs_n`` rises again. A ``ch_sof`` at the third ``ch_clk``
+and a transfer whose ``spi_cs_n`` fell while ``rst_n`` was low, or less than
+50 ns after it rose, is ignored until ``spi_cs_n`` rises again. A transfer whose
+``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is taken. Between 50 and
+100 ns either can happen, since the target samples its pins with ``clk``. A ``ch_sof`` at the third ``ch_clk``
 edge after ``rst_n`` rises, or later, starts a frame. Outputs during reset:
 ``out_clk``, ``out_valid``, ``out_last``, ``out_crc_ok``, ``out_data`` and
 ``irq`` low, ``spi_miso`` high impedance.
