@@ -296,7 +296,9 @@ it sets ``BIST_RESULT.refused`` and runs nothing. A request made while
 ``rst_n`` is low, or while the ``clk`` side has not yet acknowledged an
 earlier request, is refused on the ``tck`` side, which sets ``refused`` in the
 captured status. A request found already high when the ``clk`` side leaves
-reset is acknowledged with ``aborted`` and runs nothing. An accepted request
+reset is acknowledged with ``aborted`` and runs nothing. A request that arrives
+while a run is in progress is acknowledged with ``refused`` and the run goes
+on. An accepted request
 clears ``BIST_RESULT``, sets ``running``, and March C- then runs on all ten
 macros (through port A and then port B of each two-port macro), about 10,300
 ``clk`` cycles. At the end ``running`` falls, ``done`` rises with the fail
