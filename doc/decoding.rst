@@ -59,7 +59,7 @@ Channel
      - 32
      - acquisition steps ahead of a segment
    * - ``RELIABILITY_DEPTH`` (``D``)
-     - 32 (24 to 48, even)
+     - 30 (24 to 48, even), set from the first synthesis
      - reliability-update window
    * - ``TAIL``
      - ``max(32, D)``
@@ -224,3 +224,178 @@ Hazards that the schedule removes
   reads word ``r/2`` and writes word ``(r-L)/2``, which are also apart.
 - The model checks both rules exhaustively for the chosen ``F1``, ``F2`` and
   ``L``, and the bench asserts them on every access.
+
+Implementation
+--------------
+
+Cycle numbers below count from the cycle in which the bank read of step ``r``
+is at the bank ports (cycle 0). The write of step ``r`` is then at the bank
+ports in cycle ``L``.
+
+Engine (``siso_engine``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine runs both trellises on one four-state structure. The predecessors
+of state ``n`` are ``2*(n mod 2) + b`` in both, so the inner pass keeps
+accumulator state ``y`` in states ``y`` and ``y + 2``. States 2 and 3 then
+repeat states 0 and 1 exactly, and engine 0 loads ``(0, -128, 0, -128)``
+before ``r = 0`` in the inner pass.
+
+- The eight branch metrics are formed in cycle 4 and registered as 7-bit
+  values.
+- Path metrics are 10 bits wide and wrap modulo 1,024. Their spread stays
+  below 256 (at most 128 from the load plus two outer steps of 124), and a
+  candidate difference stays below 512, so every compare is the sign of a
+  10-bit difference and no normalisation is needed.
+- The ACS of step ``r`` is cycle 5, one cycle per step. The decision is the
+  sign of the candidate difference, and the same cycle updates the register
+  exchange. The difference is registered, and ``delta`` is formed from it in
+  the next cycle.
+- The register exchange holds the last 32 decisions of each state's
+  survivor. The best state ``b(t)`` is found in the cycle after the ACS of
+  step ``t``, and the two oldest decisions of its register give the ML state
+  of step ``t - 32`` one cycle later. These are ``u`` of steps ``t - 32`` and
+  ``t - 33`` in the outer pass, and ``y`` of step ``t - 32`` in the inner pass.
+  After the last step ``T`` each register keeps shifting on its own, first
+  with ``n mod 2``, then with ``n / 2``, then with zeros, and ``b(T)`` is
+  held. The same taps then give the ML states of the last 32 steps.
+- The ML state waits ``D + 2`` cycles in a 2-bit delay line and meets the
+  survivor word of its step in cycle ``D + 42``.
+
+The survivor RAM is a circular buffer addressed by an 8-bit counter that
+advances every cycle. Step ``r`` is written in cycle 7 at the counter value
+and read back ``D + 33`` cycles later.
+
+.. list-table:: Survivor word
+   :header-rows: 1
+
+   * - Bits
+     - Outer pass
+     - Inner pass
+   * - 3:0
+     - decisions of states 3 to 0
+     - decisions, states 2 and 3 repeating 0 and 1
+   * - 9:4, 15:10, 21:16
+     - ``delta`` of states 0, 1, 2
+     - ``delta`` of states 0, 1, 0
+   * - 27:22
+     - ``delta`` of state 3
+     - a priori value of the step
+   * - 31:28
+     - 0
+     - 0
+
+The reliability update does not trace the competing paths back step by step.
+Each state keeps, for ``D - 1`` steps back, whether the bits of its survivor
+differ from the ML bits of each step. That register exchange is driven by the
+same decisions as the survivors, read back from the RAM. The competing path of
+step ``j`` is the survivor of the predecessor ``p'`` that ``d(m(j))`` does not
+select, so its difference mask at step ``j - k`` is entry ``k - 1`` of state
+``p'``, and all ones at step ``j`` itself.
+
+- The reliabilities of the last ``D`` steps travel down a line of ``D``
+  entries of two 6-bit fields. Each entry takes the minimum with
+  ``delta(m(j))`` where its mask bit is set, and the last entry is final.
+- In the inner pass the second field carries the step's a priori value to the
+  extrinsic stage, and its mask bits are 0.
+- In the outer pass the a priori values are read from the bank again. The
+  outer pass reads a bank only in even cycles, so each engine re-reads word
+  ``r/2`` of its own bank in cycle ``L - 9`` of even step ``r``. Lanes 0 and 1
+  serve step ``r`` and lanes 2 and 3 step ``r + 1``. The write in that cycle
+  is of step ``r - 9``, in word ``(r - 10)/2``.
+- ``Lapp - La`` is formed in cycle ``2*D + 43`` and the extrinsic value
+  (``3/4`` of it rounded down and limited to 31) in cycle ``2*D + 44``. The
+  engine's output register and the crossbar's three stages bring it to the
+  bank ports in cycle ``L``.
+
+Engines 1 to 3 keep the a priori values of steps 0 to ``TAIL - 1`` in a
+shift register of ``TAIL`` 12-bit entries. It has its own clock gate and
+shifts only while those steps and the tail run. Engine 0 has none, since
+engine 3's tail is neutral.
+
+.. list-table:: Flops of one engine at ``D`` = 30, from a first synthesis
+   :header-rows: 1
+
+   * - Part
+     - Flops
+   * - branch metrics and a priori lanes
+     - 62
+   * - metrics, decisions, differences, register exchange, ML state
+     - 220
+   * - survivor RAM port and ML state delay line
+     - 125
+   * - reliability update (masks, line, ML bits)
+     - 680
+   * - extrinsic stages
+     - 30
+   * - hand-over store (engines 1 to 3)
+     - 384
+   * - total, engines 1 to 3 / engine 0
+     - 1,501 / 1,117
+
+Address generator (``interleaver_agu``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four inner positions of one step differ only in the bank, because
+``pi(x + 2048*q) = pi(x) + 2048*q*F1 (mod 8192)``. One recursion therefore
+serves all four engines. It follows engine 1's position ``x = 2048 + r`` with
+``pi(x + 1) = pi(x) + g(x)`` and ``g(x + 1) = g(x) + 2*F2``, both modulo
+8,192, and engine ``e`` takes bank ``(pi(x) / 2048 + (e - 1)*F1) mod 4``. The
+read recursion starts at ``x = 2048 - ACQ`` and the write recursion at
+``x = 2048``, with the start values computed at elaboration.
+
+In the outer pass the same registers count words. Step reads start at word
+``512 - ACQ/2`` with banks ``e - 1`` while ``r < 0``, re-reads and writes
+start at word 0, and write masks take lanes 0 and 1 for even steps and lanes 2
+and 3 for odd ones. In the last outer pass the mask takes bit 24 or 25
+instead. The outputs are registered, and the crossbar brings them to the bank
+ports two cycles later.
+
+Crossbar (``extrinsic_xbar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+     - Latency
+   * - read address
+     - address generator, switch, bank
+     - bank port 3 cycles after the address generator's cycle
+   * - read data, 24 bits an engine
+     - bank (in the RAM wrapper), switch, engine
+     - at the engine 4 cycles after the bank port
+   * - write, per engine
+     - engine, switch, bank
+     - bank port 3 cycles after the engine's extrinsic register
+   * - formatter read
+     - switch, bank
+     - ``fmt_rd_data`` 4 cycles after ``fmt_rd_en``
+
+The switch stage picks, for each bank, the engine whose bank index matches.
+The local path, the rotate-by-one setting of outer acquisition and the inner
+permutation are bank patterns of the same stage, so all take the same
+latency. A write carries one or two 6-bit values, copied into every lane.
+Its mask enables one lane (inner), two lanes (outer) or one of bits 24 and 25
+(last outer pass), and always bits 31 to 26, which are written as zero.
+The unit asserts that the four engines of a step use four banks, that no bank
+is read and written at one word in one cycle, and that the formatter never
+reads while the engines do.
+
+Iteration controller (``iteration_ctrl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass is ``S + L + 32`` cycles of a pass counter ``k``. The controls of step
+``r`` are set from ``k = r + ACQ`` on, so the bank read of step ``r`` is in
+``k = r + ACQ + 4`` and its write in ``k = r + ACQ + L + 4``. The next pass
+reads first in the cycle after the last write. With six iterations
+``decode_done`` follows ``decode_start`` by ``6*(3072 + 2*ACQ + 2*L) + 4``
+cycles, which is 19,972, 20,116 and 20,548 at ``D`` = 24, 30 and 48.
+
+The channel word of steps ``r`` to ``r + 3`` is read once for all four engines
+at ``k = r + ACQ + 5`` and loaded into a 16-bit shift register per engine, from
+segment ``e - 1`` during acquisition, segment ``e + 1`` in the tail (0 for
+engine 3) and segment ``e`` otherwise. ``decode_cycles`` is
+``timestamp - frame_stamp`` in the cycle of ``decode_done``, with
+``frame_stamp`` taken at ``decode_start``, and saturates at 65,535.

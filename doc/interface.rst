@@ -255,8 +255,9 @@ unused bits.
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. An event and a clearing write to the same ``IRQ_STATUS`` bit in
 one cycle leave the bit set. A counter read in the cycle it increments gives
-either value, and the order is free. A write to ``CTRL`` takes effect at the
-next frame start, except that clearing ``ENABLE`` stops new frames at once.
+either value, and the order is free. ``ITERATIONS`` is taken when a frame's
+decoding starts, so a write applies to every frame whose decoding starts after
+it. ``ENABLE`` is taken at each ``ch_sof``.
 
 Test access port
 ----------------
@@ -292,7 +293,8 @@ The instruction register is 4 bits and captures 0b0101.
 A BIST request crosses to ``clk`` by a four-phase request and acknowledge. The
 ``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and capture, decoding
 and output are idle (``STATUS`` bits [3:0] all 0, no partial frame). Otherwise
-it sets ``BIST_RESULT.refused`` and runs nothing. A request made while
+it sets ``BIST_RESULT.refused``, leaves the other result bits as they are,
+and runs nothing. A request made while
 ``rst_n`` is low, or while the ``clk`` side has not yet acknowledged an
 earlier request, is refused on the ``tck`` side, which sets ``refused`` in the
 captured status. A request found already high when the ``clk`` side leaves
@@ -333,8 +335,11 @@ while a domain is in reset: symbols, ``ch_sof`` and SPI transfers are ignored,
 and a transfer whose ``spi_cs_n`` fell while ``rst_n`` was low, or less than
 50 ns after it rose, is ignored until ``spi_cs_n`` rises again. A transfer whose
 ``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is taken. Between 50 and
-100 ns either can happen, since the target samples its pins with ``clk``. A ``ch_sof`` at the third ``ch_clk``
-edge after ``rst_n`` rises, or later, starts a frame. Outputs during reset:
+100 ns either can happen, since the target samples its pins with ``clk``. A
+``ch_sof`` at the third ``ch_clk`` edge after ``rst_n`` rises, or later, is
+taken by the capture logic, and starts a frame once ``CTRL.ENABLE`` is 1. Since
+``ENABLE`` resets to 0, the first frame after a reset starts at the first
+``ch_sof`` after the SPI write that sets it. Outputs during reset:
 ``out_clk``, ``out_valid``, ``out_last``, ``out_crc_ok``, ``out_data`` and
 ``irq`` low, ``spi_miso`` high impedance.
 

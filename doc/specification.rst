@@ -165,25 +165,27 @@ Budgets
 Cycles
 ~~~~~~
 
-With ``RELIABILITY_DEPTH`` ``D`` = 32 the write latency ``L = 2*D + 48`` is
-112 steps. A pass reads from ``r = -32`` and writes its last extrinsic value
-at the read time of ``r = S - 1 + L``, plus the few cycles to the bank.
+``RELIABILITY_DEPTH`` ``D`` is 30, the depth at which the first synthesis
+came nearest the planned 31,000 cells (``runs/``). The write latency
+``L = 2*D + 48`` is then 108 steps. A pass reads from ``r = -32`` and writes
+its last extrinsic value at the read time of ``r = S - 1 + L``, plus the few
+cycles to the bank.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Cycles
-   * - Inner pass, 32 + 2,048 + 112 steps and the bank write pipeline
-     - about 2,200
-   * - Outer pass, 32 + 1,024 + 112 steps and the bank write pipeline
-     - about 1,175
+   * - Inner pass, 32 + 2,048 + 108 steps and the bank write pipeline
+     - about 2,190
+   * - Outer pass, 32 + 1,024 + 108 steps and the bank write pipeline
+     - about 1,165
    * - Six iterations and the frame hand-over
-     - about 20,300 (limit 24,000)
+     - about 20,150 (limit 24,000)
    * - Output, 512 bytes at one byte per four cycles
      - 2,048
    * - Last soft bit to last output byte
-     - about 22,400 (limit 26,500)
+     - about 22,250 (limit 26,500)
 
 A frame takes 32,768 cycles to arrive, so a decode ends well before the next
 frame is complete and a single waiting buffer is enough at the sustained

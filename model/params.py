@@ -14,7 +14,7 @@ F2 = 256
 # SCHEDULE
 ACQ = 32                   # acquisition steps ahead of a segment
 RE_DEPTH = 32              # fixed delay of the ML state
-RELIABILITY_DEPTH = 32     # D, 24 to 48 and even
+RELIABILITY_DEPTH = 30     # D, 24 to 48 and even; 30 brings synthesis nearest 31,000 cells
 DEPTH_CHOICES = tuple(range(24, 49, 2))
 
 # ARITHMETIC

@@ -1,0 +1,1138 @@
+// Self-checking chip testbench: one run per +test, each ending in BENCH PASS or BENCH FAIL.
+module navelwort_tb;
+
+  import bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RESET_LENGTH_NS = 200.0;
+  localparam real TRST_LENGTH_NS  = 50.0;
+  localparam int  ERROR_LIMIT     = 25;
+  localparam int  FIFO_STEPS      = 10;
+
+  // CLOCKS
+  // ch_clk runs 230 ppm slow against four clk periods, so that its phase to
+  // clk sweeps about seven clk periods over every frame.
+  real clk_period_ns = 8.68;
+  real ch_half_ns    = 17.364;
+  real tck_period_ns = 50.0;
+
+  logic clk    = 1'b0;
+  logic ch_clk = 1'b0;
+  logic tck    = 1'b0;
+
+  initial begin
+    #3.1;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #11.83;
+    forever begin
+      #(ch_half_ns);
+      ch_clk = ~ch_clk;
+    end
+  end
+
+  initial begin
+    #7.7;
+    forever begin
+      #(tck_period_ns / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // PINS
+  logic       rst_n = 1'b1;
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+
+  wire [3:0] ch_soft;
+  wire       ch_valid;
+  wire       ch_sof;
+  wire       out_clk;
+  wire [7:0] out_data;
+  wire       out_valid;
+  wire       out_last;
+  wire       out_crc_ok;
+  wire       spi_sclk;
+  wire       spi_cs_n;
+  wire       spi_mosi;
+  wire       spi_miso;
+  wire       irq;
+  wire       tms;
+  wire       tdi;
+  wire       tdo;
+  wire       trst_n;
+  wire [7:0] scan_out;
+  wire       miso_probe;
+  wire       tdo_probe;
+
+  // Weak keepers that the bench pulls both ways to see high impedance.
+  assign (weak0, weak1) spi_miso = miso_probe;
+  assign (weak0, weak1) tdo = tdo_probe;
+
+  navelwort_chip dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ch_clk     (ch_clk),
+    .ch_soft    (ch_soft),
+    .ch_valid   (ch_valid),
+    .ch_sof     (ch_sof),
+    .out_clk    (out_clk),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_last   (out_last),
+    .out_crc_ok (out_crc_ok),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq        (irq),
+    .tck        (tck),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .trst_n     (trst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  frame_source u_source (
+    .ch_clk   (ch_clk),
+    .ch_soft  (ch_soft),
+    .ch_valid (ch_valid),
+    .ch_sof   (ch_sof)
+  );
+
+  output_monitor u_monitor (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .out_clk    (out_clk),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_last   (out_last),
+    .out_crc_ok (out_crc_ok),
+    .irq        (irq),
+    .scan_out   (scan_out)
+  );
+
+  spi_master u_spi (
+    .rst_n      (rst_n),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .miso_probe (miso_probe)
+  );
+
+  tap_driver u_tap (
+    .tck       (tck),
+    .tms       (tms),
+    .tdi       (tdi),
+    .trst_n    (trst_n),
+    .tdo       (tdo),
+    .tdo_probe (tdo_probe)
+  );
+
+  // Both resets fall at 0.5 ns rather than start low, so that every
+  // asynchronous reset sees an edge whatever the simulator's start values.
+  initial begin
+    #0.5;
+    if (test_name != "resets") begin
+      rst_n = 1'b0;
+    end
+  end
+
+  // RUN CONTROL
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         watchdog_us;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($urandom(seed));
+    u_monitor.clk_period_ns = clk_period_ns;
+    $display("NOTE  run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    u_source.load_vectors();
+    u_monitor.load_vectors();
+
+    case (test_name)
+      "workload":   watchdog_us = 2000.0;
+      "resets":     watchdog_us = 9000.0;
+      "spi":        watchdog_us = 3000.0;
+      "tap":        watchdog_us = 600.0;
+      "bist":       watchdog_us = 3000.0;
+      "badinput":   watchdog_us = 4000.0;
+      "iterations": watchdog_us = 2500.0;
+      default: begin
+        fail($sformatf("unknown run +test=%s", test_name));
+        watchdog_us = 1.0;
+      end
+    endcase
+
+    case (test_name)
+      "workload":   test_workload();
+      "resets":     test_resets();
+      "spi":        test_spi();
+      "tap":        test_tap();
+      "bist":       test_bist();
+      "badinput":   test_badinput();
+      "iterations": test_iterations();
+      default: ;
+    endcase
+    finish_bench("");
+  end
+
+  initial begin
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_bench("watchdog");
+  end
+
+  initial begin
+    wait (error_count >= ERROR_LIMIT);
+    finish_bench("error limit");
+  end
+
+  task automatic finish_bench(input string reason);
+    if (reason != "") begin
+      note($sformatf("run stopped: %s", reason));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  // WAITS
+  `define BENCH_WAIT(condition, timeout_ns, message) \
+    begin \
+      real wait_deadline; \
+      wait_deadline = $realtime + (timeout_ns); \
+      while (!(condition) && $realtime < wait_deadline) begin \
+        #50.0; \
+      end \
+      if (!(condition)) begin \
+        fail(message); \
+      end \
+    end
+
+  function automatic real cycles_ns(input real cycles);
+    return cycles * clk_period_ns;
+  endfunction
+
+  // RESETS
+  task automatic power_up();
+    #61.3;
+    u_tap.set_trst(1'b1);
+    #196.0;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reset();
+    rst_n = 1'b0;
+    #(RESET_LENGTH_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // REGISTERS
+  task automatic check_register(input logic [6:0] address, input logic [15:0] mask,
+                                input logic [15:0] expected, input string what);
+    logic [15:0] value;
+
+    u_spi.read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register %02h reads %04h, expected %04h under mask %04h",
+                     what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [15:0] value);
+    u_spi.read(address, value);
+  endtask
+
+  // irq follows IRQ_STATUS and IRQ_ENABLE within a few clk cycles.
+  task automatic check_irq(input logic expected, input string what);
+    #(cycles_ns(8));
+    if (irq !== expected) begin
+      fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
+    end
+  endtask
+
+  // FRAMES
+  bit sender_done;
+
+  task automatic send_expected(input int frame, input int variant, input int gap_count, input bit sof_in_gaps);
+    u_monitor.expect_frame(frame, variant);
+    u_source.send_frame(frame, gap_count, sof_in_gaps);
+    if (!u_source.stop) begin
+      u_monitor.note_last_symbol(u_source.last_taken_time);
+    end
+  endtask
+
+  task automatic stop_sender();
+    u_source.stop = 1'b1;
+    `BENCH_WAIT(!u_source.busy, 200.0, "frame source did not stop")
+    u_source.stop = 1'b0;
+  endtask
+
+  task automatic wait_frames(input int count, input real timeout_cycles, input string what);
+    `BENCH_WAIT(u_monitor.frames_received >= count, cycles_ns(timeout_cycles),
+                $sformatf("%s: %0d of %0d frames out after %0.0f clk cycles", what,
+                          u_monitor.frames_received, count, timeout_cycles))
+  endtask
+
+  // Wait for symbol index of the frame being sent, at the falling edge of
+  // ch_clk before the edge that takes it.
+  task automatic wait_symbol(input int index, input real timeout_ns);
+    real deadline;
+
+    deadline = $realtime + timeout_ns;
+    while (u_source.current_symbol != index && $realtime < deadline) begin
+      @(negedge ch_clk);
+    end
+    if (u_source.current_symbol != index) begin
+      fail($sformatf("symbol %0d never reached the pins", index));
+    end
+  endtask
+
+  // BIST
+  task automatic wait_bist_done(input real timeout_cycles);
+    logic [15:0] result;
+    real         deadline;
+
+    deadline = $realtime + cycles_ns(timeout_cycles);
+    result = '0;
+    while (!result[BIST_DONE] && $realtime < deadline) begin
+      read_register(REG_BIST_RESULT, result);
+    end
+    if (!result[BIST_DONE]) begin
+      fail($sformatf("BIST not done after %0.0f clk cycles (BIST_RESULT %04h)", timeout_cycles, result));
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [15:0] decode_value;
+    logic [15:0] latency_value;
+    int          max_decode;
+    real         max_pin_latency;
+    real         pin_latency;
+
+    power_up();
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_SIX, "CTRL after enable");
+
+    fork
+      begin
+        for (int frame = 0; frame < 4; frame++) begin
+          send_expected(frame, SIX_ITERATIONS, 0, 1'b0);
+        end
+      end
+    join_none
+
+    for (int frame = 0; frame < 4; frame++) begin
+      wait_frames(frame + 1, 70000, "workload");
+      pin_latency = u_monitor.latency_cycles;
+      read_register(REG_DECODE_CYCLES, decode_value);
+      read_register(REG_LATENCY_CYCLES, latency_value);
+      note($sformatf("frame %0d: DECODE_CYCLES %0d, LATENCY_CYCLES %0d, latency at the pins %0.1f clk cycles",
+                     frame, decode_value, latency_value, pin_latency));
+
+      if (decode_value > DECODE_LIMIT_CYCLES || decode_value == 0) begin
+        fail($sformatf("frame %0d: DECODE_CYCLES %0d outside 1 to %0d", frame, decode_value, DECODE_LIMIT_CYCLES));
+      end
+      if (latency_value > LATENCY_LIMIT_CYCLES) begin
+        fail($sformatf("frame %0d: LATENCY_CYCLES %0d over %0d", frame, latency_value, LATENCY_LIMIT_CYCLES));
+      end
+      if (pin_latency > LATENCY_LIMIT_CYCLES) begin
+        fail($sformatf("frame %0d: latency at the pins %0.1f over %0d", frame, pin_latency, LATENCY_LIMIT_CYCLES));
+      end
+
+      // The 512 bytes follow the end of decoding, 511 out_clk periods apart.
+      if (int'(latency_value) < int'(decode_value) + 511 * 4) begin
+        fail($sformatf("frame %0d: LATENCY_CYCLES %0d less than DECODE_CYCLES %0d plus 2044", frame,
+                       latency_value, decode_value));
+      end
+
+      // The pins add the FIFO crossing ahead and three clk cycles from launch
+      // to the board's out_clk edge.
+      if (pin_latency < real'(latency_value) + 1.0 || pin_latency > real'(latency_value) + 24.0) begin
+        fail($sformatf("frame %0d: latency at the pins %0.1f against LATENCY_CYCLES %0d", frame,
+                       pin_latency, latency_value));
+      end
+
+      if (int'(decode_value) > max_decode) begin
+        max_decode = decode_value;
+      end
+      if (pin_latency > max_pin_latency) begin
+        max_pin_latency = pin_latency;
+      end
+    end
+
+    check_register(REG_FRAMES, 16'hFFFF, 16'd4, "FRAMES after the workload");
+    check_register(REG_CRC_ERRORS, 16'hFFFF, 16'd0, "CRC_ERRORS after the workload");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after the workload");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001, "IRQ_STATUS after the workload");
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_ENABLE at 0");
+    end
+
+    $display("FIGURE decode_cycles %0d", max_decode);
+    $display("FIGURE latency_cycles %0d", $rtoi(max_pin_latency + 0.5));
+  endtask
+
+  // RESETS
+  // Start from random pin levels with rst_n high, then reset at a random time.
+  task automatic random_start();
+    real reset_time;
+    real noise_end;
+
+    scan_in = 8'($urandom);
+    reset_time = 400.0 + $urandom_range(2600, 0);
+    noise_end = reset_time + $urandom_range(150, 0);
+    note($sformatf("random start, rst_n falls at %0.1f ns", reset_time));
+
+    fork
+      u_source.send_noise(1000, 1'b1, 1'b1);
+      u_spi.random_activity(noise_end);
+      begin
+        #($urandom_range(140, 60));
+        u_tap.set_trst(1'b1);
+        u_tap.random_activity(int'(noise_end / tck_period_ns) - 4);
+      end
+      begin
+        #(reset_time - $realtime);
+        rst_n = 1'b0;
+        #(noise_end - $realtime);
+        u_source.stop = 1'b1;
+      end
+    join
+    u_source.stop = 1'b0;
+
+    #(reset_time + RESET_LENGTH_NS - $realtime);
+    rst_n = 1'b1;
+    scan_in = 8'h00;
+  endtask
+
+  // rst_n at a phase of one symbol's way into the FIFO: the offset counts
+  // from the ch_clk edge that takes the symbol.
+  task automatic reset_at_symbol(input int index, input real offset_ns);
+    wait_symbol(index, cycles_ns(70000));
+    #(ch_half_ns + offset_ns);
+    fork
+      pulse_reset();
+      stop_sender();
+    join
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    int          received;
+    int          aborted_results;
+    int          empty_results;
+    int          refused_results;
+    int          symbol;
+    real         offset;
+    string       outcomes;
+
+    // Start state and the earliest accesses after it
+    random_start();
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    u_tap.trst_pulse();
+    u_tap.access_after_trst("TAP after a random start");
+
+    // Frame 0 checks the random start, frame 1 is cut in capture
+    fork
+      begin
+        send_expected(0, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+
+    // trst_n alone, twice, while frame 0 is captured
+    wait_symbol(2000, cycles_ns(20000));
+    u_tap.trst_pulse();
+    u_tap.access_after_trst("trst_n alone during capture");
+
+    wait_symbol(4000, cycles_ns(20000));
+    u_tap.load_ir(IR_BYPASS);
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+    u_tap.move(1'b0);
+    repeat (10) begin
+      u_tap.move(1'b0);
+    end
+    u_tap.trst_pulse();
+    u_tap.access_after_trst("trst_n alone in Shift-DR");
+
+    received = u_monitor.frames_received;
+    wait_frames(received + 1, 70000, "frame 0 after a random start");
+
+    // rst_n alone in capture
+    reset_at_symbol(6500, 0.0);
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    check_register(REG_FRAMES, 16'hFFFF, 16'd0, "FRAMES after rst_n in capture");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after rst_n in capture");
+
+    // Frame 2 checks it, frame 3 is cut while decoding
+    sender_done = 1'b0;
+    fork
+      begin
+        send_expected(2, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(3, SIX_ITERATIONS, 0, 1'b0);
+        sender_done = 1'b1;
+      end
+    join_none
+    wait_frames(received + 2, 70000, "frame 2 after rst_n in capture");
+    `BENCH_WAIT(sender_done, 2000.0 * 1000.0, "frame 3 not sent")
+    #(cycles_ns(4000));
+    check_register(REG_STATUS, 16'h0004, 16'h0004, "STATUS before rst_n in decoding");
+    pulse_reset();
+
+    // A ch_sof at the third ch_clk edge after release meets ENABLE at its
+    // reset value 0, so it is ignored and not counted.
+    fork
+      u_spi.write(REG_CTRL, CTRL_ON_SIX);
+      begin
+        u_source.align_after_edges(2);
+        u_source.send_part(0, 0, 64, 1'b1, 0, 1'b0);
+      end
+    join
+    check_register(REG_STATUS, 16'h0001, 16'h0000, "STATUS after a ch_sof with ENABLE 0");
+
+    // Frame 0 checks it, frame 1 is cut during output
+    fork
+      begin
+        send_expected(0, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+    wait_frames(received + 3, 70000, "frame 0 after rst_n in decoding");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after a ch_sof with ENABLE 0");
+    `BENCH_WAIT(u_monitor.frame_open && u_monitor.byte_index >= 100, cycles_ns(70000),
+                "frame 1 output never started")
+    pulse_reset();
+    if (u_monitor.frames_aborted != 1) begin
+      fail($sformatf("%0d frames cut by rst_n during output, expected 1", u_monitor.frames_aborted));
+    end
+
+    // Frame 2 checks it, frame 3 is cut in capture by both resets together
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    fork
+      begin
+        send_expected(2, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(3, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+    wait_frames(received + 4, 70000, "frame 2 after rst_n during output");
+    wait_symbol(6500, cycles_ns(70000));
+    rst_n = 1'b0;
+    u_tap.set_trst(1'b0);
+    fork
+      stop_sender();
+      #(RESET_LENGTH_NS);
+    join
+    rst_n = 1'b1;
+    u_tap.set_trst(1'b1);
+    fork
+      u_spi.write(REG_CTRL, CTRL_ON_ONE);
+      u_tap.access_after_trst("TAP after both resets");
+    join
+
+    // FIFO sweep: rst_n in each clk cycle of a symbol's way through the
+    // input register and FIFO, each followed by a frame at one iteration.
+    // The check frame of one step is followed by the victim of the next.
+    received = u_monitor.frames_received;
+    for (int step = 0; step <= FIFO_STEPS; step++) begin
+      fork
+        begin
+          send_expected(step % 4, ONE_ITERATION, 0, 1'b0);
+          if (step < FIFO_STEPS) begin
+            send_expected((step + 1) % 4, ONE_ITERATION, 0, 1'b0);
+          end
+        end
+      join_none
+      wait_frames(received + 1, 70000, $sformatf("check frame of FIFO step %0d", step));
+      received = received + 1;
+      if (step == FIFO_STEPS) begin
+        break;
+      end
+
+      symbol = u_source.current_symbol + 40;
+      offset = real'(step - 1) * clk_period_ns + $urandom_range(8000, 0) / 1000.0;
+      note($sformatf("FIFO step %0d: rst_n %0.3f ns after the edge that takes symbol %0d", step, offset, symbol));
+      reset_at_symbol(symbol, offset);
+      u_spi.write(REG_CTRL, CTRL_ON_ONE);
+    end
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after the FIFO sweep");
+
+    // BIST sweep: rst_n at each clk cycle of the request handshake. Every
+    // outcome must leave no run, and a new request must then be accepted.
+    u_tap.load_ir(IR_BIST_START);
+    for (int step = 0; step < 81; step++) begin
+      offset = real'(step) * clk_period_ns;
+      fork
+        u_tap.request_bist(1'b0);
+        begin
+          @(u_tap.capture_dr_entered);
+          #(offset);
+          pulse_reset();
+        end
+      join
+      #1000.0;
+
+      read_register(REG_BIST_RESULT, value);
+      if (value[BIST_RUNNING] || value[BIST_DONE] || value[9:0] != 10'd0) begin
+        fail($sformatf("BIST sweep step %0d (rst_n %0.1f ns after Capture-DR): BIST_RESULT %04h",
+                       step, offset, value));
+      end
+      if (value[BIST_ABORTED]) begin
+        aborted_results++;
+        outcomes = {outcomes, "a"};
+      end else if (value[BIST_REFUSED]) begin
+        refused_results++;
+        outcomes = {outcomes, "r"};
+      end else begin
+        empty_results++;
+        outcomes = {outcomes, "."};
+      end
+
+      u_tap.request_bist(1'b0);
+      read_register(REG_BIST_RESULT, value);
+      if (!value[BIST_RUNNING]) begin
+        fail($sformatf("BIST sweep step %0d: request after recovery not running, BIST_RESULT %04h", step, value));
+      end
+      pulse_reset();
+    end
+    note($sformatf("BIST sweep: %0d aborted, %0d refused, %0d with nothing set", aborted_results,
+                   refused_results, empty_results));
+    note($sformatf("BIST sweep outcomes from Capture-DR on, one clk period apart: %s", outcomes));
+    if (aborted_results == 0) begin
+      fail("BIST sweep never hit a request still high at the release of rst_n");
+    end
+
+    // Final frame after the sweep
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+    send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+    wait_frames(received + 1, 30000, "frame after the BIST sweep");
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after the sweep");
+  endtask
+
+  // SPI
+  task automatic test_spi();
+    logic [15:0] value;
+    logic [15:0] ignored;
+    logic [15:0] expected_values [REGISTER_COUNT];
+    int          received;
+    int          trials;
+    int          set_count;
+    real         edge_time;
+    real         offset;
+    bit          outcome;
+
+    power_up();
+
+    // A transfer starting 50 ns after rst_n rises is ignored.
+    pulse_reset();
+    #50.0;
+    u_spi.transfer(1'b1, REG_IRQ_ENABLE, 16'h001F, 24, 1'b1, 1'b0, 0.0, ignored);
+    check_register(REG_IRQ_ENABLE, 16'hFFFF, 16'h0000, "IRQ_ENABLE after a write started 50 ns after rst_n");
+
+    // Reset values
+    expected_values = '{PRODUCT_CODE, CTRL_RESET, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                        16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      check_register(7'(address), 16'hFFFF, expected_values[address], "reset value");
+    end
+
+    // Read-only registers ignore writes
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE) begin
+        u_spi.write(7'(address), 16'hFFFF);
+        check_register(7'(address), 16'hFFFF, expected_values[address], "read-only register after a write");
+      end
+    end
+
+    // CTRL and IRQ_ENABLE
+    u_spi.write(REG_CTRL, 16'hFFF5);
+    check_register(REG_CTRL, 16'hFFFF, 16'h0005, "CTRL after writing FFF5");
+    u_spi.write(REG_CTRL, 16'h0000);
+    check_register(REG_CTRL, 16'hFFFF, 16'h0004, "CTRL after writing ITERATIONS 0");
+    u_spi.write(REG_CTRL, 16'h000F);
+    check_register(REG_CTRL, 16'hFFFF, 16'h0005, "CTRL after writing ITERATIONS 7");
+    u_spi.write(REG_IRQ_ENABLE, 16'hFFFF);
+    check_register(REG_IRQ_ENABLE, 16'hFFFF, 16'h001F, "IRQ_ENABLE after writing FFFF");
+    u_spi.write(REG_IRQ_ENABLE, 16'hFFE0);
+    check_register(REG_IRQ_ENABLE, 16'hFFFF, 16'h0000, "IRQ_ENABLE after writing FFE0");
+    u_spi.write(REG_CTRL, CTRL_RESET);
+
+    // Transfers cut short, and bits past the 24th
+    u_spi.transfer(1'b1, REG_CTRL, 16'h0003, 23, 1'b0, 1'b0, 0.0, ignored);
+    u_spi.transfer(1'b1, REG_CTRL, 16'h0003, 12, 1'b0, 1'b0, 0.0, ignored);
+    u_spi.transfer(1'b1, REG_CTRL, 16'h0003, 1, 1'b0, 1'b0, 0.0, ignored);
+    u_spi.transfer(1'b0, REG_ID, 16'h0000, 14, 1'b0, 1'b0, 0.0, ignored);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_RESET, "CTRL after writes cut short");
+    u_spi.transfer(1'b1, REG_CTRL, 16'h0007, 30, 1'b0, 1'b0, 0.0, ignored);
+    check_register(REG_CTRL, 16'hFFFF, 16'h0007, "CTRL after a 30-bit write");
+    u_spi.write(REG_CTRL, CTRL_RESET);
+
+    // BIST_DONE and LOST, each with irq only while enabled
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
+    u_tap.request_bist(1'b1);
+    check_register(REG_STATUS, 16'h001F, 16'h0010, "STATUS during BIST");
+    u_source.send_part(2, 0, 40, 1'b1, 0, 1'b0);
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_LOST, "IRQ_STATUS after a ch_sof during BIST");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd1, "LOST_FRAMES after a ch_sof during BIST");
+    check_irq(1'b0, "LOST set but not enabled");
+    wait_bist_done(15000);
+    check_irq(1'b1, "BIST_DONE enabled");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0014, "IRQ_STATUS after BIST");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+    check_irq(1'b0, "BIST_DONE cleared");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0004, "IRQ_STATUS after clearing BIST_DONE");
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_LOST);
+    check_irq(1'b1, "LOST enabled");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_LOST);
+    check_irq(1'b0, "LOST cleared");
+
+    // Frame 4 gives FRAME_DONE and CRC_ERROR. Status is read in each phase,
+    // and unused addresses are swept meanwhile.
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_FRAME_DONE);
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+    fork
+      send_expected(4, SIX_ITERATIONS, 0, 1'b0);
+    join_none
+    wait_symbol(100, cycles_ns(2000));
+    check_register(REG_STATUS, 16'h001F, 16'h0001, "STATUS during capture");
+    for (int address = REGISTER_COUNT; address < 128; address++) begin
+      u_spi.write(7'(address), 16'hFFFF);
+    end
+    `BENCH_WAIT(u_source.busy == 1'b0, cycles_ns(40000), "frame 4 not sent")
+    check_register(REG_STATUS, 16'h001F, 16'h0004, "STATUS during decoding");
+    `BENCH_WAIT(u_monitor.frame_open, cycles_ns(30000), "frame 4 output never started")
+    check_register(REG_STATUS, 16'h001F, 16'h0008, "STATUS during output");
+    for (int address = REGISTER_COUNT; address < 128; address++) begin
+      check_register(7'(address), 16'hFFFF, 16'h0000, "unused address");
+    end
+    wait_frames(received + 1, 30000, "frame 4");
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_SIX, "CTRL after the unused-address writes");
+    check_irq(1'b1, "FRAME_DONE enabled");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0003, "IRQ_STATUS after frame 4");
+    check_register(REG_FRAMES, 16'hFFFF, 16'd1, "FRAMES after frame 4");
+    check_register(REG_CRC_ERRORS, 16'hFFFF, 16'd1, "CRC_ERRORS after frame 4");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_FRAME_DONE);
+    check_irq(1'b0, "FRAME_DONE cleared, CRC_ERROR not enabled");
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_CRC_ERROR);
+    check_irq(1'b1, "CRC_ERROR enabled");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_CRC_ERROR);
+    check_irq(1'b0, "CRC_ERROR cleared");
+
+    // SHORT_FRAME against clearing writes. The 24th SCLK edge of each clear
+    // is moved across the event: early clears must leave the bit set and
+    // late ones clear it. The cycle where both meet is not visible at the
+    // pins.
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_SHORT_FRAME);
+    u_source.send_part(0, 0, 50, 1'b1, 0, 1'b0);
+    trials = 31;
+    for (int trial = 0; trial < trials; trial++) begin
+      offset = -60.0 + real'(trial) * clk_period_ns;
+      u_source.align();
+      edge_time = u_source.aligned_time - u_source.drive_delay_ns + 90.0 * 2.0 * ch_half_ns;
+      fork
+        u_spi.write_timed(REG_IRQ_STATUS, 16'h0001 << IRQ_SHORT_FRAME, edge_time + offset);
+        begin
+          u_source.send_part(0, 50, 89, 1'b0, 0, 1'b0);
+          u_source.send_part(0, 0, 1, 1'b1, 0, 1'b0);
+        end
+      join
+      if (u_source.last_taken_time > edge_time + 0.01 || u_source.last_taken_time < edge_time - 0.01) begin
+        fail($sformatf("ch_sof taken at %0.3f ns, planned %0.3f ns", u_source.last_taken_time, edge_time));
+      end
+      #500.0;
+      read_register(REG_IRQ_STATUS, value);
+      outcome = value[IRQ_SHORT_FRAME];
+      if (irq !== outcome) begin
+        fail($sformatf("irq %b with SHORT_FRAME %b enabled", irq, outcome));
+      end
+      if (offset < -50.0 && !outcome) begin
+        fail($sformatf("SHORT_FRAME lost to a clear %0.1f ns before the ch_sof edge", -offset));
+      end
+      if (offset > 170.0 && outcome) begin
+        fail($sformatf("SHORT_FRAME still set after a clear %0.1f ns after the ch_sof edge", offset));
+      end
+      if (outcome) begin
+        set_count++;
+        u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_SHORT_FRAME);
+        check_irq(1'b0, "SHORT_FRAME cleared");
+      end
+    end
+    note($sformatf("SHORT_FRAME against a clear: set in %0d of %0d trials, from -60 ns in steps of one clk period",
+                   set_count, trials));
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'(1 + trials), "LOST_FRAMES after the restarts");
+
+    // Read-only registers ignore writes with their counts non-zero
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE
+          && address != REG_STATUS) begin
+        read_register(7'(address), value);
+        u_spi.write(7'(address), ~value);
+        check_register(7'(address), 16'hFFFF, value, "read-only register after writing its complement");
+      end
+    end
+  endtask
+
+  // TAP
+  task automatic test_tap();
+    logic [63:0] pattern;
+    logic [63:0] shifted;
+    logic [3:0]  captured;
+    logic [15:0] value;
+
+    power_up();
+
+    // IDCODE straight from Test-Logic-Reset, then the IR capture value
+    u_tap.move(1'b0);
+    u_tap.read_idcode(1'b0, "IDCODE after trst_n");
+    u_tap.shift_ir(IR_BYPASS, captured);
+    if (captured !== IR_CAPTURE) begin
+      fail($sformatf("IR captured %b, expected %b", captured, IR_CAPTURE));
+    end
+
+    // BYPASS and every unused code: one bit, captures 0
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_BIST_START || code == IR_BIST_STATUS) begin
+        continue;
+      end
+      u_tap.load_ir(4'(code));
+      pattern = {$urandom, $urandom};
+      u_tap.shift_dr(12, pattern, 0, shifted);
+      if (shifted[0] !== 1'b0 || shifted[11:1] !== pattern[10:0]) begin
+        fail($sformatf("IR %b: DR out %03h for %03h in, expected one bit of delay after a captured 0",
+                       4'(code), shifted[11:0], pattern[11:0]));
+      end
+    end
+
+    // BIST_START captures 0, and an update with 0 requests nothing
+    u_tap.load_ir(IR_BIST_START);
+    u_tap.shift_dr(4, 64'd0, 0, shifted);
+    if (shifted[3:0] !== 4'b0000) begin
+      fail($sformatf("BIST_START DR out %b, expected 0000", shifted[3:0]));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after BIST_START updated with 0");
+    check_register(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS after BIST_START updated with 0");
+
+    // BIST_STATUS captures BIST_RESULT and updates nothing
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("BIST_STATUS %04h after reset, expected 0000", value));
+    end
+    u_tap.shift_dr(16, 64'hA5A5, 0, shifted);
+    u_tap.read_bist_status(1'b0, value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("BIST_STATUS %04h after shifting A5A5 through it", value));
+    end
+
+    // IDCODE through Pause-DR
+    u_tap.load_ir(IR_IDCODE);
+    u_tap.shift_dr(32, 64'd0, 13, shifted);
+    if (shifted[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE through Pause-DR %08h", shifted[31:0]));
+    end
+
+    // Five TMS ones from Shift-DR select IDCODE again
+    u_tap.load_ir(IR_BYPASS);
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+    u_tap.move(1'b0);
+    u_tap.move(1'b0);
+    u_tap.reset_by_tms();
+    u_tap.read_idcode(1'b0, "IDCODE after a TMS reset");
+
+    // trst_n in Shift-IR, and an access from the first edge after it
+    u_tap.move(1'b1);
+    u_tap.move(1'b1);
+    u_tap.move(1'b0);
+    u_tap.move(1'b0);
+    u_tap.move(1'b0);
+    u_tap.trst_pulse();
+    u_tap.access_after_trst("IDCODE after trst_n in Shift-IR");
+
+    // spi_miso around transfers while the TAP sits idle
+    for (int count = 0; count < 3; count++) begin
+      check_register(REG_ID, 16'hFFFF, PRODUCT_CODE, "ID");
+    end
+    #(5.0 * tck_period_ns);
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    logic [15:0] value;
+    int          received;
+    real         request_time;
+    real         duration;
+    real         offset;
+    int          aborted_results;
+
+    power_up();
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
+
+    // A run from idle, polled through the TAP
+    u_tap.request_bist(1'b1);
+    request_time = u_tap.update_dr_time;
+    check_register(REG_STATUS, 16'h001F, 16'h0010, "STATUS during BIST");
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_RUNNING, "BIST_RESULT during BIST");
+    u_tap.load_ir(IR_BIST_STATUS);
+    value = '0;
+    while (!value[BIST_DONE] && $realtime < request_time + cycles_ns(15000)) begin
+      u_tap.read_bist_status(1'b0, value);
+    end
+    duration = ($realtime - request_time) / clk_period_ns;
+    note($sformatf("BIST done within %0.0f clk cycles of Update-DR, BIST_STATUS %04h", duration, value));
+    if (value !== 16'h0001 << BIST_DONE) begin
+      fail($sformatf("BIST_STATUS %04h at the end of a run, expected %04h", value, 16'h0001 << BIST_DONE));
+    end
+    if (duration < 10000.0 || duration > 12000.0) begin
+      fail($sformatf("BIST took about %0.0f clk cycles, expected about 10,300", duration));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after a run");
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after BIST");
+    check_irq(1'b1, "BIST_DONE enabled");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_BIST_DONE, "IRQ_STATUS after BIST");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+    check_irq(1'b0, "BIST_DONE cleared");
+
+    // trst_n during a run, and channel input dropped whatever ENABLE holds
+    u_tap.request_bist(1'b1);
+    u_tap.trst_pulse();
+    u_tap.access_after_trst("IDCODE after trst_n during BIST");
+    check_register(REG_STATUS, 16'h0010, 16'h0010, "STATUS after trst_n during BIST");
+    u_source.send_part(3, 0, 64, 1'b1, 0, 1'b0);
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    u_source.send_part(3, 0, 64, 1'b1, 0, 1'b0);
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd2, "LOST_FRAMES after two ch_sof during BIST");
+    check_register(REG_IRQ_STATUS, 16'h0001 << IRQ_LOST, 16'h0001 << IRQ_LOST, "IRQ_STATUS.LOST during BIST");
+    wait_bist_done(15000);
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after trst_n during the run");
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== 16'h0001 << BIST_DONE) begin
+      fail($sformatf("BIST_STATUS %04h after trst_n during the run", value));
+    end
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after the second run");
+    u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+
+    // A start while rst_n is low is refused on the TCK side
+    rst_n = 1'b0;
+    #300.0;
+    u_tap.request_bist(1'b1);
+    u_tap.read_bist_status(1'b1, value);
+    if (!value[BIST_REFUSED] || value[BIST_RUNNING]) begin
+      fail($sformatf("BIST_STATUS %04h after a request during rst_n, expected refused", value));
+    end
+    rst_n = 1'b1;
+    #1000.0;
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after a request during rst_n");
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a request during rst_n");
+
+    // rst_n around Update-DR, half a clk period apart. Where the request is
+    // already high and not yet taken by the clk side, it ends aborted.
+    u_tap.load_ir(IR_BIST_START);
+    for (int trial = 0; trial < 16; trial++) begin
+      offset = 3.0 * tck_period_ns + 20.0 + real'(trial) * clk_period_ns / 2.0;
+      fork
+        u_tap.request_bist(1'b0);
+        begin
+          @(u_tap.capture_dr_entered);
+          #(offset);
+          pulse_reset();
+        end
+      join
+      #1000.0;
+      read_register(REG_BIST_RESULT, value);
+      if (value != 16'h0000 && value != 16'h0001 << BIST_ABORTED) begin
+        fail($sformatf("BIST_RESULT %04h after rst_n %0.2f ns after Capture-DR", value, offset));
+      end
+      if (value[BIST_ABORTED]) begin
+        aborted_results++;
+      end
+    end
+    note($sformatf("rst_n around Update-DR: %0d of 16 requests aborted", aborted_results));
+    if (aborted_results == 0) begin
+      fail("no request was aborted by rst_n around Update-DR");
+    end
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after the aborted requests");
+
+    // A new request runs to the end
+    u_tap.request_bist(1'b0);
+    wait_bist_done(15000);
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after the run that follows an abort");
+
+    // Starts refused in each phase of traffic. done stays 1 from the last
+    // run, since an accepted request would clear it.
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+    fork
+      send_expected(0, SIX_ITERATIONS, 0, 1'b0);
+    join_none
+
+    wait_symbol(1000, cycles_ns(8000));
+    refused_request("capture, ENABLE 1");
+    u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+    wait_symbol(3000, cycles_ns(20000));
+    refused_request("capture, ENABLE 0");
+
+    `BENCH_WAIT(u_source.busy == 1'b0, cycles_ns(40000), "frame 0 not sent")
+    #(cycles_ns(200));
+    read_register(REG_STATUS, value);
+    note($sformatf("STATUS %04h after the frame completed with ENABLE 0", value));
+    if (!value[STATUS_WAITING] && !value[STATUS_DECODE]) begin
+      fail($sformatf("STATUS %04h: a complete frame neither waiting nor decoding", value));
+    end
+    refused_request(value[STATUS_DECODE] ? "decoding, ENABLE 0" : "frame waiting, ENABLE 0");
+    if (!value[STATUS_DECODE]) begin
+      u_spi.write(REG_CTRL, CTRL_ON_SIX);
+      u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+      check_register(REG_STATUS, 16'h0004, 16'h0004, "STATUS after ENABLE let the waiting frame go");
+      refused_request("decoding, ENABLE 0");
+    end
+
+    `BENCH_WAIT(u_monitor.frame_open, cycles_ns(30000), "frame 0 output never started")
+    refused_request("output, ENABLE 0");
+    wait_frames(received + 1, 10000, "frame 0 after BIST");
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after frame 0");
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    refused_request("gap between frames, ENABLE 1");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after the refusals");
+  endtask
+
+  task automatic refused_request(input string phase);
+    logic [15:0] value;
+
+    u_tap.request_bist(1'b1);
+    #1000.0;
+    read_register(REG_BIST_RESULT, value);
+    if (!value[BIST_REFUSED] || value[BIST_RUNNING] || !value[BIST_DONE]) begin
+      fail($sformatf("BIST start during %s: BIST_RESULT %04h, expected refused with the last result kept",
+                     phase, value));
+    end else begin
+      note($sformatf("BIST start refused during %s", phase));
+    end
+  endtask
+
+  // BAD INPUT
+  task automatic test_badinput();
+    logic [15:0] value;
+    int          received;
+
+    power_up();
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+
+    // Symbols before any ch_sof, a frame cut short, two one-symbol frames,
+    // then frame 0 with random gaps and ch_sof in the gaps
+    u_source.send_noise(50, 1'b0, 1'b0);
+    u_source.send_part(0, 0, 1000, 1'b1, 0, 1'b0);
+    u_source.send_part(0, 0, 1, 1'b1, 0, 1'b0);
+    u_source.send_part(0, 0, 1, 1'b1, 0, 1'b0);
+    send_expected(0, SIX_ITERATIONS, 40, 1'b1);
+    u_source.send_noise(40, 1'b0, 1'b0);
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd3, "LOST_FRAMES after three restarts");
+    check_register(REG_IRQ_STATUS, 16'h0001 << IRQ_SHORT_FRAME, 16'h0001 << IRQ_SHORT_FRAME,
+                   "IRQ_STATUS.SHORT_FRAME after restarts");
+
+    // Frame 4 fails its CRC and frame 5 follows at once
+    send_expected(4, SIX_ITERATIONS, 0, 1'b0);
+    send_expected(5, SIX_ITERATIONS, 0, 1'b0);
+    wait_frames(received + 2, 10000, "frames 0 and 4");
+    check_register(REG_CRC_ERRORS, 16'hFFFF, 16'd1, "CRC_ERRORS after frame 4");
+    check_register(REG_IRQ_STATUS, 16'h0001 << IRQ_CRC_ERROR, 16'h0001 << IRQ_CRC_ERROR,
+                   "IRQ_STATUS.CRC_ERROR after frame 4");
+
+    // Overrun: frame 1 decodes while frame 2 arrives at twice the channel
+    // rate and waits, so no buffer is free for frame 3. The rate is above
+    // the channel clock's, because at 28.8 MHz a frame takes longer to
+    // arrive than a decode and its output.
+    send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+    wait_frames(received + 3, 30000, "frame 5");
+    u_source.drive_delay_ns = 3.0;
+    ch_half_ns = clk_period_ns;
+    send_expected(2, SIX_ITERATIONS, 0, 1'b0);
+    fork
+      u_source.send_part(3, 0, 200, 1'b1, 0, 1'b0);
+      check_register(REG_STATUS, 16'h0006, 16'h0006, "STATUS when frame 3 arrives: one decoding, one waiting");
+    join
+    ch_half_ns = 17.364;
+    u_source.drive_delay_ns = 9.0;
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd4, "LOST_FRAMES after the overrun");
+    check_register(REG_IRQ_STATUS, 16'h0001 << IRQ_LOST, 16'h0001 << IRQ_LOST, "IRQ_STATUS.LOST after the overrun");
+
+    // Once frame 1 has left, a buffer is free again
+    wait_frames(received + 4, 30000, "frame 1");
+    send_expected(3, SIX_ITERATIONS, 0, 1'b0);
+    wait_frames(received + 6, 60000, "frames 2 and 3 after the overrun");
+
+    check_register(REG_FRAMES, 16'hFFFF, 16'd6, "FRAMES at the end");
+    check_register(REG_CRC_ERRORS, 16'hFFFF, 16'd1, "CRC_ERRORS at the end");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd4, "LOST_FRAMES at the end");
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h000F, "IRQ_STATUS at the end");
+    read_register(REG_DECODE_CYCLES, value);
+    note($sformatf("DECODE_CYCLES %0d for frame 3", value));
+  endtask
+
+  // ITERATIONS
+  task automatic test_iterations();
+    logic [15:0] value;
+    int          received;
+
+    power_up();
+    u_spi.write(REG_CTRL, CTRL_ON_ONE);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_ONE, "CTRL with one iteration");
+    u_spi.write(REG_CTRL, 16'h0001);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_ONE, "CTRL after writing ITERATIONS 0");
+    u_spi.write(REG_CTRL, 16'h000F);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_ONE, "CTRL after writing ITERATIONS 7");
+    received = u_monitor.frames_received;
+
+    // Six iterations are written during frame 1's capture, after frame 0's
+    // decoding started, so they apply from frame 1's decoding on.
+    fork
+      begin
+        send_expected(0, ONE_ITERATION, 0, 1'b0);
+        send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(2, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+    wait_frames(received + 1, 45000, "frame 0 at one iteration");
+    read_register(REG_DECODE_CYCLES, value);
+    note($sformatf("DECODE_CYCLES %0d at one iteration", value));
+    wait_symbol(4000, cycles_ns(40000));
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_SIX, "CTRL after writing six iterations");
+
+    // ENABLE cleared during frame 2 stops the next ch_sof only.
+    wait_symbol(4000, cycles_ns(40000));
+    u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+    `BENCH_WAIT(u_source.busy == 1'b0, cycles_ns(40000), "frame 2 not sent")
+    u_source.send_part(3, 0, 500, 1'b1, 0, 1'b0);
+    wait_frames(received + 3, 40000, "frame 2 at six iterations");
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a ch_sof with ENABLE 0");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after a ch_sof with ENABLE 0");
+    check_register(REG_FRAMES, 16'hFFFF, 16'd3, "FRAMES at the end");
+  endtask
+
+endmodule
