@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-read_db $build_dir/5_1_gplace.odb
+read_db $build_dir/5_1_stitch.odb
 source $flow_dir/load_kit.tcl
 read_sdc $constraint_dir/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]

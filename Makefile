@@ -1,0 +1,183 @@
+# SETTINGS
+BUILD ?= build/navelwort
+THREADS ?= 4
+DEPTH ?=
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# A DEPTH trial synthesizes a copy of the RTL with another RELIABILITY_DEPTH
+# into its own folder. Later stages always build from the committed default.
+ifneq ($(DEPTH),)
+  ifneq ($(filter-out synth,$(or $(MAKECMDGOALS),place)),)
+    $(error DEPTH is for synthesis trials only, as in 'make synth DEPTH=40')
+  endif
+  BUILD := build/synth/depth_$(DEPTH)
+endif
+
+export BUILD THREADS DEPTH
+
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+CONFIG := signoff/navelwort.toml
+
+# INPUTS
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_SETUP := flow/settings.tcl flow/load_kit.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+SCAN_SCRIPT := $(firstword $(wildcard flow/scan_replace.tcl flow/scan_replace.py))
+
+# A stage reruns when the content of its inputs changes. Each stamp holds
+# their checksums and is rewritten only when those differ, so its date moves
+# only then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# These lines in a stage's log stop the flow: names in the SDC that match
+# nothing, and supply pins left off their nets.
+STOP_LINES := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+STOP_LINES := $(STOP_LINES)|\[WARNING (PDN|ODB)-[0-9]+\] .*([Uu]nconnected|not connected)
+
+define check_log
+	@if grep -nE '$(STOP_LINES)' $(1) >&2; then echo "$(1): the flow stops on the lines above" >&2; exit 1; fi
+endef
+
+# An OpenROAD stage: its script, its log name.
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(2): $(1)"
+	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log >&2; echo "$(2) failed, see $(LOGS)/$(2).log" >&2; exit 1; }
+	$(call check_log,$(LOGS)/$(2).log)
+endef
+
+.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x signoff cts route fill gds final clean FORCE
+
+place: report
+
+# 1 SYNTHESIS
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,design.json $(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "synth: flow/synth.tcl"
+	@yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null || { grep -E 'ERROR|rror:' $(LOGS)/1_synth.log | head -n 20 >&2; exit 1; }
+	@sed -n '/^logic cells/,$$p' $(REPORTS)/synth_stat.txt
+
+synth: $(BUILD)/1_synth.v
+
+# 2 FLOORPLAN
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(wildcard flow/floorplan.tcl flow/floorplan.py))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call openroad_stage,flow/floorplan.tcl,2_floorplan)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# 3 SCAN FLOPS
+$(STAMPS)/scan.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(SCAN_SCRIPT))
+
+$(BUILD)/3_scan.odb: $(STAMPS)/scan.sha
+	@test -n "$(SCAN_SCRIPT)" || { echo "no flow/scan_replace.tcl or flow/scan_replace.py" >&2; exit 1; }
+ifeq ($(suffix $(SCAN_SCRIPT)),.py)
+	@mkdir -p $(LOGS)
+	@echo "3_scan: $(SCAN_SCRIPT)"
+	@openroad -python -exit -no_splash $(SCAN_SCRIPT) > $(LOGS)/3_scan.log 2>&1 || { tail -n 30 $(LOGS)/3_scan.log >&2; exit 1; }
+	$(call check_log,$(LOGS)/3_scan.log)
+else
+	$(call openroad_stage,$(SCAN_SCRIPT),3_scan)
+endif
+
+scan: $(BUILD)/3_scan.odb
+
+# 4 POWER GRID
+$(STAMPS)/pdn.sha: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/pdn.tcl)
+
+$(BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha
+	$(call openroad_stage,flow/pdn.tcl,4_pdn)
+
+pdn: $(BUILD)/4_pdn.odb
+
+# 5 PLACEMENT
+$(STAMPS)/gplace.sha: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/global_place.tcl)
+
+$(BUILD)/5_1_gplace.odb: $(STAMPS)/gplace.sha
+	$(call openroad_stage,flow/global_place.tcl,5_1_gplace)
+
+gplace: $(BUILD)/5_1_gplace.odb
+
+# 5 SCAN STITCHING
+# Chains are ordered from the global placement, before legalization.
+$(STAMPS)/stitch.sha: $(BUILD)/5_1_gplace.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/settings.tcl design.json flow/scan_stitch.py)
+
+$(BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "5_1_stitch: flow/scan_stitch.py"
+	@IN_DB=$(BUILD)/5_1_gplace.odb OUT_DB=$@ openroad -python -exit -no_splash flow/scan_stitch.py > $(LOGS)/5_1_stitch.log 2>&1 || { tail -n 30 $(LOGS)/5_1_stitch.log >&2; echo "5_1_stitch failed, see $(LOGS)/5_1_stitch.log" >&2; exit 1; }
+
+stitch: $(BUILD)/5_1_stitch.odb
+
+$(STAMPS)/dplace.sha: $(BUILD)/5_1_stitch.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/detail_place.tcl)
+
+$(BUILD)/5_2_dplace.odb: $(STAMPS)/dplace.sha
+	$(call openroad_stage,flow/detail_place.tcl,5_2_dplace)
+
+dplace: $(BUILD)/5_2_dplace.odb
+
+# 6 PLACED TIMING
+$(STAMPS)/report.sha: $(BUILD)/5_2_dplace.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/report_place.tcl)
+
+$(STAMPS)/report.done: $(STAMPS)/report.sha
+	$(call openroad_stage,flow/report_place.tcl,6_report)
+	@touch $@
+
+report: $(STAMPS)/report.done
+
+# LATER STAGES
+cts route fill gds final signoff:
+	@echo "make $@: this stage is not written yet; the flow ends at 'make place'" >&2
+	@exit 1
+
+# CHECKS
+early: $(BUILD)/5_1_gplace.odb
+	signoff run $(CONFIG) --early $(BUILD)/5_1_gplace.odb
+
+check-floorplan: $(BUILD)/5_2_dplace.odb
+	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/5_2_dplace.odb
+
+check-scan: $(BUILD)/5_2_dplace.odb
+	openroad -python -exit -no_splash checks/scan_chains.py $(BUILD)/5_2_dplace.odb --report $(REPORTS)/scan_chains.txt --json $(REPORTS)/scan_chains.json
+	python3 checks/scan_shift/run.py $(BUILD)/5_2_dplace.odb
+
+check-x: $(BUILD)/5_2_dplace.odb
+	python3 checks/xcheck/run.py $(BUILD)/5_2_dplace.odb
+
+# The early run judges the globally placed database. Detailed placement
+# follows only for its check_placement and for the floorplan check, since it
+# takes seconds.
+ci:
+	signoff lock
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

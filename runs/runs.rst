@@ -1,0 +1,55 @@
+Runs
+====
+
+One line per run that reached a stage worth recording. Timing is at the slow
+corner unless stated. Area is standard-cell area without pads and macros, in
+mm2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL / flow
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001 first synthesis, depth 32
+     - working tree before 290c3c5
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.643
+   * - 001 trials, depth 28 and 30
+     - working tree before 290c3c5
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 002 trial netlist placed, depth 30
+     - 290c3c5 / 4b4369d
+     - detailed placement, ideal clocks
+     - +0.991 (func)
+     - 0
+     - -0.667 (func)
+     - 0 (trial global route)
+     - -
+     - 0.767
+   * - 003 placed with scan chains stitched
+     - 290c3c5 / commit of record 003
+     - detailed placement, ideal clocks
+     - +0.991 (func)
+     - 0
+     - -0.666 (func)
+     - -
+     - -
+     - -

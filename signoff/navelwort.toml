@@ -1,0 +1,116 @@
+include = "signoff/navelwort.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/navelwort/1_synth.v"
+odb = "build/navelwort/6_final.odb"
+gds = "build/navelwort/6_final.gds"
+
+# PAD VIEWS
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_out_crc_ok/pad",
+        "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load lies above the 16 mA pad's Liberty capacitance limit (2.1 to 2.2 pF at the slow corner) and inside its delay tables, which reach 15 pF"
+
+# ASYNCHRONOUS INPUTS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "SPI pins sampled in clk through two-stage synchronizers"
+
+# CHANNEL INPUT
+# The pins are registered in ch_clk and cross to clk through the symbol FIFO.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_symbol_fifo.wr_gray*", "u_core.u_capture.u_symbol_fifo.rd_gray*"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_symbol_fifo.storage*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# BIST HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.u_request.bist_req*", "u_core.u_mbist.bist_ack*"]
+reason = "four-phase request and acknowledge between tck and clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.bist_result*"]
+reason = "BIST result bits, which change only at the start and end of a run, each through its own synchronizer into tck"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each of clk, ch_clk and tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives every reset pin directly"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TAP reset as IEEE 1149.1 has it, released while TMS is held high so that no TAP register changes at the release"
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; transparent while the launching clock is low"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the scan ports are tied off in the RTL until then"
+
+# POWER
+[power]
+workload = "test=workload"
