@@ -28,7 +28,16 @@ FRAMES = (
     Frame("frame_3", payload_seed=1003, noise_seed=2003, ebn0_db=2.6, crc_ok=True),
     Frame("frame_4", payload_seed=1004, noise_seed=2004, ebn0_db=1.0, crc_ok=False),
     Frame("frame_5", payload_seed=1000, noise_seed=2005, ebn0_db=2.6, crc_ok=True),
+    # At 2.0 dB the decoder has not converged after six iterations, so its
+    # decisions follow small errors in the reliabilities. The noise seed was
+    # picked from 2006 to 2205 for a frame whose output after two to six
+    # iterations changes when one line stage of one engine takes a wrong
+    # minimum.
+    Frame("frame_6", payload_seed=1006, noise_seed=2075, ebn0_db=2.0, crc_ok=False),
 )
+
+# Expected outputs besides six iterations, each decoded from banks of zeros.
+SHORT_RUNS = (1, 3)
 
 
 def frame(name):
@@ -93,13 +102,14 @@ def main(argv=None):
 
         result = sccc.Decoder(config, banks).decode(soft, iterations=6)
         write_out(args.out / ("%s.out.hex" % entry.name), result)
-        single = sccc.Decoder(config, sccc.ExtrinsicBanks(fill=0)).decode(soft, iterations=1)
-        write_out(args.out / ("%s.it1.out.hex" % entry.name), single)
+        for iterations in SHORT_RUNS:
+            short = sccc.Decoder(config, sccc.ExtrinsicBanks(fill=0)).decode(soft, iterations=iterations)
+            write_out(args.out / ("%s.it%d.out.hex" % (entry.name, iterations)), short)
+            if short.bits != result.ml_bits[iterations - 1]:
+                failures.append("%s: ITERATIONS = %d output differs from outer pass %d" % (entry.name, iterations, iterations))
 
         counts = [errors(bits, u) for bits in result.ml_bits]
         print("%-8s %6.2f dB  %s  crc_ok=%d" % (entry.name, entry.ebn0_db, " ".join("%5d" % n for n in counts), result.crc_ok))
-        if single.bits != result.ml_bits[0]:
-            failures.append("%s: ITERATIONS = 1 output differs from the first outer pass" % entry.name)
         if result.crc_ok != entry.crc_ok:
             failures.append("%s: crc_ok is %d, expected %d" % (entry.name, result.crc_ok, entry.crc_ok))
         if entry.crc_ok and result.bits != u:

@@ -22,9 +22,10 @@ package bench_pkg;
   localparam logic [15:0] CTRL_RESET   = 16'h000C;
 
   // CTRL values: ENABLE in bit 0, ITERATIONS in bits 3:1
-  localparam logic [15:0] CTRL_ON_SIX  = 16'h000D;
-  localparam logic [15:0] CTRL_OFF_SIX = 16'h000C;
-  localparam logic [15:0] CTRL_ON_ONE  = 16'h0003;
+  localparam logic [15:0] CTRL_ON_SIX   = 16'h000D;
+  localparam logic [15:0] CTRL_OFF_SIX  = 16'h000C;
+  localparam logic [15:0] CTRL_ON_ONE   = 16'h0003;
+  localparam logic [15:0] CTRL_ON_THREE = 16'h0007;
 
   localparam int STATUS_CAPTURE = 0;
   localparam int STATUS_WAITING = 1;
@@ -52,11 +53,13 @@ package bench_pkg;
   localparam logic [31:0] IDCODE_VALUE   = 32'h15CCC001;
 
   // FRAMES
-  localparam int FRAME_SYMBOLS = 8192;
-  localparam int FRAME_BYTES   = 512;
-  localparam int FRAME_FILES   = 6;
-  localparam int SIX_ITERATIONS = 0;
-  localparam int ONE_ITERATION  = 1;
+  localparam int FRAME_SYMBOLS    = 8192;
+  localparam int FRAME_BYTES      = 512;
+  localparam int FRAME_FILES      = 7;
+  localparam int SIX_ITERATIONS   = 0;    // expected-output variants
+  localparam int ONE_ITERATION    = 1;
+  localparam int THREE_ITERATIONS = 2;
+  localparam int VARIANTS         = 3;
 
   // LIMITS
   localparam int DECODE_LIMIT_CYCLES  = 24000;

@@ -173,7 +173,7 @@ module navelwort_tb;
       "tap":        watchdog_us = 600.0;
       "bist":       watchdog_us = 3000.0;
       "badinput":   watchdog_us = 4000.0;
-      "iterations": watchdog_us = 2500.0;
+      "iterations": watchdog_us = 4000.0;
       default: begin
         fail($sformatf("unknown run +test=%s", test_name));
         watchdog_us = 1.0;
@@ -1132,7 +1132,31 @@ module navelwort_tb;
     wait_frames(received + 3, 40000, "frame 2 at six iterations");
     check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a ch_sof with ENABLE 0");
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after a ch_sof with ENABLE 0");
-    check_register(REG_FRAMES, 16'hFFFF, 16'd3, "FRAMES at the end");
+    check_register(REG_FRAMES, 16'hFFFF, 16'd3, "FRAMES after frame 2");
+
+    // Frame 6 at three iterations and then at six. It is a weak frame at
+    // 2.0 dB whose decisions follow every reliability of the passes before.
+    // Six iterations are written once the first copy has left, while the
+    // second copy is still arriving.
+    u_spi.write(REG_CTRL, CTRL_ON_THREE);
+    check_register(REG_CTRL, 16'hFFFF, CTRL_ON_THREE, "CTRL with three iterations");
+    fork
+      begin
+        send_expected(6, THREE_ITERATIONS, 0, 1'b0);
+        send_expected(6, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+    wait_frames(received + 4, 50000, "frame 6 at three iterations");
+    read_register(REG_DECODE_CYCLES, value);
+    note($sformatf("DECODE_CYCLES %0d at three iterations", value));
+    if (!u_source.busy) begin
+      fail("second copy of frame 6 not arriving when its six iterations are written");
+    end
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    wait_frames(received + 5, 60000, "frame 6 at six iterations");
+
+    check_register(REG_FRAMES, 16'hFFFF, 16'd5, "FRAMES at the end");
+    check_register(REG_CRC_ERRORS, 16'hFFFF, 16'd3, "CRC_ERRORS after frame 0 at one iteration and both copies of frame 6");
   endtask
 
 endmodule

@@ -23,7 +23,7 @@ module output_monitor (
   // EXPECTED BYTES
   // Entry (variant * FRAME_FILES + frame) * FILE_LINES + n, where line 512
   // holds out_crc_ok. 9'h1FF marks a line that the file did not provide.
-  logic [8:0] expected_bytes [2 * FRAME_FILES * FILE_LINES];
+  logic [8:0] expected_bytes [VARIANTS * FRAME_FILES * FILE_LINES];
 
   task automatic load_vectors();
     string name;
@@ -31,13 +31,17 @@ module output_monitor (
     int    handle;
     int    base;
 
-    for (int index = 0; index < 2 * FRAME_FILES * FILE_LINES; index++) begin
+    for (int index = 0; index < VARIANTS * FRAME_FILES * FILE_LINES; index++) begin
       expected_bytes[index] = 9'h1FF;
     end
 
-    for (int variant = 0; variant < 2; variant++) begin
+    for (int variant = 0; variant < VARIANTS; variant++) begin
       for (int frame = 0; frame < FRAME_FILES; frame++) begin
-        suffix = variant == ONE_ITERATION ? ".it1.out.hex" : ".out.hex";
+        case (variant)
+          ONE_ITERATION:    suffix = ".it1.out.hex";
+          THREE_ITERATIONS: suffix = ".it3.out.hex";
+          default:          suffix = ".out.hex";
+        endcase
         name = $sformatf("tests/cases/frame_%0d%s", frame, suffix);
         base = (variant * FRAME_FILES + frame) * FILE_LINES;
         handle = $fopen(name, "r");
@@ -87,8 +91,11 @@ module output_monitor (
     if (code < 0) begin
       return "unexpected frame";
     end
-    if (code >= FRAME_FILES) begin
+    if (code / FRAME_FILES == ONE_ITERATION) begin
       return $sformatf("frame %0d (one iteration)", code % FRAME_FILES);
+    end
+    if (code / FRAME_FILES == THREE_ITERATIONS) begin
+      return $sformatf("frame %0d (three iterations)", code % FRAME_FILES);
     end
     return $sformatf("frame %0d", code);
   endfunction
