@@ -52,6 +52,7 @@
       "+test=spi",
       "+test=tap",
       "+test=bist",
+      "+test=bist_fault +sram_fault_2p_256x32=port_a_bit5 +sram_fault_2p_512x32=port_b_bit17",
       "+test=badinput",
       "+test=iterations"
     ]

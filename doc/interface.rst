@@ -305,6 +305,9 @@ clears ``BIST_RESULT``, sets ``running``, and March C- then runs on all ten
 macros (through port A and then port B of each two-port macro), about 10,300
 ``clk`` cycles. At the end ``running`` falls, ``done`` rises with the fail
 flags, and ``IRQ_STATUS.BIST_DONE`` is set. The macros' contents are lost.
+A macro's fail bit is set when any read of the run, through either port of a
+two-port macro, returns a word other than the one that March C- last wrote
+there.
 
 Resets
 ------

@@ -286,6 +286,9 @@ Verification plan
      - ``tap`` run
    * - BIST through the TAP, refused and aborted starts
      - ``bist`` run, and the BIST run on the final netlist
+   * - BIST finds a defect through each port of each macro type
+     - ``bist_fault`` run, with macro models that hold one read-data bit at
+       0 when a plusarg asks for it
    * - Bank contention, same-word read and write, BIST_EN idle cycles, both
        macro ports on one word
      - assertions in the RTL, active in every run

@@ -44,6 +44,11 @@ package bench_pkg;
   localparam int BIST_ABORTED = 12;
   localparam int BIST_RUNNING = 13;
 
+  // BIST_RESULT fail bits by macro type
+  localparam logic [9:0] SURVIVOR_MACROS  = 10'h00F;
+  localparam logic [9:0] EXTRINSIC_MACROS = 10'h0F0;
+  localparam logic [9:0] CHANNEL_MACROS   = 10'h300;
+
   // TAP
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;

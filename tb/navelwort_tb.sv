@@ -172,6 +172,7 @@ module navelwort_tb;
       "spi":        watchdog_us = 3000.0;
       "tap":        watchdog_us = 600.0;
       "bist":       watchdog_us = 3000.0;
+      "bist_fault": watchdog_us = 300.0;
       "badinput":   watchdog_us = 4000.0;
       "iterations": watchdog_us = 4000.0;
       default: begin
@@ -186,6 +187,7 @@ module navelwort_tb;
       "spi":        test_spi();
       "tap":        test_tap();
       "bist":       test_bist();
+      "bist_fault": test_bist_fault();
       "badinput":   test_badinput();
       "iterations": test_iterations();
       default: ;
@@ -1032,6 +1034,47 @@ module navelwort_tb;
     end else begin
       note($sformatf("BIST start refused during %s", phase));
     end
+  endtask
+
+  // BIST WITH A STUCK BIT
+  // The SRAM models hold one DOUT bit at 0 in every macro of each type named
+  // by a +sram_fault_* plusarg, so exactly those types' fail bits must rise.
+  task automatic test_bist_fault();
+    logic [15:0] value;
+    logic [15:0] expected;
+    logic [9:0]  faulty;
+    string       setting;
+    real         request_time;
+
+    faulty = '0;
+    if ($value$plusargs("sram_fault_2p_256x32=%s", setting)) begin
+      faulty |= SURVIVOR_MACROS;
+    end
+    if ($value$plusargs("sram_fault_2p_512x32=%s", setting)) begin
+      faulty |= EXTRINSIC_MACROS;
+    end
+    if ($value$plusargs("sram_fault_1p_512x64=%s", setting)) begin
+      faulty |= CHANNEL_MACROS;
+    end
+    if (faulty == '0) begin
+      fail("no +sram_fault_* plusarg names a macro type to break");
+    end
+    expected = {6'd0, faulty} | (16'h0001 << BIST_DONE);
+
+    power_up();
+    u_tap.request_bist(1'b1);
+    request_time = u_tap.update_dr_time;
+    u_tap.load_ir(IR_BIST_STATUS);
+    value = '0;
+    while (!value[BIST_DONE] && $realtime < request_time + cycles_ns(15000)) begin
+      u_tap.read_bist_status(1'b0, value);
+    end
+    note($sformatf("BIST with stuck bits: BIST_STATUS %04h, expected %04h", value, expected));
+    if (value !== expected) begin
+      fail($sformatf("BIST_STATUS %04h after a run with stuck bits, expected %04h", value, expected));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, expected, "BIST_RESULT after a run with stuck bits");
+    check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a run with stuck bits");
   endtask
 
   // BAD INPUT
