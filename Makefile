@@ -55,11 +55,11 @@ endef
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "$(2): $(1)"
-	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log >&2; echo "$(2) failed, see $(LOGS)/$(2).log" >&2; exit 1; }
+	@$(3) $(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log >&2; echo "$(2) failed, see $(LOGS)/$(2).log" >&2; exit 1; }
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x signoff cts route fill gds final clean FORCE
+.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route final gds signoff check-floorplan-final check-scan-final check-x-final check-keepout picture clean FORCE
 
 place: report
 
@@ -149,10 +149,66 @@ $(STAMPS)/report.done: $(STAMPS)/report.sha
 
 report: $(STAMPS)/report.done
 
-# LATER STAGES
-cts route fill gds final signoff:
-	@echo "make $@: this stage is not written yet; the flow ends at 'make place'" >&2
-	@exit 1
+# 7 CLOCK TREES AND REPAIR
+$(STAMPS)/cts.sha: $(BUILD)/5_2_dplace.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/cts.tcl)
+
+$(BUILD)/6_1_cts.odb: $(STAMPS)/cts.sha
+	$(call openroad_stage,flow/cts.tcl,6_1_cts)
+
+cts: $(BUILD)/6_1_cts.odb
+
+# 8 ROUTING
+$(STAMPS)/grt.sha: $(BUILD)/6_1_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/route.tcl)
+
+$(BUILD)/6_2_grt.odb: $(STAMPS)/grt.sha
+	$(call openroad_stage,flow/route.tcl,6_2_grt,ROUTE_STEP=global)
+
+$(STAMPS)/drt.sha: $(BUILD)/6_2_grt.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/route.tcl)
+
+$(BUILD)/6_3_route.odb: $(STAMPS)/drt.sha
+	$(call openroad_stage,flow/route.tcl,6_3_route,ROUTE_STEP=detail)
+
+route: $(BUILD)/6_3_route.odb
+
+# 9 FILL, FINAL DATABASE AND GDS
+$(STAMPS)/final.sha: $(BUILD)/6_3_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha
+	$(call openroad_stage,flow/finish.tcl,6_final)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/settings.tcl
+	@echo "6_gds: flow/gds.py"
+	@klayout -n sg13g2 -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 30 $(LOGS)/6_gds.log >&2; echo "6_gds failed, see $(LOGS)/6_gds.log" >&2; exit 1; }
+
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+# 10 SIGN-OFF
+# The whole sign-off run, then the project's own checks on the final layout.
+signoff: $(BUILD)/6_final.gds
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) check-floorplan-final check-scan-final check-x-final check-keepout
+
+# The monitor keep-out must hold no shape below TopMetal1 in the filled GDS.
+check-keepout: $(BUILD)/6_final.gds
+	$${PYTHON_EXE:-python3} checks/keepout_gds.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
+
+check-floorplan-final: $(BUILD)/6_final.odb
+	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb
+
+check-scan-final: $(BUILD)/6_final.odb
+	openroad -python -exit -no_splash checks/scan_chains.py $(BUILD)/6_final.odb --report $(REPORTS)/scan_chains_final.txt --json $(REPORTS)/scan_chains_final.json
+	python3 checks/scan_shift/run.py $(BUILD)/6_final.v
+
+check-x-final: $(BUILD)/6_final.odb
+	python3 checks/xcheck/run.py $(BUILD)/6_final.v
+
+picture: $(BUILD)/5_2_dplace.odb
+	klayout -zz -r flow/picture.py
 
 # CHECKS
 early: $(BUILD)/5_1_gplace.odb

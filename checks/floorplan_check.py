@@ -96,12 +96,17 @@ for inst in block.getInsts():
     centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
     if inst.getMaster().isBlock() or inst.getMaster().isPad():
         continue
-    if keepout[0] < centre[0] < keepout[2] and keepout[1] < centre[1] < keepout[3]:
-        fail(f"instance {inst.getName()} lies in the keep-out")
+    if overlaps(box, keepout):
+        fail(f"instance {inst.getName()} reaches into the keep-out")
 for row in block.getRows():
     if overlaps(row_box(row), keepout):
         fail(f"row {row.getName()} reaches into the keep-out")
-if not any(box_of(blockage.getBBox()) == keepout and not blockage.isSoft() for blockage in block.getBlockages()):
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+if not any(covers(box_of(blockage.getBBox()), keepout) and not blockage.isSoft()
+           for blockage in block.getBlockages()):
     fail("the keep-out has no placement blockage")
 blocked = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
            if box_of(obstruction.getBBox()) == keepout}

@@ -123,9 +123,13 @@ def cut_rows(x1, y1, x2, y2, keep_every=0):
 
 # KEEP-OUT
 # Its rows go, so that neither cells nor the followpins reach it.
+# Cells stand a margin off its edges, because a cell's n-well reaches past
+# its boundary and must not enter the square.
 keepout_box = (core_x1, core_y1, core_x1 + keepout, core_y1 + keepout)
-cut_rows(*keepout_box)
-odb.dbBlockage_create(block, *keepout_box)
+margin = to_dbu(number("keepout_margin"))
+cell_free_box = (core_x1, core_y1, core_x1 + keepout + margin, core_y1 + keepout + margin)
+cut_rows(*cell_free_box)
+odb.dbBlockage_create(block, *cell_free_box)
 for name in words("keepout_layers"):
     odb.dbObstruction_create(block, db_tech.findLayer(name), *keepout_box)
 

@@ -93,6 +93,22 @@ place_bondpad -bond $bondpad_master -offset [list [expr {($pad_width - $bondpad_
 remove_io_rows
 place_io_terminals */pad
 
+# The port shapes go on Metal5, the highest signal layer, where the bond pad
+# and the pad cell's pin also have metal. On TopMetal2 they would count as
+# signal wiring on a supply layer.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    $moved setPlacementStatus FIRM
+    foreach rect $boxes {
+      odb::dbBox_create $moved $port_layer {*}$rect
+    }
+  }
+}
+
 write_db $build_dir/2_1_pads.odb
 
 # MACROS, KEEP-OUT, CHANNELS AND REGIONS

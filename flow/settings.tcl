@@ -95,6 +95,7 @@ set macro_halo 10.0
 set pin_channel 40.0
 set pin_channel_row_step 3   ;# one row kept in three along a pin edge
 set keepout_size 250.0
+set keepout_margin 2.0      ;# cells stay this far off the keep-out's edges
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set utilization_target 52.0
 

@@ -88,7 +88,16 @@ check -assert
 setattr -set keep 1 t:sg13g2_IOPad* t:RM_IHPSG13_*
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc
+# Each BIST collar captures the broadcast in registers beside its own macro.
+# Those ten copies are equal, and opt_merge would fold them into one flop that
+# drives every macro across the die, so they are kept before optimization.
+synth -top $top -flatten -noabc -run :coarse
+yosys proc
+yosys flatten
+yosys select -set collar_flops {*}{w:$driver$*u_collar.op_* w:$driver$*u_collar.mode_request w:*u_collar.op_* w:*u_collar.mode_request %u %u %u %ci1 t:$*dff* %i}
+yosys select -assert-count 60 @collar_flops
+yosys setattr -set keep 1 @collar_flops
+synth -top $top -flatten -noabc -run coarse:
 splitnets
 yosys rename -wire t:\$_*DFF*
 

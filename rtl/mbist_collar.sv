@@ -49,13 +49,16 @@ module mbist_collar #(
 );
 
   // BROADCAST CAPTURE
+  // Every collar keeps its own copy of these registers beside its macro.
+  // Without keep, synthesis merges the ten equal copies into one, which then
+  // drives all ten macros across the die in one cycle.
 
-  logic       mode_request;
-  logic       op_port_b;
-  logic       op_read;
-  logic       op_write;
-  logic       op_data;
-  logic [8:0] op_addr;
+  (* keep *) logic       mode_request;
+  (* keep *) logic       op_port_b;
+  (* keep *) logic       op_read;
+  (* keep *) logic       op_write;
+  (* keep *) logic       op_data;
+  (* keep *) logic [8:0] op_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
