@@ -53,3 +53,12 @@ mm2. A dash means the stage did not produce the figure.
      - -
      - -
      - -
+   * - 004 first routed layout, whole sign-off
+     - 290c3c5 / flow before 9637f48
+     - GDS, sign-off run
+     - -1.864 (func)
+     - -24.03
+     - -0.164 (func, fast); -1.375 (capture)
+     - 0
+     - 45 (density only)
+     - 0.863
