@@ -144,7 +144,9 @@ Second review
      - high
      - Fill is kept out of the square on every layer below TopMetal1, and
        the final GDS is checked for shapes there.
-     - check of the filled GDS (with the GDS stage)
+     - ``checks/keepout_gds.py`` on the filled GDS (``make check-keepout``);
+       it found filler-cell n-wells 0.16 um inside the square in the first
+       routed layout, and cells now stand 2 um off its edges
    * - S4. With a synchronized ``trst_n`` release the TAP misses its first
        two TCK edges, so TMS = 0,1,1,0,0 ends in Run-Test/Idle instead of
        Shift-IR.
@@ -159,4 +161,6 @@ Second review
      - medium
      - Power for the drop check is taken from the first inner pass to the
        last outer pass of a frame, and for BIST only while March C- runs.
-     - power workloads with their windows (with the sign-off power run)
+     - not built yet: the sign-off power run still takes the whole
+       ``workload`` run, and the BIST workload and the comparison script
+       are still to be written
