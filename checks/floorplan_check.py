@@ -130,7 +130,29 @@ for net in block.getNets():
                      f"at ({um(shape.xMin()):.2f}, {um(shape.yMin()):.2f})")
                 break
     wire = net.getWire()
-    if wire is not None and not net.isSpecial() and overlaps(box_of(wire.getBBox()), keepout):
+    if wire is None or net.isSpecial():
+        continue
+    # Each segment runs between consecutive points of one path; its box is
+    # widened by a track so that a wire along the edge counts too.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    crossing = False
+    while not crossing:
+        opcode = decoder.next()
+        if opcode == decoder.END_DECODE:
+            break
+        if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            previous = None
+        elif opcode in (decoder.POINT, decoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            if previous is not None:
+                half = 240
+                segment = (min(x, previous[0]) - half, min(y, previous[1]) - half,
+                           max(x, previous[0]) + half, max(y, previous[1]) + half)
+                crossing = overlaps(segment, keepout)
+            previous = (x, y)
+    if crossing:
         fail(f"signal net {net.getName()} is routed across the keep-out")
 
 # PADS

@@ -62,3 +62,12 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 45 (density only)
      - 0.863
+   * - 005 whole flow, stitched, sign-off without DRC and simulation
+     - 5551462
+     - GDS, sign-off run
+     - +0.730 (func)
+     - 0
+     - -0.268 (func, slow); -1.260 (capture)
+     - 0
+     - not run (004: 45, density)
+     - 0.907

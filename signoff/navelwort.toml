@@ -108,10 +108,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; transparent while the launching clock is low"
 
-[[retimed]]
-registers = ["u_core.u_agu.write_gap_q"]
-reason = "the write gap register has no reset and its low nine bits only ever load constants, since the gap step is 512; synthesis replaces those bits by the constants, which differ from the RTL only before a pass's first write"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,29 +12,35 @@ macros. The whole chip, with its 73-pad ring, is one sign-off level named
 
 ![Placed layout](doc/images/navelwort_placed.png)
 
-The design is **not signed off**. The flow ends at detailed placement with
-stitched scan chains; clock trees, routing, GDS and the full sign-off run are
-the next work, and every open item stands in `signoff/pending`.
+The design is **not signed off**. The flow runs to a GDS with seal ring and
+fill, and the latest layout (runs/005) meets setup in every mode and corner
+and passes LVS, equivalence, crossings, routing, antenna, grid and IR drop.
+Its misses are hold (a few engine paths in func, and the channel FIFO's
+crossing in the test modes), output-bus port skew, some slew and pad
+capacitance limits, the RTL comparison of one address register, and fill
+density in DRC. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 115.2 MHz, WNS >= 0 | +0.991 ns in func, placed, ideal clocks | runs/003 |
-| Hold | >= 0 at slow and fast | -0.666 ns at SRAM inputs, placed, ideal clocks (the clock tree's early SRAM branches are to cover it) | runs/003 |
+| Core clock, setup at the slow corner | 115.2 MHz, WNS >= 0 | +0.730 ns (func and bist), +2.126 ns (shift and capture), routed | runs/005 |
+| Hold | >= 0 at slow and fast, every mode | func -0.268 ns slow, -0.192 ns fast; capture -1.260 ns | runs/005 |
 | Decode time, six iterations | <= 24,000 cycles | 20,117 cycles | bench `workload`, commit 290c3c5 |
 | Last soft bit to last byte | <= 26,500 cycles | 22,186 cycles | bench `workload`, commit 290c3c5 |
-| Size | about 31,000 cells | 30,904 logic cells, 7,416 flops (depth 30) | runs/001, runs/002 |
-| Scan chains | 8, lengths within 1% | 8 x 927, 0% spread, 4 lockup latches | runs/003 |
-| Scan wire | < 5% of signal wire | 3.39% (estimate on placement) | runs/003 |
-| Utilization | 52% on the final database | 47.7% at placement (estimate) | runs/002 |
+| Size | about 31,000 cells | 31,066 logic cells, 7,567 flops (depth 30) | runs/001, runs/005 |
+| Scan chains | 8, lengths within 1% | 945 to 946 flops, 0.11% spread, 4 lockup latches; shift simulation passes on the final netlist | runs/005 |
+| Scan wire | < 5% of signal wire | 4.84% of routed signal wire | runs/005 |
+| Utilization | 52% on the final database | 51.0% (cells without fill, and macros, over the core less the keep-out) | runs/005 |
 | Die | square, 73 pads | 2,820 um square, 73 pads | runs/002 |
-| BIST run | passes on the final netlist | passes on RTL, 10,262 cycles; final netlist not yet built | bench `bist` |
-| Static IR drop | <= 2% per rail at 1.25 x the heavier workload | not measured yet | - |
+| BIST run | passes on the final netlist | passes on RTL (10,262 cycles) and in gate simulation of the first routed layout's netlist | bench `bist`, runs/004 |
+| Static IR drop | <= 1.6% per rail at the heavier workload's own power | 0.57% VDD, 0.35% VSS at the bench workload's average power; the decoding and BIST windows are not set yet | runs/005 |
 | Grid current density | < 70% of the DC limit | not measured yet | - |
-| Hold buffers | < 8% of cell area | not measured yet (no clock tree) | - |
-| Bench coverage | 90% lines and branches | 99.4% lines, 97.3% branches | signoff coverage, commit 290c3c5 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants, commit 290c3c5 |
+| Hold buffers | < 8% of cell area | 2.3% after the clock-tree stage of the first routed layout; no own script yet | runs/004 |
+| DRC, LVS | clean | LVS pass (runs/005); 45 DRC markers, all fill density (runs/004) | runs/004, runs/005 |
+| Monitor keep-out | no cells, routing or fill below TopMetal1 | none in the filled GDS | runs/005 |
+| Bench coverage | 90% lines and branches | 99.57% lines, 97.47% branches | signoff coverage, commit 416ec0a |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | signoff mutants, commit 416ec0a |
 
 ## Use
 
@@ -60,6 +66,9 @@ Other targets:
 |---|---|
 | `make synth` | synthesis, `build/navelwort/1_synth.v` and a cell count |
 | `make place` | floorplan, scan replacement, grid, placement, scan stitching, placed timing per mode |
+| `make gds` | clock trees, repair, routing, fill, final database, netlist and GDS |
+| `make signoff` | the whole sign-off run and the project's checks on the final layout |
+| `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
 | `make check-floorplan` | the placed design against the floorplan targets |
 | `make check-scan` | chain lengths, lockup latches, scan wire, and the scan shift simulation |
 | `make check-x` | four-state simulation: no control output unknown after reset |
