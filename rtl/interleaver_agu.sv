@@ -40,6 +40,15 @@ module interleaver_agu #(
     return 13'((longint'(F1) * x + longint'(F2) * x * x) % 8192);
   endfunction
 
+  function automatic int low_zeros(input logic [12:0] value);
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      if (value[bit_index]) begin
+        return bit_index;
+      end
+    end
+    return 12;
+  endfunction
+
   function automatic logic [12:0] gap(input longint x);
     return 13'((longint'(F1) + longint'(F2) * (2 * x + 1)) % 8192);
   endfunction
@@ -49,6 +58,7 @@ module interleaver_agu #(
   localparam logic [12:0] WRITE_POSITION = qpp(2048);
   localparam logic [12:0] WRITE_GAP      = gap(2048);
   localparam logic [12:0] GAP_STEP       = 13'((2 * F2) % 8192);
+  localparam logic [12:0] GAP_START      = WRITE_GAP + GAP_STEP;
   localparam logic [1:0]  SHIFT2         = 2'(F1);
   localparam logic [1:0]  SHIFT3         = 2'(2 * F1);
   localparam logic [1:0]  SHIFT0         = 2'(3 * F1);
@@ -117,11 +127,19 @@ module interleaver_agu #(
 
   // WRITE RECURSION
 
-  logic [12:0] write_position_q;
-  logic [12:0] write_gap_q;
-  logic [12:0] write_position;
-  logic        write_odd_q;
+  // The step leaves the gap's low bits at their start value, so only the
+  // bits above them are registered. Registers that only ever load a constant
+  // would be removed by synthesis and would then differ from the RTL before
+  // the first pass.
+  localparam int GAP_FIXED = low_zeros(GAP_STEP);
 
+  logic [12:0]          write_position_q;
+  logic [12:GAP_FIXED]  write_gap_q;
+  logic [12:0]          write_gap;
+  logic [12:0]          write_position;
+  logic                 write_odd_q;
+
+  assign write_gap = {write_gap_q, WRITE_GAP[GAP_FIXED-1:0]};
   assign write_position = write_start ? WRITE_POSITION : write_position_q;
 
   always_ff @(posedge clk) begin
@@ -135,10 +153,10 @@ module interleaver_agu #(
       end
     end else if (write_start) begin
       write_position_q <= WRITE_POSITION + WRITE_GAP;
-      write_gap_q <= WRITE_GAP + GAP_STEP;
+      write_gap_q <= GAP_START[12:GAP_FIXED];
     end else if (write_step) begin
-      write_position_q <= write_position_q + write_gap_q;
-      write_gap_q <= write_gap_q + GAP_STEP;
+      write_position_q <= write_position_q + write_gap;
+      write_gap_q <= write_gap_q + GAP_STEP[12:GAP_FIXED];
     end
   end
 
