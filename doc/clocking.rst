@@ -125,6 +125,36 @@ The register leaves of ``clk`` spread by about 2.6 ns at the slow corner.
 The spread should come down in a later pass, and the SRAM branch should then
 be brought back towards 0.8 ns.
 
+Repair on the routed database
+-----------------------------
+
+The flow repairs hold once more after detailed routing, in a scripted ECO
+stage (``flow/eco.tcl``, ``make eco``) that reads ``6_3_route.odb`` and
+writes ``6_4_eco.odb``. Earlier repairs see only the functional constraints
+with ``scan_en``, ``test_mode`` and the collars' BIST enables left free. In
+the test modes the tester drives all three clock pads at 25 MHz, so the
+channel FIFO's Gray pointers are timed into their synchronizers there, and
+only a repair that reads the test constraints sees those paths.
+
+- Parasitics are extracted in a separate OpenROAD session, because
+  extraction rewrites the routed wires that the detailed router reads
+  afterwards. The rules are nominal, so the slow scenes take the capacitance
+  times 1.12 and the fast ones times 0.88, as sign-off does.
+- Each of the four modes at the slow and the fast corner is a scene of its
+  own (``define_scene``, ``read_sdc -mode``), and one ``repair_timing -hold``
+  with a 0.05 ns margin sees all eight.
+- An output-bus register that the tree clocks more than 0.3 ns ahead of the
+  mean of the ``clk`` registers gets a clock buffer of its own, since port
+  budgets and port skew count from that mean.
+- A buffer whose output drives nothing is removed.
+- Only new cells move in legalization. Nets whose pins changed lose their
+  wires, the incremental global router routes them, and the detailed router
+  and up to three rounds of antenna repair finish them.
+
+We do not run ``repair_design`` in this stage. The new nets have no
+parasitics until they are routed, and a trial run built weak buffer trees on
+the reset net that missed recovery by 0.48 ns once routed.
+
 Reports
 -------
 

@@ -118,7 +118,7 @@ set out_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build_dir/6_1
 read_db $in_db
 source $flow_dir/load_kit.tcl
 read_sdc $constraint_dir/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $flow_dir/free_modes.tcl
 
 # PARASITICS
 # The technology LEF's wire capacitance is about half of what extraction
@@ -160,7 +160,7 @@ puts "clock tree took [expr {[clock seconds] - $start}] s"
 # registers once the tree exists.
 set ::clock_tree_built 1
 read_sdc $constraint_dir/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $flow_dir/free_modes.tcl
 estimate_parasitics -placement
 
 # LEGALIZATION

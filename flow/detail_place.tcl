@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 read_db $build_dir/5_1_stitch.odb
 source $flow_dir/load_kit.tcl
 read_sdc $constraint_dir/func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $flow_dir/free_modes.tcl
 set_wire_rc -signal -layer $wire_rc_layer(signal)
 set_wire_rc -clock -layer $wire_rc_layer(clock)
 set_dont_use $dont_use_cells

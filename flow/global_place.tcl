@@ -6,7 +6,7 @@ read_sdc $constraint_dir/func.sdc
 # The functional constraints hold scan_en and test_mode at 0. Placement and
 # repair see them free, so that the scan enable is buffered and scan paths
 # count as well.
-unset_case_analysis [get_ports {scan_en test_mode}]
+source $flow_dir/free_modes.tcl
 
 # PARASITICS
 set_wire_rc -signal -layer $wire_rc_layer(signal)

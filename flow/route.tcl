@@ -56,7 +56,7 @@ if {$step in {global both}} {
   # SKIP_ROUTE_REPAIR=1 leaves it out for a quick pass.
   if {![info exists ::env(SKIP_ROUTE_REPAIR)] || !$::env(SKIP_ROUTE_REPAIR)} {
     set start [clock seconds]
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    source $flow_dir/free_modes.tcl
     estimate_parasitics -global_routing
     repair_design
     global_route -start_incremental

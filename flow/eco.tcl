@@ -1,0 +1,282 @@
+source [file dirname [info script]]/settings.tcl
+file mkdir $report_dir
+
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/6_3_route.odb"}]
+set out_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build_dir/6_4_eco.odb"}]
+set spef_dir $build_dir/eco
+file mkdir $spef_dir
+
+read_db $in_db
+
+# LIBERTY
+# Every mode at the slow and the fast corner is a scene of its own, so that
+# one repair sees all eight and the timer never mixes two corners' latencies
+# in one scene.
+set eco_corners {slow_1p08V_125C fast_1p32V_m40C}
+foreach corner $eco_corners {
+  set files [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_$io_lib_corner($corner).lib]
+  foreach macro $sram_cells {
+    lappend files $kit_dir/sg13g2_sram/lib/${macro}_$sram_lib_corner($corner).lib
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+  set liberty($corner) $files
+}
+set_thread_count $threads
+
+# EXTRACTION
+# Extraction runs in a session of its own, because it rewrites the routed
+# wires that the detailed router reads later. The rules are nominal. Sign-off
+# takes max and min RC as the capacitance times 1.12 and 0.88, and the slow
+# and fast scenes get the same here. Each adjust_rc scales the extracted
+# values, not the last adjusted ones.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef_dir/$::env(ECO_EXTRACT)_max.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $spef_dir/$::env(ECO_EXTRACT)_min.spef
+  exit 0
+}
+
+proc extract_corners {db tag} {
+  set start [clock seconds]
+  exec env ECO_EXTRACT=$tag IN_DB=$db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
+  puts "extraction took [expr {[clock seconds] - $start}] s"
+}
+
+# SCENES
+set ::clock_tree_built 1
+set modes {func bist shift capture}
+foreach mode $modes {
+  read_sdc -mode $mode $constraint_dir/$mode.sdc
+}
+
+proc define_scenes {tag} {
+  global modes eco_corners liberty spef_dir scenes
+  read_spef -name ${tag}_max $spef_dir/${tag}_max.spef
+  read_spef -name ${tag}_min $spef_dir/${tag}_min.spef
+  set scenes {}
+  foreach mode $modes {
+    foreach corner $eco_corners {
+      set scene ${mode}_[lindex [split $corner _] 0]
+      set spef [expr {[string match slow* $corner] ? "${tag}_max" : "${tag}_min"}]
+      define_scene $scene -mode $mode -liberty $liberty($corner) -spef $spef
+      lappend scenes $scene
+    }
+  }
+}
+
+proc report_scenes {title} {
+  global scenes report_dir
+  set report $report_dir/eco_$title.rpt
+  file delete $report
+  foreach scene $scenes {
+    report_checks -scenes $scene -path_delay min_max -group_path_count 1 -format end >> $report
+  }
+  puts "$title: setup [sta::worst_slack -max] ns, hold [sta::worst_slack -min] ns"
+}
+
+# The timing after the ECO is read in a session of its own too.
+if {[info exists ::env(ECO_REPORT)]} {
+  define_scenes $::env(ECO_REPORT)
+  report_scenes $::env(ECO_REPORT)
+  exit 0
+}
+
+extract_corners $in_db before
+define_scenes before
+report_scenes before
+
+# EDITS
+# Every change below is tracked by the incremental global router, and the
+# nets whose pins change lose their wires for the detailed router.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lsort $pins
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set old_pins([$net getName]) [net_pins $net]
+  }
+}
+foreach inst [$block getInsts] {
+  set old_place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# UNLOADED BUFFERS
+# Repair during placement can leave a buffer whose output drives nothing.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+    puts "unloaded buffer [$inst getName] removed"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# PORT REGISTERS
+# The port budgets count from the mean arrival of the clk registers, so an
+# output-bus register that the tree clocks early gets a buffer of its own
+# ahead of its clock pin.
+proc clk_register_mean {} {
+  global block
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {[llength $pin] && [llength [get_property $pin clocks]]} {
+      if {"clk" in [get_property [get_property $pin clocks] full_name]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  expr {[tcl::mathop::+ 0.0 {*}$arrivals] / max(1, [llength $arrivals])}
+}
+
+set port_registers {}
+foreach port [get_ports {out_data[*] out_valid out_last out_crc_ok}] {
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    set start_name [get_full_name $start]
+    if {[string first / $start_name] < 0} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [file dirname $start_name]/CLK]
+    if {[llength $clock_pin]} {
+      lappend port_registers [get_property $clock_pin full_name]
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set skew_limit 0.30
+set skew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set mean [clk_register_mean]
+  set early {}
+  foreach name $port_registers {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    puts [format "port register %-50s %7.3f ns, mean %7.3f ns" $name $arrival $mean]
+    if {$arrival < $mean - $skew_limit} {
+      lappend early $name
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach name $early {
+    set pin [get_pins $name]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name port_skew_$skew_buffers -net_name port_skew_net_$skew_buffers
+    incr skew_buffers
+  }
+}
+puts "port registers: [llength $port_registers], clock buffers added: $skew_buffers"
+
+# HOLD
+# The hold margin covers the difference between this extraction and
+# sign-off's. Slew and fanout are left to the repair on global routes: here
+# the new nets have no parasitics, and repair_design built weak buffer trees
+# on long nets that missed recovery once routed.
+set start [clock seconds]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0.0
+}
+puts "repair took [expr {[clock seconds] - $start}] s"
+
+# LEGALIZATION
+# Only new and resized cells move, so that the wires of the others stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists old_place($name)] && [lindex $old_place($name) 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose -report_file_name $report_dir/check_placement_eco.rpt
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![info exists old_place($inst_name)] || $old_place($inst_name) ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "nets to route again: $changed"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# DETAILED ROUTE
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set start [clock seconds]
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+puts "detailed route took [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+unset_dont_use $diode_cell
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas -report_file $report_dir/eco_antenna_$round.rpt] == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/eco_route_drc_$round.rpt -verbose 1
+}
+check_antennas -report_file $report_dir/eco_antenna.rpt
+write_db $out_db
+
+# TIMING AFTER THE ECO
+extract_corners $out_db after
+exec env ECO_REPORT=after IN_DB=$out_db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
