@@ -28,7 +28,7 @@ CONFIG := signoff/navelwort.toml
 
 # INPUTS
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-KIT_SETUP := flow/settings.tcl flow/load_kit.tcl
+KIT_SETUP := flow/settings.tcl flow/load_kit.tcl flow/free_modes.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SCAN_SCRIPT := $(firstword $(wildcard flow/scan_replace.tcl flow/scan_replace.py))
 
@@ -59,7 +59,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route final gds signoff check-floorplan-final check-scan-final check-x-final check-keepout picture clean FORCE
+.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-floorplan-final check-scan-final check-x-final check-keepout picture clean FORCE
 
 place: report
 
@@ -173,8 +173,19 @@ $(BUILD)/6_3_route.odb: $(STAMPS)/drt.sha
 
 route: $(BUILD)/6_3_route.odb
 
-# 9 FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha: $(BUILD)/6_3_route.odb FORCE
+# 9 ECO ON THE ROUTED DATABASE
+# Hold in every mode, slew and port-register skew, repaired on extracted
+# parasitics and routed again incrementally.
+$(STAMPS)/eco.sha: $(BUILD)/6_3_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/eco.tcl)
+
+$(BUILD)/6_4_eco.odb: $(STAMPS)/eco.sha
+	$(call openroad_stage,flow/eco.tcl,6_4_eco)
+
+eco: $(BUILD)/6_4_eco.odb
+
+# 10 FILL, FINAL DATABASE AND GDS
+$(STAMPS)/final.sha: $(BUILD)/6_4_eco.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
@@ -187,11 +198,55 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/settings.tcl
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-# 10 SIGN-OFF
+# 10 HAND-OFF VIEWS
+# The netlist view is a copy of 6_final.v, the netlist without fill that the
+# scan, BIST and X checks simulate. A netlist with supply pins would not run
+# against the kit's Verilog models, which have none.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func bist shift capture
+VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%.spef)
+VIEW_LIBERTY := $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%.lib)
+VIEW_SDC := $(VIEW_MODES:%=$(VIEWS)/navelwort_chip_%.sdc)
+
+$(STAMPS)/views.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/views.tcl)
+
+$(STAMPS)/views_timing.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/views.tcl)
+
+$(VIEWS)/navelwort_chip.lef: $(STAMPS)/views.sha
+	$(call openroad_stage,flow/views.tcl,views_lef,VIEW=lef)
+
+$(VIEWS)/navelwort_chip.v: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.v $@
+
+# One extraction writes the SPEF of every corner.
+$(VIEW_SPEF) &: $(STAMPS)/views.sha
+	$(call openroad_stage,flow/views.tcl,views_spef,VIEW=spef)
+
+$(VIEWS)/navelwort_chip_%.lib: $(VIEWS)/navelwort_chip_%.spef $(STAMPS)/views_timing.sha
+	$(call openroad_stage,flow/views.tcl,views_lib_$*,VIEW=liberty CORNER=$*)
+
+$(VIEWS)/navelwort_chip_%.sdc: $(STAMPS)/views_timing.sha
+	$(call openroad_stage,flow/views.tcl,views_sdc_$*,VIEW=sdc MODE=$*)
+
+views: $(BUILD)/6_final.gds $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwort_chip.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+
+# 11 SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final layout.
-signoff: $(BUILD)/6_final.gds
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) check-floorplan-final check-scan-final check-x-final check-keepout
+# The own checks run whatever the verdict, and either failure fails the
+# target.
+SIGNOFF_DIR ?= build/signoff/navelwort
+OWN_CHECKS := check-floorplan-final check-scan-final check-x-final check-keepout \
+  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
+
+signoff: $(BUILD)/6_final.gds views
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # The monitor keep-out must hold no shape below TopMetal1 in the filled GDS.
 check-keepout: $(BUILD)/6_final.gds
@@ -206,6 +261,28 @@ check-scan-final: $(BUILD)/6_final.odb
 
 check-x-final: $(BUILD)/6_final.odb
 	python3 checks/xcheck/run.py $(BUILD)/6_final.v
+
+# The decoding and BIST windows on the final netlist, and the static drop at
+# 1.25 times the heavier of the two against the specification's 2%.
+check-power: $(BUILD)/6_final.odb $(BUILD)/6_final.v
+	python3 checks/power_compare/run.py --design $(BUILD) --signoff $(SIGNOFF_DIR) --threads $(THREADS)
+
+# Current density reads the sign-off run's static IR output.
+check-current-density:
+	openroad -python -exit -no_splash checks/current_density.py $(SIGNOFF_DIR)
+
+check-hold-buffers: $(BUILD)/6_final.odb
+	openroad -python -exit -no_splash checks/hold_buffers.py $(BUILD)/6_final.odb
+
+check-tm2-spacing: $(BUILD)/6_final.gds
+	$${PYTHON_EXE:-python3} checks/tm2_spacing.py $(BUILD)/6_final.gds
+
+# Each test feeds its check a bad input and a good one.
+check-own-tests:
+	openroad -python -exit -no_splash tests/checks/test_current_density.py $(BUILD)/check_tests
+	openroad -python -exit -no_splash tests/checks/test_hold_buffers.py $(BUILD)/check_tests
+	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
+	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 
 picture: $(BUILD)/5_2_dplace.odb
 	klayout -zz -r flow/picture.py
@@ -229,9 +306,10 @@ check-x: $(BUILD)/5_2_dplace.odb
 # takes seconds.
 ci:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-own-tests
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,93 @@
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import odb
+
+CHECK = Path(__file__).resolve().parents[2] / "checks" / "current_density.py"
+LEF = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
+HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\n"
+
+# Metal2 allows 2 mA per um and Via2 0.4 mA per cut in the kit's LEF, and
+# each net gets one 1 um wide Metal2 strap.
+STRAP_Y = {"VDD": 10.0, "VSS": 20.0}
+
+
+def write_database(path):
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, str(LEF))
+    tech = database.getTech()
+    odb.dbChip.create(database, tech)
+    block = odb.dbBlock.create(database.getChip(), "grid")
+    for name, kind in (("VDD", "POWER"), ("VSS", "GROUND")):
+        net = odb.dbNet.create(block, name)
+        net.setSpecial()
+        net.setSigType(kind)
+        wire = odb.dbSWire.create(net, "ROUTED")
+        y = round(STRAP_Y[name] * 1000)
+        odb.dbSBox.create(wire, tech.findLayer("Metal2"), 0, y - 500, 100000, y + 500, "STRIPE")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    odb.write_db(database, str(path))
+
+
+def write_case(folder, database, rows):
+    (folder / "layout").mkdir(parents=True, exist_ok=True)
+    (folder / "ir").mkdir(parents=True, exist_ok=True)
+    shutil.copy(database, folder / "layout" / "final.odb")
+    for name in STRAP_Y:
+        (folder / "ir" / f"{name}.current.csv").write_text(rows.get(name, ""))
+
+
+def strap_rows(name, strap_ma, via_ma):
+    y = STRAP_Y[name]
+    return (HEADER
+            + f"Metal2,10.0000,{y:.4f},Metal2,20.0000,{y:.4f},{strap_ma / 1000:.3e}\n"
+            + f"Metal2,20.0000,{y:.4f},Metal3,20.0000,{y:.4f},{via_ma / 1000:.3e}\n")
+
+
+def run_check(folder):
+    command = ["openroad", "-python", "-exit", "-no_splash", str(CHECK), str(folder), "--lef", str(LEF)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout, end="")
+    return result.returncode
+
+
+work = Path(sys.argv[1])
+database = work / "current_grid.odb"
+write_database(database)
+good_rows = {name: strap_rows(name, 1.0, 0.1) for name in STRAP_Y}
+
+cases = {
+    # 1.5 mA in 1 um of Metal2 is 75% of the limit
+    "segment_at_75pct": {**good_rows, "VDD": strap_rows("VDD", 1.5, 0.1)},
+    # 0.3 mA through one Via2 cut is 75% of the limit
+    "via_at_75pct": {**good_rows, "VSS": strap_rows("VSS", 1.0, 0.3)},
+    "unparsed_line": {**good_rows, "VDD": strap_rows("VDD", 1.0, 0.1) + "Metal2,30.0000,abc,Metal2\n"},
+    "unknown_layer": {**good_rows, "VDD": strap_rows("VDD", 1.0, 0.1).replace("Metal3", "Metal9")},
+    "empty_file": {**good_rows, "VSS": ""},
+    "header_only": {**good_rows, "VSS": HEADER},
+    "off_the_strap": {**good_rows, "VDD": strap_rows("VDD", 1.0, 0.1).replace("20.0000,10.0000", "200.0000,10.0000", 1)},
+}
+
+failed = []
+for name, rows in cases.items():
+    folder = work / f"current_{name}"
+    write_case(folder, database, rows)
+    if run_check(folder) != 1:
+        failed.append(f"{name} passed")
+
+folder = work / "current_good"
+write_case(folder, database, good_rows)
+if run_check(folder) != 0:
+    failed.append("good grid failed")
+
+folder = work / "current_no_database"
+write_case(folder, database, good_rows)
+(folder / "layout" / "final.odb").unlink()
+if run_check(folder) != 1:
+    failed.append("missing database passed")
+
+assert not failed, ", ".join(failed)
+print("test_current_density: PASS")
