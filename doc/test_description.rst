@@ -357,3 +357,128 @@ stitched database, and the checks on that detailed placement.
 Not yet run: the routed scan wire (the flow stops before routing), the checks
 on the final netlist, and the BIST run on the final netlist, which is the
 testbench's ``bist`` run.
+
+Power workloads
+---------------
+
+The specification's static drop limit applies at 1.25 times the larger power
+of back-to-back decoding and the BIST run, each averaged only while it runs.
+The testbench finds both windows from the pins and the registers and prints
+each as a pair of ``FIGURE`` lines, which the sign-off power run and our own
+comparison take as the window's bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - FIGUREs
+     - Window
+   * - Decoding
+     - ``workload``
+     - ``decode_start_ns``, ``decode_end_ns``
+     - the second of four back-to-back frames, from the cycle its last
+       symbol leaves the input FIFO to the end of its last outer pass
+   * - BIST
+     - ``bist``
+     - ``bist_start_ns``, ``bist_end_ns``
+     - the first run, from the falling edge of TCK in Update-DR of
+       ``BIST_START`` to the rise of ``irq`` at ``BIST_DONE``
+
+``DECODE_CYCLES`` and ``LATENCY_CYCLES`` both count from the cycle in which
+the frame's last symbol leaves the input FIFO. The board takes byte 511 three
+``clk`` cycles after its launch, so the launch less ``LATENCY_CYCLES`` gives
+the start of decoding and the launch less their difference gives its end.
+Decoding starts in that cycle only if the frame before has left, so the
+bench fails the run when the frame before left later, when the window starts
+before the frame's last symbol reached the pins, or when it ends after the
+frame's first byte was launched.
+
+The BIST window holds every March C- cycle and also the request's
+synchronizer, the controller's entry and drain waits and the interrupt, and
+the bench fails the run unless it lasts 10,240 to 10,400 ``clk`` cycles. We
+checked both windows once against the controllers' own states in an RTL
+simulation with a probe bound to them (outside the testbench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - From, to (ns)
+     - ``clk`` cycles
+     - Against the controller
+   * - Decoding
+     - 574,423.8 to 749,039.4
+     - 20,117
+     - first inner pass 2 cycles after the start, decoder done 1 cycle
+       after the end
+   * - BIST
+     - 3,607.7 to 92,735.9
+     - 10,268.2
+     - 10,240 cycles of March C-, 6.2 of request and 22 of entry and drain
+
+Comparison
+~~~~~~~~~~
+
+``checks/power_compare/run.py`` builds the final netlist and the testbench on
+Verilator with the kit's cells from their Liberty functions, runs each
+workload once to find its window and once more to record a SAIF of the window
+alone, and computes the power at the typical corner in OpenROAD with
+parasitics that it extracts with the kit's rules. Each workload uses the
+constraints of its own mode (``func``, ``bist``). OpenSTA takes the macros'
+read-data pins for register outputs of unknown activity, so their clock arcs
+are left out of a copy of the macro Liberty, which holds no power table for
+them. The pins that OpenSTA drives from their clock definition are held
+against the SAIF's count for the same pins. The script names the heavier
+workload and scales the sign-off run's drop on each rail by 1.25 times that
+workload's power over the power that sign-off used, both without the pads,
+whose current the drop check leaves out. It fails when a rail exceeds 2%,
+when the ``[power]`` table of the sign-off configuration does not name the
+heavier workload and its window, when a pin of a cell or macro has no
+activity from the SAIF, and when any input is missing or cannot be read.
+``tests/checks/power_compare/check_bad_inputs.py`` runs it on four bad
+sign-off reports and expects it to fail on each.
+
+On run 005's final netlist and its sign-off run, which still averaged the
+whole ``workload`` run, the script gave the figures below. The same flow on
+the whole ``workload`` run gave 80.09 mW against sign-off's 79.76 mW, and
+came within 0.2 mW of it in every group of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW)
+     - Pads (mW)
+     - Without pads (mW)
+   * - Decoding
+     - 153.42
+     - 5.90
+     - 147.52
+   * - BIST
+     - 47.49
+     - 4.61
+     - 42.88
+   * - Whole ``workload`` run, as sign-off took it
+     - 79.76
+     - 6.29
+     - 73.47
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off drop at 73.47 mW
+     - At 1.25 times decoding (184.39 mW)
+     - Limit
+   * - VDD
+     - 0.570%
+     - 1.430%
+     - 2%
+   * - VSS
+     - 0.350%
+     - 0.879%
+     - 2%
+
+Decoding is the heavier workload by a factor of 3.44, so the ``[power]``
+table names the ``workload`` run with the decoding window.

@@ -115,5 +115,10 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the scan ports are tied off in the RTL until then"
 
 # POWER
+# Decoding is the heavier of the two power workloads, and its window runs
+# from the start of the first inner pass to the end of the last outer pass of
+# the workload's second frame.
 [power]
 workload = "test=workload"
+from_ns = "decode_start_ns"
+to_ns = "decode_end_ns"

@@ -10,6 +10,9 @@ module navelwort_tb;
   localparam real TRST_LENGTH_NS  = 50.0;
   localparam int  ERROR_LIMIT     = 25;
   localparam int  FIFO_STEPS      = 10;
+  localparam int  POWER_FRAME     = 1;     // workload frame whose decoding gives the power window
+  localparam int  LAUNCH_CYCLES   = 3;     // byte launch to the board's out_clk edge
+  localparam int  MARCH_CYCLES    = 10240;
 
   // CLOCKS
   // ch_clk runs 230 ppm slow against four clk periods, so that its phase to
@@ -333,6 +336,7 @@ module navelwort_tb;
     int          max_decode;
     real         max_pin_latency;
     real         pin_latency;
+    real         previous_last_byte;
 
     power_up();
     u_spi.write(REG_CTRL, CTRL_ON_SIX);
@@ -383,6 +387,11 @@ module navelwort_tb;
       if (pin_latency > max_pin_latency) begin
         max_pin_latency = pin_latency;
       end
+
+      if (frame == POWER_FRAME) begin
+        report_decode_window(decode_value, latency_value, pin_latency, previous_last_byte);
+      end
+      previous_last_byte = u_monitor.last_byte_time;
     end
 
     check_register(REG_FRAMES, 16'hFFFF, 16'd4, "FRAMES after the workload");
@@ -395,6 +404,42 @@ module navelwort_tb;
 
     $display("FIGURE decode_cycles %0d", max_decode);
     $display("FIGURE latency_cycles %0d", $rtoi(max_pin_latency + 0.5));
+  endtask
+
+  // DECODING WINDOW
+  // DECODE_CYCLES and LATENCY_CYCLES both count from the cycle in which the
+  // frame's last symbol leaves the input FIFO. In a back-to-back stream the
+  // previous frame has left by then, so decoding starts in that cycle, and
+  // the launch of byte 511 less the two counts gives both ends of decoding.
+  task automatic report_decode_window(input int decode_value, input int latency_value, input real pin_latency,
+                                      input real previous_last_byte);
+    real launch_time;
+    real start_time;
+    real end_time;
+    real last_symbol_time;
+    real first_launch_time;
+
+    launch_time = u_monitor.last_byte_time - cycles_ns(LAUNCH_CYCLES);
+    first_launch_time = u_monitor.first_byte_time - cycles_ns(LAUNCH_CYCLES);
+    start_time = launch_time - cycles_ns(latency_value);
+    end_time = launch_time - cycles_ns(latency_value - decode_value);
+    last_symbol_time = u_monitor.last_byte_time - cycles_ns(pin_latency);
+    note($sformatf("frame %0d decodes from %0.3f ns to %0.3f ns, last symbol at the pins %0.3f ns",
+                   POWER_FRAME, start_time, end_time, last_symbol_time));
+
+    if (previous_last_byte >= start_time) begin
+      fail($sformatf("frame %0d: the frame before left at %0.3f ns, after its decoding would start",
+                     POWER_FRAME, previous_last_byte));
+    end
+    if (start_time < last_symbol_time) begin
+      fail($sformatf("frame %0d: decoding would start before its last symbol reached the pins", POWER_FRAME));
+    end
+    if (end_time > first_launch_time) begin
+      fail($sformatf("frame %0d: decoding would end after its first byte was launched", POWER_FRAME));
+    end
+
+    $display("FIGURE decode_start_ns %0.3f", start_time);
+    $display("FIGURE decode_end_ns %0.3f", end_time);
   endtask
 
   // RESETS
@@ -915,6 +960,7 @@ module navelwort_tb;
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after a run");
     check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after BIST");
     check_irq(1'b1, "BIST_DONE enabled");
+    report_bist_window(request_time);
     check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_BIST_DONE, "IRQ_STATUS after BIST");
     u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
     check_irq(1'b0, "BIST_DONE cleared");
@@ -1020,6 +1066,34 @@ module navelwort_tb;
     u_spi.write(REG_CTRL, CTRL_ON_SIX);
     refused_request("gap between frames, ENABLE 1");
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "LOST_FRAMES after the refusals");
+  endtask
+
+  // BIST WINDOW
+  // The request takes effect at the falling edge of TCK in Update-DR, and
+  // BIST_DONE raises irq at the end of the run. The window between them holds
+  // every March C- cycle and the few cycles of the handshake and the
+  // interrupt on either side.
+  real irq_rise_time = -1.0;
+
+  always @(posedge irq) begin
+    irq_rise_time = $realtime;
+  end
+
+  task automatic report_bist_window(input real request_time);
+    real start_time;
+    real window_cycles;
+
+    start_time = request_time + tck_period_ns / 2.0;
+    window_cycles = (irq_rise_time - start_time) / clk_period_ns;
+    note($sformatf("BIST runs from %0.3f ns to %0.3f ns, %0.1f clk cycles", start_time, irq_rise_time,
+                   window_cycles));
+    if (window_cycles < real'(MARCH_CYCLES) || window_cycles > real'(MARCH_CYCLES) + 160.0) begin
+      fail($sformatf("irq rose %0.1f clk cycles after the BIST request, expected %0d to %0d", window_cycles,
+                     MARCH_CYCLES, MARCH_CYCLES + 160));
+    end
+
+    $display("FIGURE bist_start_ns %0.3f", start_time);
+    $display("FIGURE bist_end_ns %0.3f", irq_rise_time);
   endtask
 
   task automatic refused_request(input string phase);

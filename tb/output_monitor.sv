@@ -75,6 +75,8 @@ module output_monitor (
   int  frame_mismatches;
   bit  frame_open;
   real frame_start_time;
+  real first_byte_time;          // board edges of the last frame received
+  real last_byte_time;
   real latency_cycles;
   real max_latency_cycles;
   int  latency_frames;
@@ -210,6 +212,8 @@ module output_monitor (
       end
     end
 
+    first_byte_time = frame_start_time;
+    last_byte_time = $realtime;
     frame_open = 1'b0;
     frames_received++;
     note($sformatf("%s received, %0d mismatching bytes, out_crc_ok %b", frame_name(frame_code),

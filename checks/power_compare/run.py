@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+import tomllib
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+DROP_LIMIT_PCT = 2.0
+MARGIN = 1.25
+CORNER = "typ_1p20V_25C"
+
+# The two workloads of the specification's power section, each with the
+# bench run that holds it, the FIGUREs that bound its window and its mode.
+WORKLOADS = {
+    "decoding": {"run": "test=workload", "from": "decode_start_ns", "to": "decode_end_ns", "mode": "func"},
+    "bist": {"run": "test=bist", "from": "bist_start_ns", "to": "bist_end_ns", "mode": "bist"},
+}
+
+# The bond pads are drawn cells with no function, so an empty module stands
+# in for them.
+BONDPAD_STUB = "module bondpad_70x70 (input wire pad);\nendmodule\n"
+
+# The kit's cell models take their flops' clock and data from the delayed
+# copies that their specify blocks make, which Verilator leaves undriven. The
+# cells are therefore written from their Liberty functions by Yosys, except
+# the clock gate, whose Liberty has only a state table and whose model comes
+# from the unit benches. The pads keep the kit's models.
+GATE_MODEL = ROOT / "tb/unit/gating_cell_model.sv"
+
+POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def need_file(path, what):
+    path = Path(path)
+    if not path.is_file() or path.stat().st_size == 0:
+        raise CheckFailed(f"{what}: no file {path}")
+    return path
+
+
+def run_logged(command, log, cwd=ROOT, env=None, timeout_s=1800):
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd, env=env,
+                                    timeout=timeout_s)
+        except subprocess.TimeoutExpired:
+            raise CheckFailed(f"{Path(command[0]).name} timed out after {timeout_s} s, see {log}")
+    if result.returncode != 0:
+        tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-20:])
+        raise CheckFailed(f"{Path(command[0]).name} failed with exit code {result.returncode}, see {log}\n{tail}")
+    return Path(log).read_text(errors="replace")
+
+
+def digest(paths, extra=""):
+    hasher = hashlib.sha256(extra.encode())
+    for path in paths:
+        hasher.update(str(path).encode())
+        hasher.update(Path(path).read_bytes())
+    return hasher.hexdigest()
+
+
+# INPUTS
+
+def read_inputs(args):
+    design = Path(args.design)
+    netlist = need_file(design / "6_final.v", "final netlist")
+    odb = need_file(design / "6_final.odb", "final database")
+    report_path = need_file(Path(args.signoff) / "report.json", "sign-off report")
+    config_path = need_file(args.config, "sign-off configuration")
+    design_json = need_file(ROOT / "design.json", "design description")
+
+    try:
+        config = tomllib.loads(config_path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise CheckFailed(f"{config_path}: {error}")
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        raise CheckFailed(f"{report_path}: {error}")
+    bench = json.loads(design_json.read_text())["bench"]
+
+    models = []
+    for macro in config.get("macro", []):
+        for model in macro.get("model", []):
+            models.append(need_file(os.path.expandvars(model) if model.startswith("$") else ROOT / model,
+                                    f"model of {macro['name']}"))
+    if not models:
+        raise CheckFailed(f"{config_path}: no [[macro]] models")
+
+    liberty = [need_file(FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "cell Liberty"),
+               need_file(KIT / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", "pad Liberty")]
+    for macro in config.get("macro", []):
+        liberty.append(need_file(KIT / f"sg13g2_sram/lib/{macro['name']}_{CORNER}.lib", f"Liberty of {macro['name']}"))
+
+    return {"netlist": netlist, "odb": odb, "report": report, "report_path": report_path, "config": config,
+            "config_path": config_path, "bench": bench, "models": models, "liberty": liberty}
+
+
+def bench_runs(bench):
+    runs = {}
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        runs[",".join(word.lstrip("+") for word in words)] = words
+    return runs
+
+
+# SIMULATION
+
+def build_model(inputs, work, threads):
+    folder = work / "model"
+    folder.mkdir(parents=True, exist_ok=True)
+    cell_liberty = need_file(KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib", "cell Liberty")
+    stub = folder / "bondpad_70x70.v"
+    stub.write_text(BONDPAD_STUB)
+    cells = folder / "cells.v"
+    script = f"read_liberty -ignore_miss_func {cell_liberty}; write_verilog -noattr {cells}"
+
+    sources = [*inputs["models"],
+               KIT / "sg13g2_io/verilog/sg13g2_io.v",
+               cells,
+               GATE_MODEL,
+               stub,
+               inputs["netlist"],
+               *(ROOT / name for name in inputs["bench"]["files"]),
+               HERE / "window_main.cpp"]
+
+    # The kit's pad models drive their pad pin as an inout, which Verilator
+    # reports as an assignment to the chip's input ports.
+    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif",
+               "--prefix", "Vbench", "--top-module", inputs["bench"]["top"], "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
+               "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-O3", "--output-split", "20000",
+               "--output-split-cfuncs", "2000", "-j", str(threads), "-Mdir", str(folder / "obj"), "-o", "bench",
+               *map(str, sources)]
+    program = folder / "obj/bench"
+    stamp = folder / "inputs.sha256"
+    key = digest([cell_liberty, *(source for source in sources if source != cells)], script + " ".join(command))
+    if program.is_file() and stamp.is_file() and stamp.read_text() == key:
+        print(f"model: {program} is up to date")
+        return program
+
+    stamp.unlink(missing_ok=True)
+    print(f"model: building {program}")
+    run_logged(["yosys", "-q", "-p", script], folder / "cells.log")
+    for source in sources:
+        need_file(source, "simulation source")
+    run_logged(command, folder / "build.log")
+    need_file(program, "simulation model")
+    stamp.write_text(key)
+    return program
+
+
+def figures_of(text):
+    figures = {}
+    for line in re.findall(r"^FIGURE .*", text, re.M):
+        match = re.fullmatch(r"FIGURE +(\w+) +([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)\s*", line)
+        if not match:
+            raise CheckFailed(f"unparsed line {line!r}")
+        figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+def check_passed(text, log):
+    lines = [line for line in text.splitlines() if line.strip()]
+    bench_lines = [line for line in lines if not line.startswith(("- ", "SAIF WINDOW "))]
+    if not bench_lines or bench_lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in text:
+        raise CheckFailed(f"the run does not end in BENCH PASS, see {log}")
+
+
+def simulate(name, workload, program, runs, period_ns, work):
+    if workload["run"] not in runs:
+        raise CheckFailed(f"{name}: the bench has no run {workload['run']}")
+    plusargs = [*runs[workload["run"]], f"+period_ns={period_ns:g}"]
+    folder = work / name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    # FIRST PASS
+    # The window's FIGUREs come out only after it has passed, so a run
+    # without recording finds them first.
+    log = folder / "find_window.log"
+    text = run_logged([str(program), *plusargs], log)
+    check_passed(text, log)
+    figures = figures_of(text)
+    for key in (workload["from"], workload["to"]):
+        if key not in figures:
+            raise CheckFailed(f"{name}: the run printed no FIGURE {key}, see {log}")
+    start, end = figures[workload["from"]], figures[workload["to"]]
+    if not 0.0 <= start < end - period_ns:
+        raise CheckFailed(f"{name}: window {start} to {end} ns holds no whole clock cycle")
+
+    # RECORDING PASS
+    saif = folder / "window.saif"
+    saif.unlink(missing_ok=True)
+    log = folder / "record.log"
+    text = run_logged([str(program), *plusargs, f"+saif_file={saif}", f"+saif_from_ns={start}",
+                       f"+saif_to_ns={end}"], log)
+    check_passed(text, log)
+    again = figures_of(text)
+    if (again.get(workload["from"]), again.get(workload["to"])) != (start, end):
+        raise CheckFailed(f"{name}: the recording run printed another window, see {log}")
+    match = re.search(r"^SAIF WINDOW (\d+) (\d+)$", text, re.M)
+    if not match or not saif.is_file():
+        raise CheckFailed(f"{name}: no activity recorded, see {log}")
+    return {"start_ns": start, "end_ns": end, "saif": saif, "opened": int(match.group(1)),
+            "closed": int(match.group(2))}
+
+
+# Verilator writes the time since zero as the duration and counts the time
+# before the window as low, so the duration and T0 are set to the window's.
+# A net that is high when recording opens counts one transition there, which
+# over a window of 10,000 cycles or more is left in.
+def fix_saif(recorded):
+    saif = recorded["saif"]
+    text = saif.read_text()
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
+    if not scale or scale.group(2) not in ("fs", "ps", "ns"):
+        raise CheckFailed(f"{saif}: no TIMESCALE that this script reads")
+    duration = recorded["closed"] - recorded["opened"]
+    if duration <= 0:
+        raise CheckFailed(f"{saif}: an empty window")
+
+    def window_t0(match):
+        return f"(T0 {duration - int(match.group(2))}) (T1 {match.group(2)})"
+
+    text, count = re.subn(r"\(DURATION \d+\)", f"(DURATION {duration})", text, count=1)
+    if count != 1:
+        raise CheckFailed(f"{saif}: no DURATION")
+    text, nets = re.subn(r"\(T0 (\d+)\) \(T1 (\d+)\)", window_t0, text)
+    if nets == 0:
+        raise CheckFailed(f"{saif}: no net activity")
+    fixed = saif.with_name("window_fixed.saif")
+    fixed.write_text(text)
+    return fixed, nets
+
+
+SAIF_PIN = re.compile(r"\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TZ 0\) \(TX 0\) \(TB 0\) \(TC (\d+)\)\)")
+
+
+def saif_instances(text):
+    duration = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
+    unit = int(scale.group(1)) * {"fs": 1e-15, "ps": 1e-12, "ns": 1e-9}[scale.group(2)]
+    pins = {}
+    for instance, body in re.findall(r"\(INSTANCE (\S+)\n\s*\(NET\n(.*?)\n\s*\)\n", text, re.S):
+        for pin, high, count in SAIF_PIN.findall(body):
+            pins[(instance, pin.replace("\\", ""))] = (int(count) / (duration * unit), int(high) / duration)
+    return pins
+
+
+# POWER
+
+def extract(inputs, work):
+    folder = work / "parasitics"
+    folder.mkdir(parents=True, exist_ok=True)
+    spef = folder / f"{CORNER}.spef"
+    rules = need_file(FLOW_HOME / "platforms/ihp-sg13g2/IHP_rcx_patterns.rules", "extraction rules")
+    stamp = folder / "inputs.sha256"
+    key = digest([inputs["odb"], rules, HERE / "extract.tcl"])
+    if spef.is_file() and stamp.is_file() and stamp.read_text() == key:
+        print(f"parasitics: {spef} is up to date")
+        return spef
+
+    stamp.unlink(missing_ok=True)
+    print(f"parasitics: extracting {spef}")
+    environment = os.environ | {"POWER_ODB": str(inputs["odb"]), "POWER_RCX_RULES": str(rules),
+                                "POWER_SPEF": str(spef)}
+    run_logged(["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", str(HERE / "extract.tcl")],
+               folder / "extract.log", env=environment)
+    need_file(spef, "extracted parasitics")
+    stamp.write_text(key)
+    return spef
+
+
+def parse_power(text, log):
+    groups = {}
+    for group in POWER_GROUPS:
+        match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%\s*$", text, re.M)
+        if not match:
+            raise CheckFailed(f"no {group} row in the power report, see {log}")
+        try:
+            groups[group] = [float(value) * 1e3 for value in match.groups()]
+        except ValueError:
+            raise CheckFailed(f"unparsed {group} row in the power report, see {log}")
+    return groups
+
+
+def parse_annotation(text, log):
+    match = re.search(r"^ACTIVITY PINS (\d+) SAIF (\d+) CLOCK (\d+) UNANNOTATED (\d+)$", text, re.M)
+    if not match:
+        raise CheckFailed(f"no pin count in the power log, see {log}")
+    pins, saif, clock, unannotated = map(int, match.groups())
+    if pins == 0 or unannotated > 0:
+        raise CheckFailed(f"{unannotated} of {pins} pins have no activity from the SAIF, see {log}")
+    return {"pins": pins, "saif": saif, "clock": clock}
+
+
+# OpenSTA takes the macros' read-data pins, whose only arcs run from the
+# clock with no state function behind them, for register outputs of unknown
+# activity, and keeps neither the SAIF's figure nor a set one, for them or
+# for their loads. A combinational arc would carry the clock onto them
+# instead. The read-data arcs are therefore left out of a copy of each macro
+# Liberty in the work folder. Power takes no table from them.
+def drop_group(text, marker):
+    pieces = []
+    position = 0
+    while (found := text.find(marker, position)) >= 0:
+        groups = list(re.finditer(r"timing\s*\(\s*\)\s*\{", text[position:found]))
+        if not groups:
+            raise CheckFailed(f"no timing group around {marker}")
+        start = position + groups[-1].start()
+        opening = position + groups[-1].end() - 1
+        depth = 0
+        for index in range(opening, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            if depth == 0:
+                break
+        pieces.append(text[position:start])
+        position = index + 1
+    pieces.append(text[position:])
+    return "".join(pieces), len(pieces) - 1
+
+
+def power_liberty(inputs, work):
+    folder = work / "liberty"
+    folder.mkdir(parents=True, exist_ok=True)
+    libraries = []
+    for library in inputs["liberty"]:
+        if "sg13g2_sram" in str(library):
+            text, arcs = drop_group(library.read_text(), "rising_edge")
+            if arcs == 0:
+                raise CheckFailed(f"{library}: no read-data arc")
+            library = folder / library.name
+            library.write_text(text)
+        libraries.append(library)
+    return libraries
+
+
+def power(name, workload, inputs, spef, saif, work, threads):
+    folder = work / name
+    log = folder / "power.log"
+    environment = os.environ | {
+        "POWER_THREADS": str(threads),
+        "POWER_LIBERTY": ":".join(map(str, power_liberty(inputs, work))),
+        "POWER_ODB": str(inputs["odb"]),
+        "POWER_SPEF": str(spef),
+        "POWER_SDC": str(need_file(ROOT / f"constraints/{workload['mode']}.sdc", f"{workload['mode']} constraints")),
+        "POWER_SCOPE": "TOP/navelwort_tb/dut",
+        "POWER_SAIF": str(saif),
+        "POWER_CLOCK_PINS": str(folder / "clock_pins.tsv"),
+    }
+    command = ["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", str(HERE / "power.tcl")]
+    text = run_logged(command, log, env=environment)
+    annotation = parse_annotation(text, log)
+    annotation["clock_pins_checked"] = check_clock_pins(folder / "clock_pins.tsv", saif)
+    return parse_power(text, log), annotation
+
+
+# OpenSTA gives the pins that it times as clock pins their clock's activity
+# and drops the SAIF's. That is right only where the clock ran unstopped
+# through the window, so each such pin's recorded transitions must match.
+def check_clock_pins(listing, saif):
+    need_file(listing, "clock pin list")
+    recorded = saif_instances(saif.read_text())
+    checked = 0
+    for line in listing.read_text().splitlines():
+        instance, pin, density = line.split("\t")
+        instance = instance.replace("\\", "")
+        if (instance, pin) not in recorded:
+            raise CheckFailed(f"{saif}: no clock pin {instance}/{pin}")
+        toggles = recorded[(instance, pin)][0]
+        if abs(toggles - float(density)) > 0.01 * float(density):
+            raise CheckFailed(f"{saif}: {instance}/{pin} toggles {toggles:.4g} times a second, "
+                              f"not at its clock's {float(density):.4g}")
+        checked += 1
+    return checked
+
+
+# SIGN-OFF
+
+def signoff_figures(report, path):
+    try:
+        figures = report["figures"]
+        power_mw = float(figures["power_mw"])
+        pad_mw = float(figures["pad_power_mw"])
+        items = report["checks"]["ir"]["items"]
+        power_items = report["checks"]["power"]["items"]
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckFailed(f"{path}: no power or IR figure ({error})")
+
+    rails = {}
+    for item in items:
+        if not item.get("name", "").startswith("drop/"):
+            continue
+        match = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+        if not match:
+            raise CheckFailed(f"{path}: unparsed IR item {item}")
+        rails[item["name"].split("/", 1)[1]] = float(match.group(1))
+    if not rails:
+        raise CheckFailed(f"{path}: no per-rail drop in the IR check")
+
+    run = None
+    for item in power_items:
+        match = re.search(r" on the run (\S+),", item.get("text", ""))
+        if item.get("name") == "total" and match:
+            run = match.group(1)
+    if run is None:
+        raise CheckFailed(f"{path}: no workload named in the power check")
+    return {"power_mw": power_mw, "pad_power_mw": pad_mw, "rails": rails, "run": run}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power of the decoding and BIST windows, and the static drop "
+                                                 "at 1.25 times the heavier.")
+    parser.add_argument("--design", default=os.environ.get("BUILD", str(ROOT / "build/navelwort")),
+                        help="folder with 6_final.v and 6_final.odb")
+    parser.add_argument("--signoff", default=str(ROOT / "build/signoff/navelwort"), help="sign-off output folder")
+    parser.add_argument("--config", default=str(ROOT / "signoff/navelwort.toml"))
+    parser.add_argument("--work", default=str(ROOT / "build/power/compare"))
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    args = parser.parse_args()
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    try:
+        inputs = read_inputs(args)
+        signoff = signoff_figures(inputs["report"], inputs["report_path"])
+        runs = bench_runs(inputs["bench"])
+        period_ns = float(json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"])
+
+        program = build_model(inputs, work, args.threads)
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            jobs = {name: pool.submit(simulate, name, workload, program, runs, period_ns, work)
+                    for name, workload in WORKLOADS.items()}
+            spef = extract(inputs, work)
+            recorded = {name: job.result() for name, job in jobs.items()}
+
+        saifs = {}
+        for name, record in recorded.items():
+            saifs[name], nets = fix_saif(record)
+            print(f"{name}: window {record['start_ns']:.3f} to {record['end_ns']:.3f} ns, {nets} nets recorded")
+
+        share = max(1, args.threads // len(WORKLOADS))
+        with ThreadPoolExecutor(max_workers=len(WORKLOADS)) as pool:
+            jobs = {name: pool.submit(power, name, workload, inputs, spef, saifs[name], work, share)
+                    for name, workload in WORKLOADS.items()}
+            results = {name: job.result() for name, job in jobs.items()}
+    except CheckFailed as error:
+        print(f"power_compare: FAIL: {error}")
+        return 1
+
+    # COMPARISON
+    # The drop check leaves the pads' own current out, so the ratio is taken
+    # on the power without the pads.
+    core = {name: groups["Total"][3] - groups["Pad"][3] for name, (groups, _) in results.items()}
+    heavier = max(core, key=core.get)
+    signoff_core = signoff["power_mw"] - signoff["pad_power_mw"]
+    ratio = MARGIN * core[heavier] / signoff_core
+
+    print()
+    print(f"{'workload':<10} {'window ns':>22} {'total mW':>10} {'pads mW':>9} {'core mW':>9} {'pins':>8}")
+    for name, (groups, annotation) in results.items():
+        record = recorded[name]
+        window = f"{record['start_ns']:.1f}-{record['end_ns']:.1f}"
+        print(f"{name:<10} {window:>22} {groups['Total'][3]:>10.3f} {groups['Pad'][3]:>9.3f} {core[name]:>9.3f} "
+              f"{annotation['pins']:>8}")
+    print()
+    print(f"heavier workload: {heavier}")
+    print(f"sign-off power: {signoff['power_mw']:.3f} mW on {signoff['run']}, {signoff_core:.3f} mW without pads")
+    print(f"scale: {MARGIN} x {core[heavier]:.3f} / {signoff_core:.3f} = {ratio:.4f}")
+
+    failures = []
+    print(f"{'rail':<6} {'sign-off %':>11} {'at 1.25x heavier %':>19} {'limit %':>8}")
+    for rail, drop in sorted(signoff["rails"].items()):
+        scaled = drop * ratio
+        print(f"{rail:<6} {drop:>11.4f} {scaled:>19.4f} {DROP_LIMIT_PCT:>8.2f}")
+        if scaled > DROP_LIMIT_PCT:
+            failures.append(f"{rail} drops {scaled:.3f}% at 1.25 times the {heavier} power")
+
+    table = inputs["config"].get("power", {})
+    expected = WORKLOADS[heavier]
+    named = (table.get("workload", "").strip(), table.get("from_ns"), table.get("to_ns"))
+    if named != (expected["run"], expected["from"], expected["to"]):
+        failures.append(f"[power] names workload {named[0]!r} from {named[1]!r} to {named[2]!r}, "
+                        f"not the heavier {heavier} window ({expected['run']}, {expected['from']}, {expected['to']})")
+
+    if signoff["run"] != named[0]:
+        failures.append(f"the sign-off report's power comes from the run {signoff['run']}, not from "
+                        f"the [power] workload {named[0]!r}")
+
+    summary = {"heavier": heavier, "ratio": ratio, "signoff": signoff,
+               "workloads": {name: {"start_ns": recorded[name]["start_ns"], "end_ns": recorded[name]["end_ns"],
+                                    "groups_mw": groups, "core_mw": core[name], "annotation": annotation}
+                             for name, (groups, annotation) in results.items()},
+               "failures": failures}
+    (work / "summary.json").write_text(json.dumps(summary, indent=1))
+
+    for failure in failures:
+        print(f"power_compare: FAIL: {failure}")
+    if failures:
+        return 1
+    print("power_compare: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
