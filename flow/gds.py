@@ -4,6 +4,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import time
 
 import pya
 
@@ -126,11 +127,14 @@ seal = pya.Layout()
 seal.read(seal_file)
 shutil.rmtree(work)
 seal_top = seal.top_cell()
+seal_shapes = pya.Region()
 for layer_index in seal.layer_indexes():
     info = seal.get_info(layer_index)
     target = chip.layer(info.layer, info.datatype)
     region = pya.Region(seal_top.begin_shapes_rec(layer_index))
     top.shapes(target).insert(region)
+    if info.datatype == 0:
+        seal_shapes += region
 seal_region = pya.Region(top.begin_shapes_rec(chip.layer(39, 0)))
 if seal_region.is_empty():
     sys.exit("gds: the seal ring has no EdgeSeal shapes")
@@ -138,20 +142,32 @@ inside_seal = seal_region.holes()
 print(f"gds: seal ring {seal_region.bbox()}, inner area {inside_seal.bbox()}")
 
 # FILL AREAS
-# Cells are left alone. Their outlines (with a margin) keep fill out, and
-# only the top cell's own wires and vias are traced for spacing. Standard
-# cells draw only Metal1 and below, so the layers above are filled over them.
+# Standard cells are left alone, apart from Metal1 inside the fill cells,
+# which hold nothing but the supply rails on that layer. Device fill keeps
+# off the cells' bounding boxes, which take in their wells, and Metal1 fill
+# off the other standard cells' boundaries. Only the top cell's own wires
+# and vias are traced for spacing.
+boundary = chip.find_layer(189, 4)
 cell_outlines = pya.Region()
 block_outlines = pya.Region()
+logic_outlines = pya.Region()
 for inst in top.each_inst():
-    name = chip.cell(inst.cell_index).name
+    name = inst.cell.name
     if name.startswith("VIA_"):
         continue
     cell_outlines.insert(inst.bbox())
-    if not name.startswith("sg13g2_") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or name == "sg13g2_Corner":
+    if name.startswith("sg13g2_fill_"):
+        continue
+    if name.startswith("sg13g2_") and not (name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") or name == "sg13g2_Corner"):
+        logic_outlines.insert(inst.cell.bbox_per_layer(boundary).transformed(inst.trans))
+    else:
         block_outlines.insert(inst.bbox())
 cell_outlines.merge()
 block_outlines.merge()
+logic_outlines.merge()
+
+inside = inside_seal - seal_shapes.sized(um(5.0))
+metal_area = inside - block_outlines.sized(um(1.0)) - keepout.sized(um(1.0))
 
 
 def top_wires(layer, datatypes):
@@ -168,38 +184,88 @@ def top_wires(layer, datatypes):
     return region.merged()
 
 
-def fill(region, layer, width, height, step_x, step_y, name):
-    # Fill goes in as flat shapes of the top cell, through a scratch cell.
-    pattern = chip.create_cell(name)
-    margin_x = um((step_x - width) / 2)
-    margin_y = um((step_y - height) / 2)
-    pattern.shapes(chip.layer(layer, 22)).insert(pya.Box(margin_x, margin_y, margin_x + um(width), margin_y + um(height)))
+def pattern(name, width, height, shapes):
+    # A fill cell with its footprint, which is the step of the raster and
+    # holds half the fill-to-fill spacing around the shapes.
+    cell = chip.create_cell(name)
+    for layer, left, bottom, right, top_edge in shapes:
+        cell.shapes(chip.layer(layer, 22)).insert(pya.Box(um(left), um(bottom), um(right), um(top_edge)))
+    return cell, pya.Box(0, 0, um(width), um(height))
+
+
+def cell_layers(cell):
+    return [chip.get_info(index).layer for index in chip.layer_indexes() if not cell.shapes(index).is_empty()]
+
+
+def fill(region, name, patterns):
+    # Each pattern fills what the ones before it left, in two rounds, with
+    # the raster set afresh in every polygon. Further rounds added little
+    # and took as long again. The fill goes in as flat shapes of the top
+    # cell, through a scratch cell.
+    started = time.time()
     scratch = chip.create_cell(name + "_area")
-    scratch.fill_region(region, pattern.cell_index(), pya.Box(0, 0, um(step_x), um(step_y)), pya.Point(0, 0))
-    shapes = pya.Region(scratch.begin_shapes_rec(chip.layer(layer, 22)))
-    top.shapes(chip.layer(layer, 22)).insert(shapes)
-    print(f"gds: {name}: {shapes.count()} shapes")
+    for cell, footprint in patterns:
+        leftover = pya.Region()
+        for _ in range(2):
+            rest = pya.Region()
+            scratch.fill_region(region, cell.cell_index(), footprint, None, rest, pya.Vector(0, 0), leftover)
+            region = rest
+        region += leftover
+    for layer in sorted({layer for cell, _ in patterns for layer in cell_layers(cell)}):
+        shapes = pya.Region(scratch.begin_shapes_rec(chip.layer(layer, 22)))
+        top.shapes(chip.layer(layer, 22)).insert(shapes)
+        print(f"gds: {name}: {shapes.count()} shapes on {layer}/22, {shapes.area() / 1e6:.0f} um2, {time.time() - started:.0f} s")
     chip.delete_cell_rec(scratch.cell_index())
 
 
 # METAL FILL
-# Sizes and spacings follow the kit's own fill scripts: 4 um squares every
-# 6 um on Metal1 to Metal5, 5 x 10 um on the top metals, clear of wires by
-# 0.42 and 3 um.
-metal_layers = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-for name, layer in metal_layers:
-    outlines = cell_outlines if name == "Metal1" else block_outlines
-    blocked = top_wires(layer, [0, 2]).sized(um(0.42)) + outlines.sized(um(1.0)) + keepout.sized(um(1.0))
-    fill(inside_seal - blocked, layer, 4.0, 4.0, 6.0, 6.0, f"FILL_{name}")
+# Squares where there is room, then strips along the layer's routing
+# direction and small squares between the wires. Fill keeps 0.5 um from
+# wires and from other fill, where the rules ask for 0.42. The squares are
+# set by layer: Metal2 is the least dense of the routed layers, and Metal3 to
+# Metal5 came within 3 points of the global maximum of 60% with 4 um
+# squares. Metal1 also fills the fill cells between their rails.
+#
+# Away from Metal1 the areas are cut into tiles of 100 um, 0.5 um apart.
+# Uncut, each is one polygon with a great many holes, and the whole step
+# took ten minutes instead of two.
+tiles = pya.Region()
+for x in range(die_box.left, die_box.right, um(100.0)):
+    for y in range(die_box.bottom, die_box.top, um(100.0)):
+        tiles.insert(pya.Box(x, y, x + um(99.5), y + um(99.5)))
 
+metal_layers = [("Metal1", 8, "x", 4.0), ("Metal2", 10, "y", 4.4), ("Metal3", 30, "x", 3.6), ("Metal4", 50, "y", 3.6), ("Metal5", 67, "x", 3.6)]
+for name, layer, direction, size in metal_layers:
+    region = metal_area - top_wires(layer, [0, 2]).sized(um(0.25))
+    margin = (5.0 - size) / 2
+    patterns = [pattern(f"FILL_{name}_square", 5.0, 5.0, [(layer, margin, margin, margin + size, margin + size)])]
+    if name == "Metal1":
+        region -= logic_outlines.sized(um(0.25))
+        patterns.append(pattern(f"FILL_{name}_row", 5.0, 2.8, [(layer, 0.3, 0.3, 4.7, 2.5)]))
+        patterns.append(pattern(f"FILL_{name}_row_short", 2.6, 2.8, [(layer, 0.3, 0.3, 2.3, 2.5)]))
+    else:
+        region &= tiles
+    if direction == "x":
+        patterns.append(pattern(f"FILL_{name}_strip", 4.5, 1.7, [(layer, 0.25, 0.25, 4.25, 1.45)]))
+    else:
+        patterns.append(pattern(f"FILL_{name}_strip", 1.7, 4.5, [(layer, 0.25, 0.25, 1.45, 4.25)]))
+    patterns.append(pattern(f"FILL_{name}_dot", 1.7, 1.7, [(layer, 0.25, 0.25, 1.45, 1.45)]))
+    fill(region, f"FILL_{name}", patterns)
+
+# TOP METAL FILL
+# 5 x 10 um, 3.05 um apart and 3 um or more from wires, as in the kit's own
+# fill script. The grid may cross the keep-out, so this fill may too.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    blocked = top_wires(layer, [0, 2]).sized(um(3.0)) + block_outlines.sized(um(3.0))
-    fill(inside_seal - blocked, layer, 5.0, 10.0, 8.05, 13.05, f"FILL_{name}")
+    region = inside - top_wires(layer, [0, 2]).sized(um(2.0)) - block_outlines.sized(um(3.0))
+    fill(region, f"FILL_{name}", [pattern(f"FILL_{name}_block", 8.05, 13.05, [(layer, 1.525, 1.525, 6.525, 11.525)])])
 
-# ACTIVE FILL
+# ACTIVE AND POLY FILL
 # Only outside every cell outline, so that no device layer lies over a cell.
-blocked = cell_outlines.sized(um(1.1)) + keepout.sized(um(1.1))
-fill(inside_seal - blocked, 1, 3.4, 3.4, 5.0, 5.0, "FILL_Activ")
+# One tile holds an Activ block and a GatPoly bar 0.45 um apart, since the
+# cells, macros and pads alone reach neither layer's global density. The
+# two never overlap, which would make a transistor.
+feol_area = inside - cell_outlines.sized(um(1.2)) - keepout.sized(um(1.5))
+fill(feol_area, "FILL_FEOL", [pattern("FILL_FEOL_tile", 5.0, 6.7, [(1, 0.3, 0.225, 4.7, 3.625), (5, 0.5, 4.075, 4.5, 6.475)])])
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
