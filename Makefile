@@ -284,7 +284,7 @@ check-own-tests:
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 
-picture: $(BUILD)/5_2_dplace.odb
+picture: $(BUILD)/6_final.odb
 	klayout -zz -r flow/picture.py
 
 # CHECKS

@@ -146,14 +146,20 @@ only a repair that reads the test constraints sees those paths.
 - An output-bus register that the tree clocks more than 0.3 ns ahead of the
   mean of the ``clk`` registers gets a clock buffer of its own, since port
   budgets and port skew count from that mean.
+- A clock net with more than eight loads is split into buffers of its
+  driver's type, eight loads each, and a register clock pin with more than
+  150 ps of slew at the slow corner gets a buffer next to it. Sign-off's
+  clock slew limit is 150 ps at the typical corner.
 - A buffer whose output drives nothing is removed.
+- Slew and capacitance are repaired last, on placement estimates.
 - Only new cells move in legalization. Nets whose pins changed lose their
   wires, the incremental global router routes them, and the detailed router
   and up to three rounds of antenna repair finish them.
 
-We do not run ``repair_design`` in this stage. The new nets have no
-parasitics until they are routed, and a trial run built weak buffer trees on
-the reset net that missed recovery by 0.48 ns once routed.
+``repair_design`` runs on placement estimates rather than on the extracted
+parasitics, because the new nets have none until they are routed. A trial
+on the extracted nets alone built weak buffer trees on the reset net that
+missed recovery by 0.48 ns once routed.
 
 Reports
 -------

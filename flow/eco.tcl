@@ -198,17 +198,149 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "port registers: [llength $port_registers], clock buffers added: $skew_buffers"
 
+# CLOCK NETS
+# The kit's fanout limit of 8 holds on clock nets too. A clock net with more
+# loads gets one buffer of its driver's type for each group of up to eight
+# loads, taken in order of x.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sta_net [get_nets -quiet [$net getName]]
+  if {![llength $sta_net]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $cell
+    } elseif {[get_property $cell ref_name] ne "sg13g2_antennanp"} {
+      lappend loads [list [lindex [[sta::sta_to_db_inst $cell] getLocation] 0] $pin]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set master [get_property $driver ref_name]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group {}
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      lappend group [lindex $load 1]
+    }
+    insert_buffer -buffer_cell $master -load_pins $group \
+      -buffer_name clock_fanout_$clock_buffers -net_name clock_fanout_net_$clock_buffers
+    incr clock_buffers
+  }
+  puts "clock net [$net getName]: [llength $loads] loads split over [expr {([llength $loads] + 7) / 8}] buffers"
+}
+
+# Sign-off allows 150 ps of clock slew at the typical corner, which is
+# about 165 ps at the slow one. Register clock pins over 150 ps at the slow
+# corner get a buffer of their own next to them. Clock gates are left out,
+# since a buffer there would move a whole engine's branch.
+set slow_pins {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {[llength $pin] && [get_property $pin slew_max] > 0.150} {
+    lappend slow_pins $pin
+  }
+}
+foreach pin $slow_pins {
+  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  puts [format "clock pin %s at %.3f ns slew gets a buffer" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    -buffer_name clock_slew_$clock_buffers -net_name clock_slew_net_$clock_buffers
+  incr clock_buffers
+}
+puts "clock buffers added: $clock_buffers"
+
+# SRAM INPUTS
+# The macros allow 0.595 ns of input slew at the slow corner, and the long
+# nets to their pin rows give more than placement estimates show. The pins
+# of one net that are over 85% of the limit get a buffer beside them.
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_cells} {
+    continue
+  }
+  foreach pin [get_pins -quiet [$inst getName]/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.506} {
+      dict lappend sram_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+}
+set sram_buffers 0
+dict for {net pins} $sram_nets {
+  set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+  set cell [expr {[string match *CLK [get_full_name [lindex $pins 0]]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+    -buffer_name sram_slew_$sram_buffers -net_name sram_slew_net_$sram_buffers
+  incr sram_buffers
+}
+puts "SRAM input nets buffered: $sram_buffers"
+
 # HOLD
 # The hold margin covers the difference between this extraction and
-# sign-off's. Slew and fanout are left to the repair on global routes: here
-# the new nets have no parasitics, and repair_design built weak buffer trees
-# on long nets that missed recovery once routed.
+# sign-off's.
 set start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+puts "hold repair took [expr {[clock seconds] - $start}] s"
+
+# DRIVERS OVER THEIR CAPACITANCE LIMIT
+# Placement estimates miss some loads that extraction shows, so a driver
+# over 85% of its limit on the extracted nets takes the next size up. The
+# margin covers this extraction reading up to 15% less load than sign-off's.
+set_max_capacitance 0.255 [current_design]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set resized 0
+foreach line [split $capacitance_report "\n"] {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin_name [lindex $line 0]
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size] || [string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  set bigger [[ord::get_db] findMaster ${base}_[expr {$size * 2}]]
+  if {$bigger ne "NULL"} {
+    puts "$pin_name: $master to [$bigger getName]"
+    replace_cell [$inst getName] [$bigger getName]
+    incr resized
+  }
+}
+puts "drivers resized for capacitance: $resized"
+
+# DESIGN RULES
+# Slew and capacitance are repaired on placement estimates. With only the
+# extracted nets, the new nets would have no parasitics, and a trial built
+# weak buffer trees that missed recovery once routed.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
-puts "repair took [expr {[clock seconds] - $start}] s"
+puts "design rule repair took [expr {[clock seconds] - $start}] s"
 
 # LEGALIZATION
 # Only new and resized cells move, so that the wires of the others stay.

@@ -9,7 +9,7 @@ if not build.is_absolute():
     build = Path.cwd() / build
 kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
 platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
-def_file = build / "5_2_dplace.def"
+def_file = build / "6_final.def"
 png_file = build / "navelwort.png"
 if not def_file.exists():
     raise SystemExit(f"picture: {def_file} is missing")
@@ -38,10 +38,14 @@ view.set_config("cell-frame", "false")
 view.max_hier()
 
 # LAYERS
-# Cell outlines in grey, macros and pads by their Metal3 blockage in blue,
-# the keep-out in red and the engine regions in green. The grid is drawn
-# hollow on top.
+# Signal wires in pale colours, cell outlines in grey, macros and pads by
+# their Metal3 blockage in blue, the keep-out in red and the engine regions
+# in green. The grid is drawn hollow on top.
 styles = [
+    ("Metal2", 0xc8d8c8, 0),
+    ("Metal3", 0xd8c8c8, 0),
+    ("Metal4", 0xc8c8d8, 0),
+    ("Metal5", 0xd8d8c0, 0),
     ("OUTLINE", 0x8c8c8c, 1),
     ("Metal3.OBS", 0x3c6eb4, 0),
     ("PLACEMENT_BLK", 0xd02020, 5),
