@@ -161,6 +161,54 @@ Second review
      - medium
      - Power for the drop check is taken from the first inner pass to the
        last outer pass of a frame, and for BIST only while March C- runs.
-     - not built yet: the sign-off power run still takes the whole
-       ``workload`` run, and the BIST workload and the comparison script
-       are still to be written
+     - the ``workload`` and ``bist`` runs print their windows as FIGUREs;
+       ``[power]`` takes the decoding window; ``checks/power_compare``
+       (``make check-power``) computes both windows' power on the final
+       netlist and the drop at 1.25 times the heavier
+
+Runs of the first review's findings
+-----------------------------------
+
+Results of the runs named above, on the layout of run 006 (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Finding
+     - Run
+     - Result
+   * - R3
+     - floorplan with pad ring and core ring; global route of every net,
+       the pad nets included
+     - die 2,820 um square; global route with no overflow on Metal2 to
+       Metal5 (11.2% of the resources used)
+   * - R6
+     - ``shift`` and ``capture`` timing at every corner; scan shift
+       simulation through every chain on the final netlist
+     - setup +0.987 ns and hold +0.110 ns at the slow corner, hold
+       +0.008 ns at the fast one; every chain starts and ends on a
+       rising-edge flop, and the shift simulation passes
+   * - R7
+     - ``func`` timing at the slow corner; testbench ``tap`` run
+     - TDO meets its 45% output delay against the next falling edge with
+       18.7 ns to spare; the ``tap`` run checks high impedance outside the
+       shift states
+   * - R10
+     - floorplan check on the final database
+     - 51.4% (0.924 mm2 of cells without fill and 1.288 mm2 of macros over
+       4.306 mm2 of core less the keep-out), target 52%; the placed-design
+       check runs in CI
+   * - R11
+     - clock-tree stage, both corners
+     - SRAM clocks 1.82 to 2.06 ns ahead of the flop mean at the slow corner
+       and 0.76 to 0.99 ns at the fast one, more than the planned 0.8 ns at
+       the slow corner; worst SRAM input hold slack +0.208 ns (slow) and
+       +0.015 ns (fast); hold buffers 4.40% of cell area after the tree and
+       5.42% on the final database (limit 8%)
+   * - R12
+     - sign-off electrical check at every corner
+     - the 23 output and tri-state pads' outside pins listed under
+       ``[[timing.macro_pin]]`` pass within their tables, except the two
+       tri-state pads (``tdo``, ``spi_miso``) at 10.25 pF, whose tables end
+       at 10 pF; that miss stands in ``signoff/pending``

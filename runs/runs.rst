@@ -71,3 +71,12 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - not run (004: 45, density)
      - 0.907
+   * - 006 routed ECO in every mode, whole sign-off
+     - b0133ca / 5afcfcb
+     - GDS, whole sign-off run
+     - +0.792 (func)
+     - 0
+     - +0.008 (fast, every mode)
+     - 0
+     - 0 counted (953 Pad.fR at the bond pads, inside black boxes)
+     - 0.924
