@@ -2,6 +2,11 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The kit's tri-state pads are characterized up to 10 pF on the pad pin, and
+# the pad's own pin adds up to 0.27 pF, so tdo and spi_miso are specified
+# into 9.5 pF of board load.
+set_load 9.5 [get_ports {tdo spi_miso}]
+
 set channel_inputs [get_ports {ch_soft[*] ch_valid ch_sof}]
 set output_bus [get_ports {out_data[*] out_valid out_last out_crc_ok}]
 

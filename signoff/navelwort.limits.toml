@@ -94,6 +94,14 @@ modes = ["shift", "capture"]
 input_pct = [50.0, 50.0]
 output_pct = [0.0, 45.0]
 
+# TRI-STATE OUTPUTS
+# The kit characterizes its tri-state pads only up to 10 pF on the pad pin,
+# and the pad's own pin brings up to 0.27 pF, so these two pins are specified
+# into 9.5 pF of board load.
+[[timing.port]]
+name = ["tdo", "spi_miso"]
+load_ff = 9500.0
+
 # BOARD
 [[timing.port]]
 name = ["*"]
@@ -107,3 +115,10 @@ max = 24000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 26500
+
+# OUTLINE
+# The die that 52% utilization of the final cell area and the macros gave at
+# RTL freeze: 2,820 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 7952400
