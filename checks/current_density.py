@@ -91,38 +91,86 @@ def scaled(xlo, ylo, xhi, yhi):
     return xlo * SCALE, ylo * SCALE, xhi * SCALE, yhi * SCALE
 
 
+# Every shape carries the index of its owner, so that a figure can name the
+# special wire or the cell pin that it was taken on.
+Owner = collections.namedtuple("Owner", "kind shape instance master pin")
+owners = []
+
+
+def add_owner(kind, shape="", instance="", master="", pin=""):
+    owners.append(Owner(kind, shape, instance, master, pin))
+    return len(owners) - 1
+
+
+def describe(owner_index):
+    if isinstance(owner_index, tuple):
+        return " and ".join(describe(one) for one in owner_index)
+    owner = owners[owner_index]
+    if owner.kind == "cell pin":
+        return f"cell pin {owner.pin} of {owner.instance} ({owner.master})"
+    if owner.kind == "special wire":
+        return f"special wire ({owner.shape.lower()})"
+    return owner.kind
+
+
+def is_cell_pin(owner_index):
+    if isinstance(owner_index, tuple):
+        return any(is_cell_pin(one) for one in owner_index)
+    return owners[owner_index].kind == "cell pin"
+
+
 def net_shapes(net):
     shapes = collections.defaultdict(list)
+    counts = collections.Counter()
+    instances = set()
     for wire in net.getSWires():
         for box in wire.getWires():
             if not box.isVia():
-                shapes[box.getTechLayer().getName()].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                owner = add_owner("special wire", box.getWireShapeType())
+                layer = box.getTechLayer().getName()
+                shapes[layer].append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), owner))
+                counts[("special wire", layer)] += 1
                 continue
             via = box.getTechVia() or box.getBlockVia()
             x, y = box.getViaXY()
+            owner = add_owner("via array")
+            counts[("via array", via.getBottomLayer().getName())] += 1
             for part in via.getBoxes():
                 layer = part.getTechLayer()
                 if layer.getType() == "ROUTING":
-                    shapes[layer.getName()].append((x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
+                    shapes[layer.getName()].append((x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax(), owner))
     for port in net.getBTerms():
         for pin in port.getBPins():
+            owner = add_owner(f"port pin {port.getName()}")
             for box in pin.getBoxes():
-                shapes[box.getTechLayer().getName()].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                layer = box.getTechLayer().getName()
+                shapes[layer].append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), owner))
+                counts[("port pin", layer)] += 1
     for terminal in net.getITerms():
+        instance = terminal.getInst()
+        owner = add_owner("cell pin", "", instance.getName().replace("\\", ""), instance.getMaster().getName(),
+                          terminal.getMTerm().getName())
         for layer, rect in terminal.getGeometries():
             if layer is not None:
-                shapes[layer.getName()].append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+                shapes[layer.getName()].append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), owner))
+                counts[("cell pin", layer.getName())] += 1
+                instances.add(instance.getId())
 
     index = {}
     for layer, boxes in shapes.items():
         grid = collections.defaultdict(list)
         for box in boxes:
-            box = scaled(*box)
+            box = scaled(*box[:4]) + (box[4],)
             for i in range(box[0] // bucket, box[2] // bucket + 1):
                 for j in range(box[1] // bucket, box[3] // bucket + 1):
                     grid[(i, j)].append(box)
         index[layer] = grid
-    return index
+    return index, counts, len(instances)
+
+
+def counted(counts, kind):
+    layers = sorted({layer for k, layer in counts if k == kind}, key=layer_order.index)
+    return ", ".join(f"{layer} {counts[(kind, layer)]}" for layer in layers) or "none"
 
 
 def candidates(grid, xlo, ylo, xhi, yhi):
@@ -148,13 +196,22 @@ def cross_section(boxes, horizontal, line, start, end):
     stops = sorted(stops)
     narrowest = None
     for point in stops + [(a + b) // 2 for a, b in zip(stops, stops[1:])]:
-        spans = [(box[across], box[across + 2]) for box in boxes
-                 if box[along] <= point <= box[along + 2] and box[across] <= line <= box[across + 2]]
-        if not spans:
-            return None
-        width = max(high for _, high in spans) - min(low for low, _ in spans)
-        narrowest = width if narrowest is None else min(narrowest, width)
-    return narrowest
+        spanning = [box for box in boxes
+                    if box[along] <= point <= box[along + 2] and box[across] <= line <= box[across + 2]]
+        if not spanning:
+            return None, None
+        width = max(box[across + 2] for box in spanning) - min(box[across] for box in spanning)
+        if narrowest is None or width < narrowest[0]:
+            narrowest = (width, spanning)
+    return narrowest[0], owner_of(narrowest[1])
+
+
+def owner_of(boxes):
+    # A cross-section that any wire or via array takes part in belongs to it.
+    # Only one made of cell pins alone is put down to a cell.
+    wires = [box for box in boxes if owners[box[4]].kind != "cell pin"]
+    chosen = wires or boxes
+    return max(chosen, key=lambda box: (box[2] - box[0]) * (box[3] - box[1]))[4]
 
 
 def segment_width(grid, x0, y0, x1, y1):
@@ -171,12 +228,19 @@ def segment_width(grid, x0, y0, x1, y1):
     # that it touches, which can only overstate its density.
     for x, y in ((x0, y0), (x1, y1)):
         if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
-            return None
-    return min(min(box[2] - box[0], box[3] - box[1]) for box in boxes)
+            return None, None
+    width = min(min(box[2] - box[0], box[3] - box[1]) for box in boxes)
+    ends = [box[4] for box in boxes if min(box[2] - box[0], box[3] - box[1]) == width
+            and any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in ((x0, y0), (x1, y1)))]
+    narrowest = [box[4] for box in boxes if min(box[2] - box[0], box[3] - box[1]) == width]
+    return width, tuple(sorted(set(ends or narrowest)))
 
 
 # CURRENTS
-Worst = collections.namedtuple("Worst", "share current size x y")
+# A segment is one solver resistor on a routing layer and is judged by the
+# narrowest metal under it. A via is one solver connection between two
+# routing layers and is judged on the cut layer between them.
+Worst = collections.namedtuple("Worst", "share current size x y owner")
 ir_dir = Path(arguments.signoff_dir) / "ir"
 for net_name in arguments.nets:
     path = ir_dir / f"{net_name}.current.csv"
@@ -190,13 +254,21 @@ for net_name in arguments.nets:
     if net.getWire() is not None:
         fail(f"{net_name} has routed signal wires, which this check does not read")
         continue
-    index = net_shapes(net)
+    index, shape_counts, pin_instances = net_shapes(net)
+
+    print(f"{net_name}: shapes counted from {database_path}")
+    print(f"  special wires (rings, straps, followpins): {counted(shape_counts, 'special wire')}")
+    print(f"  via arrays by bottom layer, their metal counted on both layers: {counted(shape_counts, 'via array')}")
+    print(f"  cell supply pins of {pin_instances} instances: {counted(shape_counts, 'cell pin')}")
+    print(f"  port pins: {counted(shape_counts, 'port pin')}")
 
     worst = {}
+    worst_pin = None
     diagonal = collections.Counter()
     diagonal_worst = 0.0
     over = collections.Counter()
     rows = collections.Counter()
+    pin_rows = collections.Counter()
     places_over = []
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
@@ -218,12 +290,13 @@ for net_name in arguments.nets:
                 fail(f"{path}:{line_number}: cannot read {','.join(row)} ({error})")
                 continue
 
+            owner = None
             if layer0 == layer1:
                 layer = layer0
                 if layer not in index:
                     fail(f"{path}:{line_number}: {net_name} has no shape on {layer}")
                     continue
-                width = segment_width(index[layer], x0, y0, x1, y1)
+                width, owner = segment_width(index[layer], x0, y0, x1, y1)
                 if not width:
                     fail(f"{path}:{line_number}: segment ({x0 / SCALE / dbu}, {y0 / SCALE / dbu}) to "
                          f"({x1 / SCALE / dbu}, {y1 / SCALE / dbu}) on {layer} is not covered by {net_name}")
@@ -250,15 +323,20 @@ for net_name in arguments.nets:
 
             share = density / limit[layer]
             x, y = (x0 + x1) / 2 / SCALE / dbu, (y0 + y1) / 2 / SCALE / dbu
+            entry = Worst(share, current_ma, size, x, y, owner)
             rows[layer] += 1
             if layer not in worst or share > worst[layer].share:
-                worst[layer] = Worst(share, current_ma, size, x, y)
+                worst[layer] = entry
+            if owner is not None and is_cell_pin(owner):
+                pin_rows[layer] += 1
+                if worst_pin is None or share > worst_pin[1].share:
+                    worst_pin = (layer, entry)
             if layer0 == layer1 and x0 != x1 and y0 != y1:
                 diagonal[layer] += 1
                 diagonal_worst = max(diagonal_worst, share)
             if share >= LIMIT_SHARE:
                 over[layer] += 1
-                places_over.append((share, layer, x, y))
+                places_over.append((share, layer, x, y, owner))
 
     if not rows:
         fail(f"{path} holds no segment or via")
@@ -267,21 +345,29 @@ for net_name in arguments.nets:
     # REPORT
     print(f"{net_name}: {sum(rows.values())} segments and vias in {path}, "
           f"{sum(over.values())} at or over {LIMIT_SHARE:.0%} of the DC limit")
-    print("  layer       limit          worst   current (mA)  width        place (um)")
+    print("  layer       limit          worst   current (mA)  width        place (um)              on")
     for layer in sorted(worst, key=layer_order.index):
         entry = worst[layer]
         if layer_type[layer] == "CUT":
-            unit, size = "mA/cut", "1 cut"
+            unit, size, on = "mA/cut", "1 cut", "via array"
         else:
-            unit, size = "mA/um", f"{entry.size:.3f} um"
+            unit, size, on = "mA/um", f"{entry.size:.3f} um", describe(entry.owner)
+        place = f"({entry.x:.3f}, {entry.y:.3f})"
         print(f"  {layer:<10}  {limit[layer]:>5g} {unit:<6}  {entry.share:6.1%}  {entry.current:12.4f}  "
-              f"{size:<11}  ({entry.x:.3f}, {entry.y:.3f})")
+              f"{size:<11}  {place:<22}  {on}")
+    if worst_pin:
+        layer, entry = worst_pin
+        print(f"  {sum(pin_rows.values())} segments are judged on cell pin shapes ("
+              + ", ".join(f"{name} {count}" for name, count in sorted(pin_rows.items()))
+              + f"), worst {entry.share:.1%} on {layer} at ({entry.x:.3f}, {entry.y:.3f}) um, "
+              f"{entry.current:.4f} mA in {entry.size:.3f} um of {describe(entry.owner)}")
     if diagonal:
         print(f"  {sum(diagonal.values())} diagonal joins of overlapping shapes ("
               + ", ".join(f"{layer} {count}" for layer, count in sorted(diagonal.items()))
               + f") take the narrowest side of the shapes that they touch, worst {diagonal_worst:.1%}")
-    for share, layer, x, y in sorted(places_over, reverse=True)[:arguments.worst]:
-        fail(f"{net_name} {layer} at ({x:.3f}, {y:.3f}) um: {share:.1%} of the DC limit")
+    for share, layer, x, y, owner in sorted(places_over, key=lambda place: place[:4], reverse=True)[:arguments.worst]:
+        on = "" if owner is None else f", on {describe(owner)}"
+        fail(f"{net_name} {layer} at ({x:.3f}, {y:.3f}) um: {share:.1%} of the DC limit{on}")
 
 if failures:
     print(f"current density: FAIL, {len(failures)} failures above")

@@ -9,15 +9,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring takes its supply straight from the VDD and VSS pads. TopMetal2
 # lines wider than 5 um keep 5 um to their neighbours wherever they run side
 # by side, in the ring and in the strap pairs alike.
+# The followpins stop at the core edge. Tied to the ring, each one carried
+# about 0.3 mA from the ring to the outermost TopMetal1 strap and went over
+# the Metal1 current limit. The ring now reaches the core through TopMetal2
+# alone, so its straps are twice as dense as the TopMetal1 ones, and the
+# offset keeps the top pair inside the core.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset \
   -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width $followpin_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer Metal1 -width $followpin_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -spacing $strap_tm1_spacing \
   -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_tm2_width -spacing $strap_tm2_spacing \
-  -pitch $strap_pitch -offset $strap_offset -extend_to_core_ring
+  -pitch $strap_tm2_pitch -offset $strap_tm2_offset -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
