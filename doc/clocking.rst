@@ -1,11 +1,14 @@
 Clock trees
 ===========
 
-The chip has three clock pads and one forwarded clock. Each pad clock gets
-its own tree from OpenROAD's tree builder, built after detailed placement on
-the functional constraints. ``out_clk`` is a generated clock (``clk`` / 4) on
-its output port and gets no tree of its own. It leaves through the same pad
-type as the output bus, so the bus is timed against the clock at the port.
+The chip has three clock pads and one forwarded clock. ``clk`` gets a tree
+designed from the floorplan: a trunk from the west clock pad to the spine,
+one branch from there to each group of sinks, and OpenROAD's tree builder
+below the branch ends. ``ch_clk`` and ``tck`` are small and get the tree
+builder's trees from their pads. ``out_clk`` is a generated clock (``clk`` /
+4) on its output port and gets no tree of its own. It leaves through the
+same pad type as the output bus, so the bus is timed against the clock at
+the port.
 
 .. list-table::
    :header-rows: 1
@@ -26,38 +29,86 @@ type as the output bus, so the bus is timed against the clock at the port.
      - 34.72
      - none, generated on the ``out_clk`` port
 
-Tree settings
--------------
+The core clock
+--------------
 
-Every cell in the kit's Liberty has a fanout limit of 8, clock nets included,
-so the leaf clusters take at most 8 sinks. The builder uses the kit's plain
-buffers, since the kit has no dedicated clock buffers.
+``clk`` reaches about 7,400 registers and 36 SRAM clock pins. Each engine
+has a clock gate for its registers, and engines 1 to 3 a second gate behind
+it for the handover store. The sinks fall into groups that the floorplan
+keeps apart:
 
 .. list-table::
    :header-rows: 1
 
-   * - Setting
-     - Value
-   * - Buffers
-     - ``sg13g2_buf_2``, ``_4``, ``_8``, ``_16``
-   * - Root buffer
-     - ``sg13g2_buf_16``
-   * - Sink cluster size
-     - 8
-   * - Sink cluster diameter
-     - 60 um
-   * - Distance between buffers
-     - 100 um
-   * - Non-default rule
-     - none
+   * - Group
+     - Sinks
+     - Where
+   * - ungated registers
+     - about 1,800
+     - the spine and the bands (capture, crossbar, address generator,
+       iteration control, output, BIST, SPI)
+   * - engine 0 to 3, behind the engine's gate
+     - 1,117 each
+     - the engine's quarter, its ACS array at the outer half of the band
+   * - handover store of engines 1 to 3, behind the second gate
+     - 384 each
+     - beside the engine
+   * - SRAM clock pins, west and east column
+     - 18 each
+     - the pin edges of the five macros of each column
 
-We build the trees without a non-default rule on the root nets, to keep
-repair after the tree clear of OpenROAD's ODB-0445 stop on such rules.
+The tree is built in ``flow/clock_tree.tcl`` by query, ahead of the tree
+builder:
 
-The builder separates macro sinks from register sinks on each clock net.
-The ten SRAMs' clock pins end up on a short tree of their own, and the
-register tree behind each engine's clock gate is built and balanced
-separately. We do not move the SRAM clock pins by hand.
+#. Each clock gate goes to the centroid of the registers that it clocks. The
+   placer leaves the four engine gates at the spine, where their large input
+   net pulls them, so that each engine tree started up to 800 um from its
+   registers.
+#. The trunk runs from the pad to one buffer at the core centre, with a
+   ``sg13g2_buf_16`` every 350 um.
+#. From the centre, each group gets its own branch of the same repeaters:
+   one to the ungated registers' centroid, one to each engine gate, and one
+   to each SRAM column. A branch that feeds the tree builder ends in two
+   inverters, because the builder skips a net that a buffer drives.
+#. The tree builder builds below the branch ends, with leaf clusters of at
+   most eight sinks (the kit's fanout limit) within 100 um, and SRAM clusters
+   of four within 150 um.
+#. A buffer next to each gate drives the trees hung on the gate's output,
+   since ``sg13g2_slgcp_1`` is the only scan clock gate in the kit and is
+   weak. Without it the engine gate's output slew reached 0.8 ns.
+#. Balancing then adds ``sg13g2_buf_4`` stages at the head of each early
+   branch, one at a time, until the branch's mean register arrival at the
+   slow corner is within 0.05 ns of the latest branch. Handover stores are
+   first balanced against their own engine. The SRAM branches are set the
+   same way to 0.8 ns ahead of the register mean.
+
+Targets
+-------
+
+The targets hold at the slow corner on the final database with extracted
+wires. The insertion delay is counted from the clock pad's input.
+
+* Insertion delay: the pad takes about 0.5 ns, the trunk to the centre
+  about 0.9 ns (five stages of 350 um), a branch to an engine gate about
+  0.5 ns, the gate with its buffer about 0.5 ns, and a tree builder's tree of
+  1,100 sinks about 1.1 ns (five to six binary levels and the leaf). That is
+  about 3.6 ns. We allow the latest register 4.2 ns.
+* Register spread: the tree builder's trees spread by about 0.4 ns inside
+  one branch, and balancing leaves 0.05 ns between branches. We allow
+  0.6 ns from the earliest to the latest register.
+* SRAM offset: the SRAM input hold time at the slow corner (1.03 to 1.09 ns)
+  is mostly covered if the SRAM clock arrives about 0.8 ns ahead of the
+  registers that launch the inputs, while the SRAM input setup (MEN and WEN
+  up to 0.97 ns) and DOUT hold pay for it. We allow 0.6 to 1.0 ns between
+  the register mean and the SRAM mean.
+* ``ch_clk`` (64 sinks) may spread by 0.3 ns and ``tck`` (about 100 sinks)
+  by 0.5 ns.
+
+``make check-clock-tree`` measures every clock at every corner and mode on
+the final database, with the SPEF of the hand-off views, and fails where a
+target is missed at the slow corner (``checks/clock_tree``). The TAP's
+falling-edge stages, the clock gates and the SRAM pins are reported apart
+from the registers.
 
 Repair after the tree
 ---------------------
@@ -68,62 +119,16 @@ count from the clock at the registers. ``scan_en`` and ``test_mode`` are
 left free during repair, as in placement, so that scan paths are repaired
 too. Setup and hold are repaired in one session with the slow and fast
 corners loaded, with a hold margin of 0.03 ns, followed by detailed
-placement. The routing stage repeats the repair on global-route parasitics,
-which see detours that the placement estimate misses.
+placement. The routing stage repairs slew, capacitance and setup again on
+global-route parasitics, which see detours that the placement estimate
+misses. It no longer repairs hold: in run 006 that took 73 minutes for eight
+buffers, and the ECO stage below repairs hold on extracted wires in every
+mode.
 
 Note that a session with two corners mixes the latencies of a generated
 clock. Only ``out_clk`` is generated, and its bus has about 7 ns of hold
-margin, so this does not drive any repair. The clock report is written in a
-separate session for each corner.
-
-SRAM clock
-----------
-
-The Specification (section Timing) asks for the SRAM clock branches to be
-tapped ahead of the register leaves, so that SRAM input hold is met mostly by
-skew. The tree builder gives more than the planned 0.8 ns. It reports 5
-buffers on the path to the SRAM clock pins and 14 to 15 on the path to the
-top-level register leaves.
-
-The tree stage estimates wires with the per-layer resistance and capacitance
-that the IHP platform of OpenROAD-flow-scripts correlated against extraction,
-because the technology LEF gives about half the capacitance. Figures from the
-first tree, at placement parasitics, for ``clk``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Slow, 1.08 V, 125 C
-     - Fast, 1.32 V, -40 C
-   * - Flop clock arrival, mean (ns)
-     - 4.21
-     - 2.17
-   * - Flop clock arrival, range (ns)
-     - 2.20 to 4.83
-     - 1.24 to 2.63
-   * - SRAM clock arrival, late (ns)
-     - 2.12 to 2.35
-     - 1.16 to 1.38
-   * - SRAM clock ahead of the flop mean (ns)
-     - 1.86 to 2.09
-     - 0.80 to 1.01
-   * - Worst SRAM input setup slack (ns)
-     - 0.34
-     - 4.62
-   * - Worst SRAM input hold slack (ns)
-     - 0.34
-     - 0.02
-
-The early clock costs SRAM input setup and DOUT hold, as the Specification
-notes. At 1.9 to 2.1 ns ahead, SRAM input setup keeps only 0.34 ns at the
-slow corner, and the DOUT paths need hold buffers. Repair after the tree
-inserted 2,712 hold buffers, 19,690 um2 or 2.3% of the cell area, against a
-budget of 8%.
-
-The register leaves of ``clk`` spread by about 2.6 ns at the slow corner.
-The spread should come down in a later pass, and the SRAM branch should then
-be brought back towards 0.8 ns.
+margin, so this does not drive any repair. The clock report of the tree
+stage is written in a separate session for each corner.
 
 Repair on the routed database
 -----------------------------

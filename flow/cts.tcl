@@ -55,7 +55,16 @@ if {[info exists ::env(CTS_REPORT_CORNER)]} {
       set clock_pin [get_pins -quiet [$inst getName]/CLK]
       if {[llength $clock_pin] && [llength [get_property $clock_pin clocks]]} {
         if {[get_property [lindex [get_property $clock_pin clocks] 0] full_name] eq "clk"} {
-          lappend flop_arrivals [get_property $clock_pin arrival_max_rise]
+          set arrival [get_property $clock_pin arrival_max_rise]
+          lappend flop_arrivals $arrival
+          set name [$inst getName]
+          if {[regexp {u_engine(\d)[./\\]+g_handover} $name -> engine]} {
+            lappend group_arrivals(handover$engine) $arrival
+          } elseif {[regexp {u_engine(\d)} $name -> engine]} {
+            lappend group_arrivals(engine$engine) $arrival
+          } else {
+            lappend group_arrivals(core) $arrival
+          }
         }
       }
     }
@@ -87,6 +96,13 @@ if {[info exists ::env(CTS_REPORT_CORNER)]} {
   puts $handle [format "%-34s %8.3f ns" "clk flop arrival, mean" $flop_mean]
   puts $handle [format "%-34s %8.3f ns" "clk flop arrival, earliest" $flop_min]
   puts $handle [format "%-34s %8.3f ns" "clk flop arrival, latest" $flop_max]
+  puts $handle ""
+  puts $handle [format "%-12s %6s %8s %8s %8s" "clk group" flops mean earliest latest]
+  foreach group [lsort [array names group_arrivals]] {
+    set values $group_arrivals($group)
+    puts $handle [format "%-12s %6d %8.3f %8.3f %8.3f" $group [llength $values] [mean $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
   puts $handle ""
   puts $handle [format "%-44s %8s %8s %10s" "SRAM clock pin" early late "late-mean"]
   foreach row $sram_rows {
@@ -129,11 +145,23 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set_dont_use $dont_use_cells
 
 # CLOCK TREES
+# The clk trunk, its branches and the clock gates' places come first
+# (clock_tree.tcl). The tree builder then builds only below the branch
+# ends, and the ch_clk and tck trees from their pads.
+source $flow_dir/clock_tree.tcl
+set block [ord::get_db_block]
+lappend tree_nets \
+  [[[[$block findInst u_pad_ch_clk] findITerm p2c] getNet] getName] \
+  [[[[$block findInst u_pad_tck] findITerm p2c] getNet] getName] \
+  [[[[$block findInst u_core.u_tap.u_tck_clock.u_cell] findITerm Y] getNet] getName]
+
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_cluster_diameter 100
+set macro_cluster_size 4
+set macro_cluster_diameter 150
+set clock_buffer_distance 200
 set hold_margin 0.03
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
@@ -143,22 +171,31 @@ set hold_margin 0.03
 # of sg13g2_inv_8 (CTS-0118).
 set start [clock seconds]
 clock_tree_synthesis \
+  -clk_nets $tree_nets \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -macro_clustering_size $clock_cluster_size \
+  -macro_clustering_size $macro_cluster_size \
+  -macro_clustering_max_diameter $macro_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
 puts "clock tree took [expr {[clock seconds] - $start}] s"
 
+# BALANCE
+set ::clock_tree_built 1
+read_sdc $constraint_dir/func.sdc
+source $flow_dir/free_modes.tcl
+set start [clock seconds]
+balance_clock_tree
+puts "clock balance took [expr {[clock seconds] - $start}] s"
+
 # PORT BUDGETS
 # The constraints move the port budgets to the clock arrival at the
 # registers once the tree exists.
-set ::clock_tree_built 1
 read_sdc $constraint_dir/func.sdc
 source $flow_dir/free_modes.tcl
 estimate_parasitics -placement

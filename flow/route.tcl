@@ -34,7 +34,6 @@ foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set hold_margin 0.03
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_iterations 5
@@ -50,9 +49,11 @@ if {$step in {global both}} {
   puts "global route took [expr {[clock seconds] - $start}] s"
 
   # REPAIR ON ROUTED ESTIMATES
-  # Slew, capacitance and timing are repaired again on the global routes,
+  # Slew, capacitance and setup are repaired again on the global routes,
   # which see the detours that placement estimates miss. The changed nets
-  # are rerouted incrementally.
+  # are rerouted incrementally. Hold waits for the ECO stage, which repairs
+  # it on extracted wires in every mode; here it ran 73 minutes for eight
+  # buffers in run 006.
   # SKIP_ROUTE_REPAIR=1 leaves it out for a quick pass.
   if {![info exists ::env(SKIP_ROUTE_REPAIR)] || !$::env(SKIP_ROUTE_REPAIR)} {
     set start [clock seconds]
@@ -64,7 +65,6 @@ if {$step in {global both}} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.0 -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt

@@ -130,6 +130,8 @@ set strap_tm2_width 8.0
 set strap_tm2_spacing 5.0
 set strap_pitch 80.0
 set strap_offset 30.0
+set strap_tm2_pitch 40.0
+set strap_tm2_offset 10.0
 set followpin_width 0.44
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
@@ -141,6 +143,18 @@ set wire_rc_layer(clock) Metal4
 set place_density 0.60
 set timing_driven 1
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
+
+# CLOCK TREE
+# Trunk and branch repeaters stand 350 um apart, which keeps the slew at a
+# buf_16 input under 0.1 ns at the slow corner. Balancing adds buf_4 stages.
+set clock_gate_cell sg13g2_slgcp_1
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_inverter sg13g2_inv_16
+set clock_trunk_step 350.0
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_limit 20
+set clock_balance_tolerance 0.05
+set sram_clock_offset 0.8
 
 # ROUTING LAYERS
 # Metal1 carries only the cells' pins and the followpins.
