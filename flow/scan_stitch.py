@@ -169,14 +169,15 @@ for row, index in enumerate(assignment):
 
 
 # ORDER
-# A scan connection costs the wire that it adds to the previous flop's
-# output net: the distance from the next flop to the nearest edge of that
-# net's rectilinear spanning tree, each edge taken as its bounding box.
-# Along a pipeline this is close to nothing, since the next stage's own data
-# pin already sits on the net. The costs are asymmetric, so each chain is
-# built nearest-neighbour first, then improved by 2-opt (with the reversed
-# stretch costed in its new direction) and by moving runs of up to three
-# flops to a better place.
+# A scan connection is costed as the wire that it adds to the previous
+# flop's output net (the distance from the next flop's SCD pin to the
+# nearest edge of that net's rectilinear spanning tree, each edge taken as
+# its bounding box) plus half the straight distance from Q to SCD. The
+# routed scan branch can come out anywhere between the two, because the
+# router need not hang it off the nearest point of the tapped net.
+straight_weight = 0.5
+
+
 def spanning_edges(points):
     inside = np.zeros(len(points), dtype=bool)
     inside[0] = True
@@ -206,8 +207,12 @@ def net_edges(flop):
     return spanning_edges(points)
 
 
+def pin_points(members, pin):
+    return np.array([pin_xy(flop["inst"].findITerm(pin)) for flop in members])
+
+
 def cost_matrix(members):
-    targets = np.array([pin_xy(flop["inst"].findITerm("SCD")) for flop in members])
+    targets = pin_points(members, "SCD")
     costs = np.empty((len(members), len(members)))
     for row, flop in enumerate(members):
         edges = net_edges(flop)
@@ -216,8 +221,22 @@ def cost_matrix(members):
         outside = (np.maximum(low[:, None, :] - targets[None, :, :], 0)
                    + np.maximum(targets[None, :, :] - high[:, None, :], 0))
         costs[row] = outside.sum(axis=2).min(axis=0)
+    costs += straight_weight * np.abs(pin_points(members, "Q")[:, None, :] - targets[None, :, :]).sum(axis=2)
     np.fill_diagonal(costs, 0.0)
     return costs
+
+
+# LOCAL SEARCH
+# Each chain is built nearest-neighbour first. Then 2-opt (the reversed
+# stretch costed in its new direction, since costs are asymmetric) and moves
+# of runs of up to three flops, either way round, take turns until a round
+# gains nothing. Gains are compared against a whole database unit to avoid
+# cycling on rounding errors.
+least_gain = 1.0
+
+
+def path_cost(costs, path):
+    return float(costs[path[:-1], path[1:]].sum())
 
 
 def two_opt(costs, path):
@@ -236,7 +255,7 @@ def two_opt(costs, path):
             gain = (costs[a, c] + costs[b, d] - costs[a, b] - costs[c, d]
                     + (backward[inside] - backward[i + 1]) - (forward[inside] - forward[i + 1]))
             j = int(np.argmin(gain))
-            if gain[j] < -1e-6:
+            if gain[j] < -least_gain:
                 path[i + 1:i + j + 2] = path[i + 1:i + j + 2][::-1]
                 improved = True
     return path
@@ -251,13 +270,20 @@ def move_runs(costs, path):
             while i + length < len(path):
                 order = np.array(path)
                 before, first, last, after = order[i - 1], order[i], order[i + length - 1], order[i + length]
+                inner = costs[order[i:i + length - 1], order[i + 1:i + length]].sum()
+                flipped = costs[order[i + 1:i + length], order[i:i + length - 1]].sum()
                 removal = costs[before, after] - costs[before, first] - costs[last, after]
                 rest = path[:i] + path[i + length:]
                 left = np.array(rest[:-1])
                 right = np.array(rest[1:])
-                insertion = costs[left, first] + costs[last, right] - costs[left, right]
-                k = int(np.argmin(insertion))
-                if removal + insertion[k] < -1e-6 and k != i - 1:
+                straight = costs[left, first] + costs[last, right] - costs[left, right]
+                turned = costs[left, last] + costs[first, right] - costs[left, right] + flipped - inner
+                k = int(np.argmin(straight))
+                m = int(np.argmin(turned))
+                if length > 1 and turned[m] < straight[k] and removal + turned[m] < -least_gain:
+                    path = rest[:m + 1] + path[i:i + length][::-1] + rest[m + 1:]
+                    improved = True
+                elif removal + straight[k] < -least_gain and k != i - 1:
                     path = rest[:k + 1] + path[i:i + length] + rest[k + 1:]
                     improved = True
                 i += 1
@@ -276,7 +302,12 @@ def order_path(costs, start, end):
         path.append(int(step))
         left[step] = False
     path.append(end)
-    return move_runs(costs, two_opt(costs, path))
+    cost = path_cost(costs, path)
+    while True:
+        path = move_runs(costs, two_opt(costs, path))
+        previous, cost = cost, path_cost(costs, path)
+        if cost > previous - least_gain:
+            return path
 
 
 def nearest(points, target, allowed):
@@ -289,16 +320,22 @@ def nearest(points, target, allowed):
 # this much wire, so that the order adds a latch only where that saves more.
 # No change may follow a synchronizer's first stage, whose output would then
 # reach a latch outside the scan mux, and no chain may end on one.
+# Flops on different clock-gate outputs can never share a leaf buffer, and
+# a hop between leaves may later need a hold buffer, so a change of clock
+# net costs a little wire as well.
 clock_change = 1000.0 * dbu
-forbidden = 1e15
+net_change = 20.0 * dbu
+forbidden = 1e10
 
 
 def plan_chain(region, source, sink):
     points = np.array([flop["xy"] for flop in region])
     domains = np.array([flop["domain"] for flop in region])
+    clock_nets = np.array([flop["inst"].findITerm("CLK").getNet().getName() for flop in region])
     first = np.array([bool(first_stage.search(flop["inst"].getName())) for flop in region])
     change = domains[:, None] != domains[None, :]
-    costs = cost_matrix(region) + clock_change * change
+    costs = (cost_matrix(region) + clock_change * change
+             + net_change * (clock_nets[:, None] != clock_nets[None, :]))
     costs[first[:, None] & change] = forbidden
     start = nearest(points, source, np.ones(len(region), dtype=bool))
     allowed = ~first
