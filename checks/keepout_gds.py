@@ -1,4 +1,4 @@
-"""Check that the final GDS has no shape below TopMetal1 in the monitor keep-out."""
+"""Check that the final GDS has no shape below TopMetal1 and no fill in the monitor keep-out."""
 
 import re
 import sys
@@ -11,6 +11,7 @@ import klayout.db as kdb
 # TopMetal1.
 ALLOWED_LAYERS = {126, 133, 134, 189}
 ALLOWED_SHAPES = {(39, 4)}
+TOP_METAL_FILL = {(126, 22), (134, 22)}
 KEEPOUT_UM = 250.0
 
 
@@ -63,14 +64,26 @@ def main():
             failures.append(f"{info.layer}/{info.datatype}: {inside.count()} shapes, "
                             f"{inside.area() / dbu_per_um ** 2:.1f} um2")
 
+    # Fill on the top metals (datatype 22): the grid's straps may cross the
+    # square, fill may not.
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if (info.layer, info.datatype) not in TOP_METAL_FILL:
+            continue
+        shapes = kdb.Region(top.begin_shapes_rec_overlapping(layer_index, region_box))
+        inside = shapes & probe
+        if not inside.is_empty():
+            failures.append(f"{info.layer}/{info.datatype}: {inside.count()} fill shapes, "
+                            f"{inside.area() / dbu_per_um ** 2:.1f} um2")
+
     print(f"keep-out square ({square[0] / units}, {square[1] / units}) to "
           f"({square[2] / units}, {square[3] / units}) um")
     if failures:
         for line in failures:
-            print(f"  below TopMetal1 in the keep-out: layer {line}")
+            print(f"  in the keep-out: layer {line}")
         print("keep-out: FAIL")
         sys.exit(1)
-    print("keep-out: PASS, no shape below TopMetal1")
+    print("keep-out: PASS, no shape below TopMetal1 and no fill")
 
 
 main()

@@ -8,6 +8,14 @@ import time
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit("text"), so errors print and exit
+# with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # PATHS
 # Run as: klayout -n sg13g2 -zz -r flow/gds.py -rd def_file=... -rd gds_file=...
 # with PDK_ROOT and FLOW_HOME set. KLAYOUT_PATH and PDK are set here for the
@@ -46,7 +54,7 @@ allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 
 for path in [def_file] + lef_files + gds_files:
     if not os.path.exists(path):
-        sys.exit(f"gds: missing input {path}")
+        fail(f"gds: missing input {path}")
 
 
 def um(value):
@@ -87,7 +95,7 @@ for cell in chip.each_cell():
         print(f"gds: orphan cell {cell.name}")
         errors += 1
 if errors:
-    sys.exit(f"gds: {errors} cells without layout or parent")
+    fail(f"gds: {errors} cells without layout or parent")
 print(f"gds: streamed {def_file}, {sum(1 for _ in top.each_inst())} instances")
 
 # DIE AND KEEP-OUT
@@ -107,7 +115,7 @@ if blockages:
         keepout.insert(pya.Box(*(int(value) * scale for value in match.groups())))
 keepout.merge()
 if keepout.is_empty():
-    sys.exit("gds: no keep-out found among the DEF's blockages")
+    fail("gds: no keep-out found among the DEF's blockages")
 print(f"gds: die {die_box}, keep-out {keepout.bbox()}")
 text = None
 
@@ -137,7 +145,7 @@ for layer_index in seal.layer_indexes():
         seal_shapes += region
 seal_region = pya.Region(top.begin_shapes_rec(chip.layer(39, 0)))
 if seal_region.is_empty():
-    sys.exit("gds: the seal ring has no EdgeSeal shapes")
+    fail("gds: the seal ring has no EdgeSeal shapes")
 inside_seal = seal_region.holes()
 print(f"gds: seal ring {seal_region.bbox()}, inner area {inside_seal.bbox()}")
 
@@ -254,9 +262,9 @@ for name, layer, direction, size in metal_layers:
 
 # TOP METAL FILL
 # 5 x 10 um, 3.05 um apart and 3 um or more from wires, as in the kit's own
-# fill script. The grid may cross the keep-out, so this fill may too.
+# fill script. The grid's straps cross the keep-out, but no fill goes there.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    region = inside - top_wires(layer, [0, 2]).sized(um(2.0)) - block_outlines.sized(um(3.0))
+    region = inside - top_wires(layer, [0, 2]).sized(um(2.0)) - block_outlines.sized(um(3.0)) - keepout.sized(um(3.0))
     fill(region, f"FILL_{name}", [pattern(f"FILL_{name}_block", 8.05, 13.05, [(layer, 1.525, 1.525, 6.525, 11.525)])])
 
 # ACTIVE AND POLY FILL

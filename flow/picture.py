@@ -1,4 +1,5 @@
 import os
+import sys
 from pathlib import Path
 
 import pya
@@ -12,7 +13,8 @@ platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2"
 def_file = build / "6_final.def"
 png_file = build / "navelwort.png"
 if not def_file.exists():
-    raise SystemExit(f"picture: {def_file} is missing")
+    print(f"picture: {def_file} is missing", file=sys.stderr)
+    sys.exit(1)
 
 # VIEWS
 lefs = [kit / "sg13g2_stdcell/lef/sg13g2_tech.lef", kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
