@@ -59,7 +59,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-floorplan-final check-scan-final check-x-final check-keepout picture clean FORCE
+.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -206,14 +206,14 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func bist shift capture
 VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%.spef)
-VIEW_LIBERTY := $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%.lib)
+VIEW_LIBERTY := $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/navelwort_chip_%_early.lib)
 VIEW_SDC := $(VIEW_MODES:%=$(VIEWS)/navelwort_chip_%.sdc)
 
 $(STAMPS)/views.sha: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/views.tcl)
 
 $(STAMPS)/views_timing.sha: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/views.tcl)
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/views.tcl flow/model_liberty.py)
 
 $(VIEWS)/navelwort_chip.lef: $(STAMPS)/views.sha
 	$(call openroad_stage,flow/views.tcl,views_lef,VIEW=lef)
@@ -222,24 +222,41 @@ $(VIEWS)/navelwort_chip.v: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.v $@
 
+$(VIEWS)/navelwort_chip.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # One extraction writes the SPEF of every corner.
 $(VIEW_SPEF) &: $(STAMPS)/views.sha
 	$(call openroad_stage,flow/views.tcl,views_spef,VIEW=spef)
 
-$(VIEWS)/navelwort_chip_%.lib: $(VIEWS)/navelwort_chip_%.spef $(STAMPS)/views_timing.sha
+# Each corner's session writes the late model and its early twin.
+$(VIEWS)/navelwort_chip_%.lib $(VIEWS)/navelwort_chip_%_early.lib: $(VIEWS)/navelwort_chip_%.spef $(STAMPS)/views_timing.sha
 	$(call openroad_stage,flow/views.tcl,views_lib_$*,VIEW=liberty CORNER=$*)
 
 $(VIEWS)/navelwort_chip_%.sdc: $(STAMPS)/views_timing.sha
 	$(call openroad_stage,flow/views.tcl,views_sdc_$*,VIEW=sdc MODE=$*)
 
-views: $(BUILD)/6_final.gds $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwort_chip.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+views: $(VIEWS)/navelwort_chip.gds $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwort_chip.v $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+
+# Each view read back: the abstract with OpenROAD against the netlist's
+# ports, the GDS with KLayout against the abstract, and the timing models
+# with OpenSTA against the netlist on its parasitics at every corner. The
+# test then feeds the same checks broken copies of the views.
+.PHONY: check-views
+check-views: views
+	@mkdir -p $(BUILD)/check_views
+	openroad -python -exit -no_splash checks/views/abstract.py $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwort_chip.v --json $(BUILD)/check_views/pins.json
+	$${PYTHON_EXE:-python3} checks/views/layout.py $(VIEWS)/navelwort_chip.gds $(BUILD)/check_views/pins.json
+	python3 checks/views/timing_model.py --views $(VIEWS) --corners $(VIEW_CORNERS) --build $(BUILD)/check_views/timing --threads $(THREADS)
+	python3 tests/checks/test_views.py $(BUILD)/check_tests/views --views $(VIEWS)
 
 # 11 SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final layout.
 # The own checks run whatever the verdict, and either failure fails the
 # target.
 SIGNOFF_DIR ?= build/signoff/navelwort
-OWN_CHECKS := check-floorplan-final check-scan-final check-x-final check-keepout \
+OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
   check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
 
 signoff: $(BUILD)/6_final.gds views
@@ -248,6 +265,20 @@ signoff: $(BUILD)/6_final.gds views
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# Insertion delay, register spread and SRAM offset of each clock at every
+# corner and mode, on the final database with its extracted wires, judged
+# against the targets of the clocking document at the slow corner.
+CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(REPORTS)/clock_tree/$(corner)_$(mode).json))
+
+$(REPORTS)/clock_tree/%.json: $(BUILD)/6_final.odb $(VIEW_SPEF) checks/clock_tree/measure.tcl
+	@mkdir -p $(@D)
+	@corner=$$(echo $* | sed -E 's/_(func|bist|shift|capture)$$//'); mode=$${*##*_}; \
+	CORNER=$$corner MODE=$$mode DB=$(BUILD)/6_final.odb SPEF=$(VIEWS)/navelwort_chip_$$corner.spef OUT=$@ \
+	openroad -exit -no_init -no_splash -threads 1 checks/clock_tree/measure.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log >&2; exit 1; }
+
+check-clock-tree: $(CLOCK_REPORTS)
+	python3 checks/clock_tree/judge.py $(REPORTS)/clock_tree --report $(REPORTS)/clock_tree.txt
+
 # The monitor keep-out must hold no shape below TopMetal1 in the filled GDS.
 check-keepout: $(BUILD)/6_final.gds
 	$${PYTHON_EXE:-python3} checks/keepout_gds.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
@@ -255,9 +286,18 @@ check-keepout: $(BUILD)/6_final.gds
 check-floorplan-final: $(BUILD)/6_final.odb
 	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb
 
+# The chain trace and the shift simulation are separate targets, so that
+# a miss of the first (such as scan wire) does not skip the second.
 check-scan-final: $(BUILD)/6_final.odb
 	openroad -python -exit -no_splash checks/scan_chains.py $(BUILD)/6_final.odb --report $(REPORTS)/scan_chains_final.txt --json $(REPORTS)/scan_chains_final.json
+
+check-scan-shift-final: $(BUILD)/6_final.odb
 	python3 checks/scan_shift/run.py $(BUILD)/6_final.v
+
+# The shift order of every chain, for the test house.
+scan-order: $(BUILD)/6_final.odb
+	@mkdir -p $(REPORTS)
+	openroad -python -exit -no_splash flow/scan_order.py $(BUILD)/6_final.odb $(REPORTS)/scan_order.csv
 
 check-x-final: $(BUILD)/6_final.odb
 	python3 checks/xcheck/run.py $(BUILD)/6_final.v
@@ -281,11 +321,17 @@ check-tm2-spacing: $(BUILD)/6_final.gds
 check-own-tests:
 	openroad -python -exit -no_splash tests/checks/test_current_density.py $(BUILD)/check_tests
 	openroad -python -exit -no_splash tests/checks/test_hold_buffers.py $(BUILD)/check_tests
+	python3 tests/checks/test_clock_tree.py $(BUILD)/check_tests
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 
 picture: $(BUILD)/6_final.odb
 	klayout -zz -r flow/picture.py
+
+# Cells coloured by unit, macros labelled. The labels are painted with Qt,
+# which needs -z with the offscreen platform.
+picture-units: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_units.py
 
 # CHECKS
 early: $(BUILD)/5_1_gplace.odb
