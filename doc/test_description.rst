@@ -3,20 +3,24 @@ Test description
 
 navelwort-sccc is tested through two paths. Every flip-flop is a scan flop on
 one of eight chains between the ``scan_in`` and ``scan_out`` pads on the south
-side. The ten SRAM macros are tested by a March C- BIST that the JTAG TAP
-starts and reads back.
+side, and the ten SRAM macros are tested by a March C- BIST that the JTAG TAP
+starts and reads back. The scan chains are stitched from the placement, so
+their lengths, the order of their flops and the places of the lockup latches
+change with every layout. Every figure below stands in a table that names the
+run it came from. Patterns are written against the tables and the shift-order
+file of the final run.
 
 Test pins
 ---------
 
-.. list-table::
+.. list-table:: Pin settings
    :header-rows: 1
 
    * - Pin
      - Side
      - Scan shift
      - Scan capture
-     - BIST
+     - Operation and BIST
    * - ``test_mode``
      - north
      - 1
@@ -29,18 +33,18 @@ Test pins
      - 0
    * - ``clk``, ``ch_clk``, ``tck``
      - west, west, north
-     - one 25 MHz tester clock on all three
-     - as shift
-     - ``clk`` at 115.2 MHz, ``tck`` at up to 20 MHz
+     - one 25 MHz tester clock on all three, in phase
+     - as in shift
+     - ``clk`` at 115.2 MHz, ``ch_clk`` at 28.8 MHz, ``tck`` at up to 20 MHz
    * - ``rst_n``, ``trst_n``
      - west, north
      - 1
      - 1
-     - reset sequence below, then 1
+     - the reset sequence under Test access port, then 1
    * - ``scan_in[7:0]``
      - south
      - chain data in
-     - don't care
+     - any
      - 0
    * - ``scan_out[7:0]``
      - south
@@ -48,249 +52,576 @@ Test pins
      - last flop of each chain
      - 0
 
-Scan
-----
-
 With ``test_mode`` at 1 the chip is set up for the tester as follows.
 
 - The TAP's clock wrapper passes ``tck`` uninverted, so every scan flop
   shifts and captures on the rising edge of its clock pad.
 - The reset synchronizers are bypassed, so ``rst_n`` reaches every flop of
-  the ``clk`` and ``ch_clk`` domains directly. ``trst_n`` resets the TAP.
-  Both are held high while shifting.
-- ``scan_en`` at 1 opens every clock gate and holds the SRAM enables low.
-  In capture the gates follow their functional enables, and every collar
-  holds BIST_EN at 0.
+  the ``clk`` and ``ch_clk`` domains directly, and ``trst_n`` resets the TAP.
+- ``scan_en`` at 1 opens every clock gate through the gating cell's test
+  enable and holds the SRAM enables low. In capture the gates and the SRAM
+  enables follow their functional logic.
+- Every collar holds the macro's BIST_EN pin at 0.
 - Each ``scan_out`` pad is driven through an AND with ``test_mode``, so it
   reads 0 in operation.
 
-The three clock pads take the same tester clock, in phase. ``scan_in``
-changes half a period (20 ns) after the rising edge, and ``scan_out`` is
-valid 22 ns after the rising edge that shifts it, which leaves the tester
-18 ns before the next rising edge to strobe it. A chain shifts one bit per
-cycle with no extra cycle at a lockup latch, so a full load or unload takes
-as many cycles as the chain has flops.
+The SRAMs are not on the chains. A capture cycle can read or write a macro,
+and the read register beside each macro then takes the macro's output. A
+pattern generator without a model of the macros must treat those registers
+(``read_q`` in each SRAM wrapper) as unknown after capture.
 
-Chains
-~~~~~~
+Tester timing
+-------------
+
+Shift and capture run at 25 MHz, with the same clock on ``clk``, ``ch_clk``
+and ``tck``. The specification gives the tester half the period at every
+input and leaves the chip 55% of it at every output, and the constraints of
+both modes time the chip against exactly that. Paths between the three clock
+trees are timed in capture as well, since the tester clock is common, so one
+capture pulse on all three pads is safe.
+
+.. list-table:: Tester cycle in shift and capture
+   :header-rows: 1
+
+   * - Event
+     - Time in the 40 ns cycle
+   * - Rising edge of ``clk``, ``ch_clk`` and ``tck``
+     - 0 ns
+   * - Falling edge of the three clocks
+     - 20 ns
+   * - ``scan_in`` and every other data input change
+     - 20 ns
+   * - ``scan_out`` valid
+     - from 22 ns until after the next rising edge
+   * - ``scan_out`` strobe
+     - any time from 22 ns to 40 ns
+
+``scan_en`` is held constant in the timing of each mode, so its change
+between shift and capture is not analysed. We change it at 20 ns, like the
+data inputs, which leaves it half a period before the next rising edge.
+
+.. list-table:: Scan pin margins (run 006)
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - ``scan_in`` setup slack against the 20 ns input time
+     - 19.73 ns
+     - 19.29 ns
+   * - ``scan_in`` hold slack
+     - 16.48 ns
+     - 18.43 ns
+   * - ``scan_out`` setup slack against the 22 ns valid time
+     - 10.40 ns
+     - 16.46 ns
+   * - ``scan_out`` hold slack after the next rising edge
+     - 7.08 ns
+     - 2.81 ns
+   * - Worst setup slack in shift and capture
+     - +0.987 ns
+     -
+   * - Worst hold slack in shift and capture
+     - +0.110 ns
+     - +0.008 ns
+
+The setup slacks include 1.2 ns of clock uncertainty. A chain shifts one bit
+per cycle, with no extra cycle at a lockup latch, so a full load or unload
+takes as many cycles as the longest chain has flops. On a shorter chain the
+first bits shifted in fall out at ``scan_out`` and are don't-care.
+
+Scan chains
+-----------
 
 The chains are stitched after global placement by ``flow/scan_stitch.py``.
 The flops are split into eight vertical strips of equal count, one per chain,
 and each chain climbs its strip from its ``scan_in`` pad and comes back down
-to its ``scan_out`` pad. The order within a strip follows the wire that each
+to its ``scan_out`` pad. Within a strip the order follows the wire that each
 scan connection adds to the net it taps, so a chain runs along the
-functional pipelines wherever it can. The ``ch_clk`` and ``tck`` domains
-each stay inside one strip, since both are smaller than a chain.
+functional pipelines wherever it can. The ``ch_clk`` and ``tck`` domains are
+each smaller than a chain and stay inside one.
 
-.. list-table:: Chains
+Positions count the flops from ``scan_in``. Position 1 is the flop that
+``scan_in`` feeds, and the last position drives ``scan_out``.
+
+.. list-table:: Chains (run 006)
    :header-rows: 1
 
    * - Chain
      - Pads
      - Flops
-     - Clocks along the chain, from ``scan_in``
+     - Clock trees along the chain, by position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 927
-     - ``clk`` 820, ``ch_clk`` 63, ``clk`` 44
+     - 945
+     - ``clk`` 1 to 832, ``ch_clk`` 833 to 895, ``clk`` 896 to 945
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 927
-     - ``clk`` 819, ``tck`` 92, ``clk`` 16
+     - 946
+     - ``clk`` 1 to 771, ``tck`` 772 to 863, ``clk`` 864 to 946
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 927
-     - ``clk``
+     - 946
+     - ``clk`` 1 to 946
 
-Every chain holds 927 flops (7,416 in all), so the spread in length is
-0.00% against the specification's 1%. Every chain starts and ends on a
-rising-edge flop, and none ends on a synchronizer's first stage. These
-figures, and those of the next table, come from the run described under
-Figures.
+.. list-table:: Chain figures (run 006)
+   :header-rows: 1
 
-The order of the flops changes with every placement. The test house takes it
-from the chain report of the final database, whose JSON form lists every
-chain element in shift order, ``scan_in`` first::
+   * - Figure
+     - Value
+   * - Scan flops
+     - 7,567 (``clk`` 7,412, ``ch_clk`` 63, ``tck`` 92), none off a chain
+   * - Longest chain, shift cycles per load at 25 MHz
+     - 946 cycles, 37.84 us
+   * - Spread in length
+     - 0.11% (limit 1%)
+   * - Inversions between ``scan_in`` and any element
+     - none
+   * - Chain ends
+     - every chain starts and ends on a rising-edge flop, none ends on a
+       synchronizer's first stage
+   * - Scan wire
+     - 144.82 mm of 2,783.69 mm routed signal wire, 5.20% (target under
+       5%, missed)
 
-    openroad -python -exit checks/scan_chains.py FINAL.odb --json chains.json
+Shift order
+~~~~~~~~~~~
+
+The test house takes the order of the flops from the final database::
+
+    make scan-order
+
+The target runs ``flow/scan_order.py`` on ``build/navelwort/6_final.odb`` and
+writes ``build/navelwort/reports/scan_order.csv``. The script traces each
+chain under the shift settings with the same tracer as the chain check, and
+it also takes the final netlist (``6_final.v``) in place of the database. It
+fails and writes nothing when a chain does not run from ``scan_in[i]`` to
+``scan_out[i]``, when an element's clock does not trace back to a clock pad,
+or when a scan flop is on no chain. On a copy of the final netlist whose
+101st flop on chain 3 has its scan input tied low, it stops with ``chain 3:
+broken after`` and the name of the 100th.
+
+.. list-table:: Columns of the shift-order file
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``
+     - 0 to 7
+   * - ``position``
+     - flop position from ``scan_in``, 1 to the chain length; a lockup row
+       repeats the position of the flop before it
+   * - ``kind``
+     - ``flop`` or ``lockup``
+   * - ``instance``
+     - instance name in the final netlist
+   * - ``cell``
+     - kit cell
+   * - ``clock``
+     - clock pad that the element's clock traces back to in shift
+   * - ``edge``
+     - ``rise`` for a flop, ``open low`` for a lockup latch
+   * - ``inverted``
+     - 1 where the element holds the inverse of the bit shifted in
+
+After a load of ``L`` cycles into a chain of ``L`` flops, the flop at
+position ``p`` holds the bit shifted in at cycle ``L - p + 1``. Before the
+first edge of an unload ``scan_out`` shows the flop at position ``L``, and
+the flop at position ``p`` appears after ``L - p`` rising edges.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 A lockup latch (``sg13g2_dllrq_1``, its reset tied inactive) sits wherever a
 chain passes from one clock tree to another. It is clocked by the launching
-flop's clock and is open while that clock is low, so the capturing flop gets
-half a period of hold margin against skew between the trees. The stitcher
-counts each change of clock as 1 mm of wire, so it adds a second latch to a
-chain only where that saves more wire. The four latches below are the whole
-list.
+flop's clock and is open while that clock is low, so the capturing flop on
+the other tree gets half a period of hold margin against the skew between
+the trees. The latch takes no shift cycle. The stitcher prices each change of
+clock at 1 mm of wire, so it puts more latches on a chain only where that
+saves more wire. The clock-gated branches of ``clk`` and the TAP's inverted
+``tck`` are the same tree as their pad in test mode and need no latch.
 
-.. list-table:: Lockup latches
+.. list-table:: Lockup latches (run 006)
    :header-rows: 1
 
    * - Latch
      - Chain
-     - From
-     - To
-     - After flop
+     - Between positions
+     - From tree
+     - To tree
+     - Flop before the latch
    * - ``scan_lockup_0_0``
      - 0
+     - 832 and 833
      - ``clk``
      - ``ch_clk``
      - ``u_core.u_capture.write_quarter[9]$_DFFE_PP_``
    * - ``scan_lockup_0_1``
      - 0
+     - 895 and 896
      - ``ch_clk``
      - ``clk``
-     - ``u_core.u_capture.u_ch_reset_sync.stage2$_DFF_PN0_``
+     - ``u_core.u_capture.u_symbol_fifo.g_rd_gray_sync[2].u_sync.stage2$_DFF_PN0_``
    * - ``scan_lockup_3_0``
      - 3
+     - 771 and 772
      - ``clk``
      - ``tck``
-     - ``u_core.u_mbist.bist_result[4]$_DFFE_PN0P_``
+     - ``u_core.u_mbist.bist_port_b$_DFF_PN0_``
    * - ``scan_lockup_3_1``
      - 3
+     - 863 and 864
      - ``tck``
      - ``clk``
-     - ``u_core.u_tap.u_request.u_core_reset_sync.stage2$_DFF_PN0_``
-
-The clock-gated branches of ``clk`` and the inverted ``tck`` of the TAP are
-the same tree as their pad in test mode, so they need no latch.
+     - ``u_core.u_tap.dr_shift[10]$_DFFE_PP_``
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 without a boundary-scan register. Its behaviour
-is specified in the interface part of the specification (Test access port,
-Resets). For the tester:
+is specified in *Interface* (Test access port, Resets). For the tester:
 
-- ``trst_n`` must be low at power-up. It acts asynchronously, and TMS must be
-  high at its release and at the first rising edge of TCK after it.
-- TDI and TMS are sampled at the rising edge of TCK with 25 ns of setup and
-  hold. TDO changes at the falling edge and is strobed at the next falling
-  edge. It is valid 22.5 ns after the falling edge that launched it, and is
-  high impedance outside Shift-IR and Shift-DR.
-- The instruction register is 4 bits and captures 0b0101.
+- ``trst_n`` must be low at power-up and stay low for at least 50 ns. It acts
+  asynchronously and without a synchronizer, so the TAP moves on the first
+  rising edge of TCK after the release. TMS must be high at the release and
+  at that first rising edge.
+- TDI and TMS are sampled at the rising edge of TCK and change at the falling
+  edge, which gives them 25 ns of setup and hold at 20 MHz.
+- TDO changes at the falling edge of TCK and is strobed at the next falling
+  edge. It is valid 22.5 ns after the falling edge that launched it (45% of
+  the period) and is high impedance outside Shift-IR and Shift-DR. In
+  Shift-DR, TDO shows bit 0 from the first falling edge, and each bit is
+  strobed at the falling edge that launches the next one.
+- The instruction register is 4 bits long and captures 0b0101, which leaves
+  TDO as 1, 0, 1, 0. Every register shifts least significant bit first.
+- A new instruction takes effect at the falling edge of TCK in Update-IR, and
+  the data registers first use it at the rising edge that leaves the next
+  Capture-DR. ``IDCODE`` is selected at the falling edge of TCK in
+  Test-Logic-Reset, and at once by ``trst_n``.
+- The ``BIST_START`` request rises at the falling edge of TCK in Update-DR.
 
-.. list-table::
+.. list-table:: Instructions
    :header-rows: 1
 
    * - Code
      - Instruction
      - Data register
      - Captures
-   * - 0b0001
-     - ``IDCODE``, selected after reset
-     - 32 bits
-     - 0x15CCC001
-   * - 0b1000
-     - ``BIST_START``
-     - 1 bit, whose Update-DR with 1 requests a BIST run
-     - 0
-   * - 0b1001
-     - ``BIST_STATUS``
-     - 16 bits
-     - ``BIST_RESULT``
-   * - 0b1111 and every other code
+     - Update-DR
+   * - 0b1111 and every code not below
      - ``BYPASS``
      - 1 bit
      - 0
+     - nothing
+   * - 0b0001
+     - ``IDCODE``
+     - 32 bits
+     - 0x15CCC001 (version 1, part 0x5CCC, manufacturer 0x000)
+     - nothing
+   * - 0b1000
+     - ``BIST_START``
+     - 1 bit
+     - 0
+     - with a 1, requests a BIST run
+   * - 0b1001
+     - ``BIST_STATUS``
+     - 16 bits
+     - the TAP's copy of ``BIST_RESULT``
+     - nothing
+
+.. list-table:: TAP pin margins (run 006)
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - TDO setup slack against 22.5 ns after the falling edge
+     - 18.70 ns
+     - 22.88 ns
+   * - TDO hold slack at the strobe edge
+     - 4.18 ns
+     - 1.66 ns
+   * - TDI and TMS setup slack against 25 ns before the rising edge
+     - 22.72 ns
+     - 23.22 ns
 
 Memory BIST
 -----------
 
-March C- runs on all ten macros at once, through port A and then port B of
-each two-port macro, in about 10,300 ``clk`` cycles (the specification's
-figure). The procedure:
+March C- runs on all ten macros at once, through port A and then through port
+B of each two-port macro, and once through the single port of each channel
+buffer. The run destroys the macros' contents. A start is accepted only when
+the decoder is idle and disabled, as *Interface* (Test access port) states.
 
 #. Power up with ``trst_n`` and ``rst_n`` low and ``clk`` and ``ch_clk``
    running. Hold ``rst_n`` low for at least 200 ns and ``trst_n`` for at
    least 50 ns, and release ``trst_n`` with TMS high.
 #. Keep ``test_mode``, ``scan_en`` and ``ch_valid`` at 0 and leave
    ``CTRL.ENABLE`` at its reset value of 0, so that capture, decoding and
-   output stay idle. A start is refused otherwise.
-#. Load the instruction ``BIST_START`` (0b1000), shift a 1 into its data
-   register and pass Update-DR.
-#. Wait at least 10,300 ``clk`` cycles (89.4 us, 1,788 TCK cycles at
-   20 MHz) in Run-Test/Idle. We allow 2,000 TCK cycles.
-#. Load ``BIST_STATUS`` (0b1001) and shift out its 16 bits, bit 0 first.
+   output stay idle.
+#. Load ``BIST_START``, shift a 1 into its data register and pass Update-DR.
+#. Wait in Run-Test/Idle for at least 2,000 TCK cycles at 20 MHz.
+#. Load ``BIST_STATUS`` and shift out its 16 bits. While it reads 0x2000
+   (``running`` alone), wait and read it again.
+
+.. list-table:: TAP sequence from Run-Test/Idle
+   :header-rows: 1
+
+   * - Step
+     - TMS, one value per TCK cycle
+     - TDI while shifting
+   * - Load ``BIST_START``
+     - 1, 1, 0, 0, then 0, 0, 0, 1 while shifting, then 1, 0
+     - 0, 0, 0, 1
+   * - Request a run
+     - 1, 0, 0, then 1 while shifting, then 1, 0
+     - 1
+   * - Wait
+     - 0 for at least 2,000 cycles
+     -
+   * - Load ``BIST_STATUS``
+     - 1, 1, 0, 0, then 0, 0, 0, 1 while shifting, then 1, 0
+     - 1, 0, 0, 1
+   * - Read the status
+     - 1, 0, 0, then fifteen 0 and a 1 while shifting, then 1, 0
+     - any
+
+.. list-table:: Run time
+   :header-rows: 1
+
+   * - Interval
+     - Length
+   * - Falling edge of TCK in Update-DR to the acceptance of the request
+     - 17.4 to 34.7 ns
+   * - Acceptance (``running`` rises) to ``done``, which is fixed
+     - 10,262 ``clk`` cycles, 89.07 us at 115.2 MHz
+   * - ``done`` in ``BIST_RESULT`` to ``done`` in the TAP's copy
+     - at most five TCK periods, 250 ns at 20 MHz
+   * - Falling edge in Update-DR to a capture that shows ``done``
+     - at most 89.36 us, 1,788 TCK periods at 20 MHz
+
+The wait of 2,000 TCK cycles covers the last line at any TCK up to 20 MHz.
+The phases of the run are listed in *Interface* (BIST run).
+
+.. list-table:: Measured run time (run 006)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - From the falling edge of TCK in Update-DR to the rise of ``irq`` at
+       ``BIST_DONE``
+     - 10,268.2 ``clk`` cycles, 89.13 us
+   * - First ``BIST_STATUS`` read with ``done`` set, polling from Update-DR
+     - within 10,438 ``clk`` cycles
 
 .. list-table:: ``BIST_STATUS`` bits
    :header-rows: 1
 
    * - Bits
+     - Name
      - Meaning
      - Pass value
    * - [9:0]
-     - fail flag per macro: ``u_sv0`` to ``u_sv3``, ``u_ex0`` to ``u_ex3``,
-       ``u_ch0``, ``u_ch1``
+     - fail
+     - one flag per macro, set when a read of the run returned a word other
+       than the one March C- last wrote there
      - 0
    * - [10]
      - done
+     - the last accepted run has ended
      - 1
    * - [11]
-     - refused (by either side of the handshake)
+     - refused
+     - the last request was refused, by either side of the handshake
      - 0
    * - [12]
      - aborted
+     - a request was still high when the ``clk`` side left reset
      - 0
    * - [13]
      - running
+     - a run is in progress, and every other bit reads 0
      - 0
    * - [15:14]
+     -
+     - always 0
      - 0
-     - 0
 
-A passing part therefore reads 0x0400. A status with ``running`` still set
-is read again after another wait. The run destroys the macros' contents.
+A passing part reads 0x0400 and a run in progress reads 0x2000. Only
+``running`` crosses from ``clk`` to ``tck`` through a synchronizer. The TAP
+takes the other bits as one word while it sees no run and no request in
+flight, so a capture never mixes two results. The fail flags mean something
+only with ``done`` set.
 
-Checks
-------
+.. list-table:: Failing-macro map
+   :header-rows: 1
 
-Each check is a script of the project. A check that cannot run fails.
+   * - Bit
+     - Instance
+     - Macro
+     - Place in the core
+   * - 0
+     - ``u_sv0``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - north row, west
+   * - 1
+     - ``u_sv1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - north row, east
+   * - 2
+     - ``u_sv2``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - south row, west
+   * - 3
+     - ``u_sv3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - south row, east
+   * - 4
+     - ``u_ex0``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row 3, west
+   * - 5
+     - ``u_ex1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row 3, east
+   * - 6
+     - ``u_ex2``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row 1, west
+   * - 7
+     - ``u_ex3``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - row 1, east
+   * - 8
+     - ``u_ch0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - middle row, west
+   * - 9
+     - ``u_ch1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - middle row, east
 
-.. list-table::
+Requests that do not run read back as below. A refusal on the ``clk`` side
+leaves the other bits as they were, so ``done`` and the fail flags of the last
+run stay readable. A refusal or an abort by the ``clk`` side reaches the
+TAP's copy before the earliest capture that can follow the request.
+
+.. list-table:: Refused and aborted starts
+   :header-rows: 1
+
+   * - Case
+     - ``BIST_STATUS``
+   * - Start while capture, decoding or output is busy, or with
+       ``CTRL.ENABLE`` at 1
+     - ``refused`` set, the rest kept (0x0C00 after a passing run, 0x0800
+       when no run has ended since reset)
+   * - Start during a run
+     - 0x2000 while the run goes on, then the run's result with ``refused``
+       (0x0C00 after a passing run); ``BIST_RESULT`` shows ``refused`` at
+       once
+   * - Start while ``rst_n`` is low, or before the previous request has
+       finished its handshake
+     - ``refused`` set on the ``tck`` side, ``BIST_RESULT`` untouched
+   * - Request still high when ``rst_n`` is released
+     - 0x1000 (``aborted``), no run
+   * - ``rst_n`` during a run
+     - the run stops, ``BIST_RESULT`` and the TAP's copy clear, and the status
+       reads 0x0000 apart from the ``tck`` side's refusal flag
+   * - ``trst_n`` during a run
+     - the run goes on, and a new ``BIST_STATUS`` read shows its result
+
+Simulations on the final netlist
+--------------------------------
+
+Simulations of the final netlist show that the chains, the TAP and the BIST
+work. All run without cell delays, so they show function and order.
+Timing comes from sign-off in the ``shift``, ``capture``, ``func`` and
+``bist`` modes.
+
+.. list-table:: Simulations (run 006)
+   :header-rows: 1
+
+   * - What
+     - Command
+     - Result on run 006's final netlist
+   * - Scan shift through every chain
+     - ``python3 checks/scan_shift/run.py build/navelwort/6_final.v``
+     - pass, 1,010 bits compared on each chain (1,011 on chain 0), no
+       mismatch
+   * - TAP
+     - testbench run ``+test=tap`` in ``signoff run signoff/navelwort.toml
+       --only gatesim``
+     - pass from three random starts and from all ones
+   * - BIST that passes, with refused and aborted starts
+     - testbench run ``+test=bist``, as above
+     - pass, ``BIST_STATUS`` 0x0400, window of 10,268.2 ``clk`` cycles, 9 of
+       16 requests around a ``rst_n`` pulse aborted
+   * - BIST with failing macros
+     - testbench run ``+test=bist_fault +sram_fault_2p_256x32=port_a_bit5
+       +sram_fault_2p_512x32=port_b_bit17``, as above
+     - pass, ``BIST_STATUS`` 0x04FF with A_DOUT[5] held at 0 in ``u_sv0`` to
+       ``u_sv3`` and B_DOUT[17] held at 0 in ``u_ex0`` to ``u_ex3``
+   * - Four-state outputs after reset
+     - ``python3 checks/xcheck/run.py build/navelwort/6_final.v``
+     - pass, no control output unknown from 200 ns to 4,200 ns
+
+The gate simulation runs every testbench run on the synthesized netlist and on
+the final netlist, each from three random starts and from all ones. A single
+run is repeated with the ``.cmd`` file beside its log in
+``build/signoff/navelwort/gatesim/final``.
+
+Today these runs cover all three on run 006's final netlist, which is built
+from the RTL of commit b0133ca. That RTL predates the TAP's copy of the BIST
+result and the instruction update at the falling edge of TCK described above,
+so the TAP and BIST runs do not yet cover them on a netlist. The failing-BIST
+run breaks the two-port macros only, so the fail flags of ``u_ch0`` and
+``u_ch1`` (bits 8 and 9) are not shown on a netlist either. In run 006
+``make check-scan-final`` stopped at the chain check, which fails on scan
+wire, before it reached the shift simulation, and the shift simulation in the
+table was run on the same netlist with its own command.
+
+The project's checks for the chains are listed below. A check that cannot run
+fails.
+
+.. list-table:: Scan checks
    :header-rows: 1
 
    * - Check
      - Command
      - What fails it
    * - Chains
-     - ``openroad -python -exit checks/scan_chains.py DB.odb`` (or
-       ``python3 checks/scan_chains.py NETLIST.v``)
-     - a chain that does not run from ``scan_in[i]`` to ``scan_out[i]``
-       through scan inputs and lockup latches, a clock change without
-       exactly one latch on the launching clock, a chain that starts or
-       ends off a rising-edge flop or ends on a synchronizer's first stage,
-       a scan enable or reset not held in shift, a flop or latch on no
-       chain, a spread over 1%, scan wire not under 5%
+     - ``openroad -python -exit checks/scan_chains.py DB.odb``
+     - a chain that does not run from ``scan_in[i]`` to ``scan_out[i]``, a
+       clock change without exactly one latch on the launching clock, a
+       chain that starts or ends off a rising-edge flop or ends on a
+       synchronizer's first stage, a scan enable or reset not held in shift,
+       a flop or latch on no chain, a spread over 1%, scan wire not under 5%
    * - Scan shift
      - ``python3 checks/scan_shift/run.py DB.odb`` (or ``NETLIST.v``)
      - any bit at a ``scan_out`` that differs from the bit shifted in one
        chain length earlier
    * - Unknown outputs
-     - ``python3 checks/xcheck/run.py [DB.odb | NETLIST.v]``, the RTL when
-       no design is given
+     - ``python3 checks/xcheck/run.py [DB.odb | NETLIST.v]``
      - ``out_clk``, ``out_valid``, ``out_last``, ``out_crc_ok``, ``irq``,
        the enables of the ``spi_miso`` and ``tdo`` pads, or a ``scan_out``
        at X
@@ -298,187 +629,9 @@ Each check is a script of the project. A check that cannot run fails.
      - ``python3 tests/faults/check_scan_faults.py DB.odb``
      - any of the three checks above passing on its bad input
 
-The chain check traces the netlist under the shift settings (``test_mode``,
-``scan_en``, ``rst_n`` and ``trst_n`` at 1), with cell functions from the
-kit's Liberty, so buffers, inverters and the ``scan_out`` AND gates on a
-chain are followed. Clocks are traced back to their pads through buffers,
-clock gates and the TAP's clock wrapper.
-
-Scan wire is measured on the routed wires when the database has them. On a
-shared net only the branches that serve the scan inputs alone count. On a
-placed database it is estimated: each net is taken as the rectilinear
-spanning tree of its pins, each scan input adds its distance to the tree of
-its net's other pins, and the total is the spanning-tree length of every
-signal net, each edge measured as the half-perimeter of its two pins.
-
-The scan shift simulation runs the netlist on Verilator with the kit's cells
-built from their Liberty functions by Yosys and the clock gate from the unit
-benches' model. It resets the chip in test mode and shifts a pseudo-random
-pattern from its own 32-bit LFSR per chain into all eight chains at once,
-for twice the longest chain plus 64 cycles. It then compares every bit that
-left each chain with the bit shifted in one chain length earlier. The SRAMs
-are empty modules there, since in shift their outputs reach only functional
+The shift simulation resets the chip in test mode and shifts a pseudo-random
+pattern from its own 32-bit LFSR per chain into all eight chains at once, for
+twice the longest chain plus 64 cycles, then compares every bit that left
+each chain with the bit shifted in one chain length earlier. The SRAMs are
+empty modules there, since in shift their outputs reach only functional
 inputs that ``scan_en`` deselects.
-
-The unknown-output check runs on Icarus with the kit's own cell, pad and SRAM
-models, four-state. With ``test_mode`` and ``scan_en`` at 0 and all three
-clocks running at their own periods and phases, both resets fall at time
-zero and each rises after its minimum low time. Every named output is then
-read every nanosecond for 4 us.
-
-Figures
-~~~~~~~
-
-All figures above come from one run on the RTL of this revision
-(``RELIABILITY_DEPTH`` 30): the flow through global placement, then
-``flow/scan_stitch.py``, the commands of ``flow/detail_place.tcl`` on the
-stitched database, and the checks on that detailed placement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Chains
-     - pass with 8 chains of 927 flops, 4 lockup latches and no flop off a
-       chain, and scan wire of 79.07 mm in 2,334.99 mm (3.39%, placement
-       estimate)
-   * - Scan shift
-     - pass, with 991 bits compared on each chain and no mismatch
-   * - Unknown outputs
-     - pass on the detailed placement's netlist and on the RTL, with no named
-       output unknown from 200 ns to 4,200 ns
-   * - Faults
-     - 3 passed, 0 failed: a netlist with chain 3 cut at its 100th element
-       fails the chain check and the shift simulation (on chain 3 alone),
-       and an RTL copy without the reset of the ``out_clk`` divider fails
-       the unknown-output check on ``out_clk``
-
-Not yet run: the routed scan wire (the flow stops before routing), the checks
-on the final netlist, and the BIST run on the final netlist, which is the
-testbench's ``bist`` run.
-
-Power workloads
----------------
-
-The specification's static drop limit applies at 1.25 times the larger power
-of back-to-back decoding and the BIST run, each averaged only while it runs.
-The testbench finds both windows from the pins and the registers and prints
-each as a pair of ``FIGURE`` lines, which the sign-off power run and our own
-comparison take as the window's bounds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Workload
-     - Run
-     - FIGUREs
-     - Window
-   * - Decoding
-     - ``workload``
-     - ``decode_start_ns``, ``decode_end_ns``
-     - the second of four back-to-back frames, from the cycle its last
-       symbol leaves the input FIFO to the end of its last outer pass
-   * - BIST
-     - ``bist``
-     - ``bist_start_ns``, ``bist_end_ns``
-     - the first run, from the falling edge of TCK in Update-DR of
-       ``BIST_START`` to the rise of ``irq`` at ``BIST_DONE``
-
-``DECODE_CYCLES`` and ``LATENCY_CYCLES`` both count from the cycle in which
-the frame's last symbol leaves the input FIFO. The board takes byte 511 three
-``clk`` cycles after its launch, so the launch less ``LATENCY_CYCLES`` gives
-the start of decoding and the launch less their difference gives its end.
-Decoding starts in that cycle only if the frame before has left, so the
-bench fails the run when the frame before left later, when the window starts
-before the frame's last symbol reached the pins, or when it ends after the
-frame's first byte was launched.
-
-The BIST window holds every March C- cycle and also the request's
-synchronizer, the controller's entry and drain waits and the interrupt, and
-the bench fails the run unless it lasts 10,240 to 10,400 ``clk`` cycles. We
-checked both windows once against the controllers' own states in an RTL
-simulation with a probe bound to them (outside the testbench).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Window
-     - From, to (ns)
-     - ``clk`` cycles
-     - Against the controller
-   * - Decoding
-     - 574,423.8 to 749,039.4
-     - 20,117
-     - first inner pass 2 cycles after the start, decoder done 1 cycle
-       after the end
-   * - BIST
-     - 3,607.7 to 92,735.9
-     - 10,268.2
-     - 10,240 cycles of March C-, 6.2 of request and 22 of entry and drain
-
-Comparison
-~~~~~~~~~~
-
-``checks/power_compare/run.py`` builds the final netlist and the testbench on
-Verilator with the kit's cells from their Liberty functions, runs each
-workload once to find its window and once more to record a SAIF of the window
-alone, and computes the power at the typical corner in OpenROAD with
-parasitics that it extracts with the kit's rules. Each workload uses the
-constraints of its own mode (``func``, ``bist``). OpenSTA takes the macros'
-read-data pins for register outputs of unknown activity, so their clock arcs
-are left out of a copy of the macro Liberty, which holds no power table for
-them. The pins that OpenSTA drives from their clock definition are held
-against the SAIF's count for the same pins. The script names the heavier
-workload and scales the sign-off run's drop on each rail by 1.25 times that
-workload's power over the power that sign-off used, both without the pads,
-whose current the drop check leaves out. It fails when a rail exceeds 2%,
-when the ``[power]`` table of the sign-off configuration does not name the
-heavier workload and its window, when a pin of a cell or macro has no
-activity from the SAIF, and when any input is missing or cannot be read.
-``tests/checks/power_compare/check_bad_inputs.py`` runs it on four bad
-sign-off reports and expects it to fail on each.
-
-On run 005's final netlist and its sign-off run, which still averaged the
-whole ``workload`` run, the script gave the figures below. The same flow on
-the whole ``workload`` run gave 80.09 mW against sign-off's 79.76 mW, and
-came within 0.2 mW of it in every group of cells.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Workload
-     - Total (mW)
-     - Pads (mW)
-     - Without pads (mW)
-   * - Decoding
-     - 153.42
-     - 5.90
-     - 147.52
-   * - BIST
-     - 47.49
-     - 4.61
-     - 42.88
-   * - Whole ``workload`` run, as sign-off took it
-     - 79.76
-     - 6.29
-     - 73.47
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Sign-off drop at 73.47 mW
-     - At 1.25 times decoding (184.39 mW)
-     - Limit
-   * - VDD
-     - 0.570%
-     - 1.430%
-     - 2%
-   * - VSS
-     - 0.350%
-     - 0.879%
-     - 2%
-
-Decoding is the heavier workload by a factor of 3.44, so the ``[power]``
-table names the ``workload`` run with the decoding window.
