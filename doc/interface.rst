@@ -269,7 +269,12 @@ tester strobes TDO at the next falling edge of TCK; TDO is valid 22.5 ns after
 the falling edge that launched it (45% of the TCK period). TDI and TMS have
 25 ns of setup and hold at the rising edge.
 
-The instruction register is 4 bits and captures 0b0101.
+The instruction register is 4 bits and captures 0b0101. Its update stage
+changes at the falling edge of TCK in Update-IR, as IEEE 1149.1 has it, so a
+new instruction holds from the middle of Update-IR on. It is set to ``IDCODE``
+at the falling edge of TCK in Test-Logic-Reset, and at once by ``trst_n``. The
+data registers first use a new instruction at the rising edge that leaves the
+next Capture-DR.
 
 .. list-table::
    :header-rows: 1
@@ -285,29 +290,156 @@ The instruction register is 4 bits and captures 0b0101.
      - 1 bit, captures 0; Update-DR with 1 requests a BIST run
    * - 0b1001
      - ``BIST_STATUS``
-     - 16 bits, captures ``BIST_RESULT``; updates nothing
+     - 16 bits, captures the ``tck`` copy of ``BIST_RESULT``; updates nothing
    * - 0b1111 and every other code
      - ``BYPASS``
      - 1 bit, captures 0
 
-A BIST request crosses to ``clk`` by a four-phase request and acknowledge. The
-``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and capture, decoding
-and output are idle (``STATUS`` bits [3:0] all 0, no partial frame). Otherwise
-it sets ``BIST_RESULT.refused``, leaves the other result bits as they are,
-and runs nothing. A request made while
-``rst_n`` is low, or while the ``clk`` side has not yet acknowledged an
-earlier request, is refused on the ``tck`` side, which sets ``refused`` in the
-captured status. A request found already high when the ``clk`` side leaves
-reset is acknowledged with ``aborted`` and runs nothing. A request that arrives
-while a run is in progress is acknowledged with ``refused`` and the run goes
-on. An accepted request
-clears ``BIST_RESULT``, sets ``running``, and March C- then runs on all ten
-macros (through port A and then port B of each two-port macro), about 10,300
-``clk`` cycles. At the end ``running`` falls, ``done`` rises with the fail
-flags, and ``IRQ_STATUS.BIST_DONE`` is set. The macros' contents are lost.
-A macro's fail bit is set when any read of the run, through either port of a
-two-port macro, returns a word other than the one that March C- last wrote
-there.
+BIST request
+~~~~~~~~~~~~
+
+A 1 in ``BIST_START`` raises the request at the falling edge of TCK in
+Update-DR. The request crosses to ``clk`` by a four-phase request and
+acknowledge. The ``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and
+capture, decoding and output are idle (``STATUS`` bits [3:0] all 0, no
+partial frame). Otherwise it sets ``BIST_RESULT.refused``, leaves the other
+result bits as they are, and runs nothing. A request made while ``rst_n`` is
+low, or while the ``clk`` side has not yet acknowledged an earlier request, is
+refused on the ``tck`` side, which sets ``refused`` in the captured status. A
+request found already high when the ``clk`` side leaves reset is acknowledged
+with ``aborted`` and runs nothing. A request that arrives while a run is in
+progress is acknowledged with ``refused`` and the run goes on.
+
+The ``clk`` side accepts a request at the third rising edge of ``clk`` after
+the request rises (the fourth if the synchronizer needs one more edge), which
+is 17.4 to 34.7 ns after the falling edge in Update-DR.
+
+BIST run
+~~~~~~~~
+
+An accepted request clears ``BIST_RESULT`` and sets ``running``. March C- then
+runs on all ten macros, through port A and then port B of each two-port macro.
+The macros' contents are lost. A macro's fail bit is set when any read of the
+run, through either port of a two-port macro, returns a word other than the
+one that March C- last wrote there.
+
+A run has a fixed length. Counted in rising edges of ``clk`` from the edge at
+which the request is accepted (``running`` rises in ``BIST_RESULT``) to the
+edge at which ``done`` rises, it takes exactly 10,262 cycles, so ``running``
+is high for 10,262 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``clk`` cycles
+   * - Entry, while the collars raise BIST_EN
+     - 8
+   * - March C- through port A, 512 addresses and ten operations each
+     - 5,120
+   * - March C- through port B
+     - 5,120
+   * - Drain, until the last reads have reached the fail flags
+     - 6
+   * - Exit, while the collars lower BIST_EN
+     - 8
+   * - Whole run
+     - 10,262
+
+The broadcast address runs over 512 words, and the 256-word macros skip the
+upper half. The end of the run, in the same count:
+
+#. At edge 10,261 the fail bits are written, while ``running`` is still 1.
+#. At edge 10,262 ``done`` rises and ``running`` falls together.
+#. ``IRQ_STATUS.BIST_DONE`` is set at the next edge.
+
+The fail bits mean something only with ``done`` set. Outside a run,
+``BIST_RESULT`` changes only when the ``clk`` side answers a request and at
+``rst_n``.
+
+BIST status in the TAP
+~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP keeps its own copy of the result word in ``tck``, which
+``BIST_STATUS`` captures. Only ``running`` crosses through a synchronizer
+(two stages in ``tck``). The other bits are never synchronized one by one.
+The copy is loaded at the rising edge of TCK as follows:
+
+- While the synchronized ``running`` is 1, the copy holds ``running`` alone
+  (0x2000).
+- While it is 0 and no request is in flight on the ``tck`` side, the copy
+  takes bits [12:0] of ``BIST_RESULT`` at every edge, with ``running`` 0. A
+  request is in flight from its rise until the ``tck`` side has seen the
+  acknowledge fall.
+- During a request in flight the copy holds.
+
+The ``clk`` side changes ``BIST_RESULT`` only while ``running`` is 1 or while
+it answers a request, so the copy is never loaded while the word moves. All
+bits of the copy change at the same edge, and a capture never mixes two
+results. Capture-DR of ``BIST_STATUS`` takes the copy, with the ``tck`` side's
+own refusal flag ORed into bit 11.
+
+.. list-table:: ``BIST_STATUS``
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+     - Changes in the ``tck`` copy
+   * - [9:0]
+     - fail flag per macro, as in ``BIST_RESULT``
+     - 0 while the copy shows a run; the run's flags from the edge at which
+       ``running`` falls in the copy
+   * - [10]
+     - done
+     - 0 while the copy shows a run; 1 from the edge at which ``running``
+       falls
+   * - [11]
+     - refused, by either side
+     - the ``clk`` side's refusal: with the rest of the word, and 0 while the
+       copy shows a run; the ``tck`` side's flag: at the falling edge in
+       Update-DR of every ``BIST_START`` with 1, set when that start is
+       refused and cleared otherwise
+   * - [12]
+     - aborted
+     - with the rest of the word; 0 while the copy shows a run and after it
+   * - [13]
+     - running
+     - rises at the third rising edge of TCK after ``running`` rises in
+       ``BIST_RESULT`` (the fourth if the synchronizer needs one more edge);
+       falls with ``done`` rising
+   * - [15:14]
+     - 0
+     -
+
+At the end of a run, count the rising edges of TCK after the ``clk`` edge at
+which ``done`` rises in ``BIST_RESULT``. The synchronized ``running`` falls at
+the second edge and the copy takes the final word at the third. A Capture-DR
+that captures at the third edge or earlier reads ``running`` alone, and one
+at the fourth edge or later reads the final word with ``done``. A
+synchronizer can need one more edge in silicon, which moves both by one. So
+``done`` is readable at most five TCK periods after it is set in
+``BIST_RESULT``, 250 ns at 20 MHz. If a request is in flight at that moment,
+the copy takes the final word when its handshake has ended.
+
+After an accepted start the copy shows ``running`` alone from the third
+rising edge of TCK after the ``clk`` edge that accepts it. At 20 MHz that is
+the third or fourth rising edge after the falling edge in Update-DR (one more
+if a synchronizer needs it), counting the edge that leaves Update-DR as the
+first. A Capture-DR of ``BIST_STATUS`` can follow Update-DR of ``BIST_START``
+at the twelfth rising edge at the earliest, so the ``done`` of an earlier run
+is never read after a new start.
+
+A refusal by the ``clk`` side reaches the copy once the handshake of that
+request has ended on the ``tck`` side, by the ninth rising edge of TCK after
+the falling edge in Update-DR at 20 MHz, so before any capture can follow. An
+abort reaches the copy in the same way once the ``clk`` side has left reset
+and answered the request. A refusal of a start during a run reaches the copy
+with the result of that run, since the copy shows ``running`` alone until
+then. ``BIST_RESULT`` shows it at once.
+
+With no run in progress and no request in flight, the copy equals
+``BIST_RESULT`` from the third rising edge of TCK after ``BIST_RESULT`` last
+changed. ``BIST_RESULT`` never shows the ``tck`` side's refusals.
 
 Resets
 ------
@@ -323,13 +455,15 @@ Resets
      - 200 ns, with ``clk`` and ``ch_clk`` running
      - every register of the ``clk`` and ``ch_clk`` domains: CSR, counters,
        capture, both buffers' state, decoder, output, BIST controller and
-       result; ``tck``-side view of the core reset
+       result; ``tck``-side view of the core reset and the ``tck`` copy of
+       the BIST result
      - the TAP; memory contents
    * - ``trst_n``
      - 50 ns
      - the TAP (Test-Logic-Reset, ``IDCODE``) and the ``tck`` side of the BIST
-       handshake
-     - everything in ``clk`` and ``ch_clk``, a BIST run in progress
+       handshake, with its refusal flag
+     - everything in ``clk`` and ``ch_clk``, a BIST run in progress, the
+       ``tck`` copy of the BIST result
 
 ``rst_n`` is asserted asynchronously. Its release passes a two-stage
 synchronizer in each of ``clk`` and ``ch_clk``, so each domain leaves reset at
@@ -355,13 +489,18 @@ Resets of one domain alone:
 
 - ``rst_n`` alone, during a BIST run: the run stops, the ``clk`` side forgets
   it, and a new request is needed. A request still high when the ``clk`` side
-  leaves reset ends with ``aborted``.
+  leaves reset ends with ``aborted``. The ``tck`` copy of the result clears
+  as ``rst_n`` falls, so ``BIST_STATUS`` reads 0 apart from the ``tck`` side's
+  refusal flag. The ``tck`` view of the core reset is released at the second
+  or third rising edge of TCK after ``rst_n`` rises, and the copy follows
+  ``BIST_RESULT`` from the next edge, or from the end of a request in flight.
 - ``rst_n`` alone, during a frame: the frame is lost (not counted, since the
   counters clear), output stops at once, and the next ``ch_sof`` after the
   release starts afresh.
 - ``trst_n`` alone, during a BIST run: the run goes on and its result stays
   readable in ``BIST_RESULT`` and, after a new ``BIST_STATUS`` instruction,
-  through the TAP.
+  through the TAP. The ``tck`` copy and its synchronizer keep running through
+  ``trst_n``, so the end of the run reaches the copy as in any other run.
 - ``trst_n`` alone, during a request: the ``tck`` side drops the request. The
   ``clk`` side completes its handshake, and a run that it accepted goes on.
 

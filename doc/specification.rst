@@ -127,12 +127,14 @@ Clocks, resets and modes
      - 34.72 ns
      - forwarded with the output bus
 
-The TAP's falling-edge stages (TDO and the update stages that IEEE 1149.1
-puts on the falling edge) are rising-edge flops on an inverted ``tck``. The
-inversion sits in a clock wrapper (``tck_clock``) that passes ``tck``
-uninverted when ``test_mode`` is 1, so every scan flop shifts and captures on
-the rising edge. Clock gates are the kit's gating cell with its test enable on
-``scan_en``. Reset synchronizers are bypassed by ``test_mode``.
+The TAP's falling-edge stages are rising-edge flops on an inverted ``tck``.
+They are TDO and its enable, and the update stages that IEEE 1149.1 puts on
+the falling edge: the instruction register and the BIST request of
+``BIST_START``. The inversion sits in a clock wrapper (``tck_clock``) that
+passes ``tck`` uninverted when ``test_mode`` is 1, so every scan flop shifts
+and captures on the rising edge. Clock gates are the kit's gating cell with
+its test enable on ``scan_en``. Reset synchronizers are bypassed by
+``test_mode``.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -228,6 +230,15 @@ uncertainty (0.26 ns) and 5% late derate on every cell and net.
   multicycle relation has a bench assertion at the pins.
 - TDO launches at the falling edge of ``tck`` and is strobed at the next
   falling edge, so its 45% output delay leaves 27.5 ns.
+- TAP update stages. The instruction register and the BIST request load at
+  the falling edge of ``tck`` from rising-edge state, and feed rising-edge
+  logic, so those paths have half the period (25 ns at 20 MHz) for a few
+  gates. In scan test ``tck_clock`` passes ``tck`` uninverted and they have
+  the full period.
+- BIST result word. Bits [12:0] of the result go from ``clk`` flops into the
+  ``tck`` copy without a synchronizer. The copy first loads them at least one
+  TCK period after ``running`` falls, so the bound of one ``clk`` period that
+  every ``clk`` to ``tck`` path has is enough.
 - Scan. At 25 MHz the ports have half the period (20 ns) at the input and
   55% (22 ns) at the output.
 
@@ -259,7 +270,9 @@ Test
   next to a capture access.
 - March C- runs on all ten macros at once, through port A of each two-port
   macro with port B idle and then through port B, since the macro has no
-  collision handling: 10,240 cycles for the 512-word macros.
+  collision handling: 10,240 cycles for the 512-word macros. The whole run,
+  with entry, drain and exit, and the way its result reaches the TAP are
+  fixed in the interface part.
 - The process monitor and temperature diode keep-out (250 um square at the
   south-west core corner) stays free of cells, of routing below TopMetal1 and
   of fill. The final filled GDS is checked for shapes in the square on every

@@ -39,6 +39,18 @@ module jtag_tap (
   localparam logic [3:0] EXIT2_IR         = 4'h8;
   localparam logic [3:0] UPDATE_IR        = 4'hD;
 
+  // FALLING EDGE
+  // The update stages and TDO hang on tck_clock, which inverts TCK in
+  // operation and passes it straight in scan test.
+
+  logic tck_falling;
+
+  tck_clock u_tck_clock (
+    .tck         (tck),
+    .test_mode   (test_mode),
+    .tck_falling (tck_falling)
+  );
+
   // CONTROLLER
   // trst_n acts directly, without a synchronizer, so that the first rising
   // edge of TCK after its release already moves the controller.
@@ -77,9 +89,9 @@ module jtag_tap (
   end
 
   // INSTRUCTION REGISTER
-  // The instruction is updated on the rising edge that leaves Update-IR. No
-  // data register is selected before the next Capture-DR, so this is not
-  // visible at the pins.
+  // The update stage loads on the falling edge of TCK in Update-IR and
+  // Test-Logic-Reset. The data registers first use a new instruction at the
+  // rising edge that leaves Capture-DR, two periods later.
 
   logic [3:0] ir_shift;
   logic [3:0] instruction;
@@ -92,7 +104,7 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(posedge tck_falling or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -106,34 +118,22 @@ module jtag_tap (
 
   logic [31:0] dr_shift;
   logic        start;
-  logic        refused;
-  logic [13:0] result;
+  logic [13:0] status;
 
   assign start = (state == UPDATE_DR) && (instruction == BIST_START) && dr_shift[0];
 
   bist_request u_request (
     .tck          (tck),
+    .tck_falling  (tck_falling),
     .trst_n       (trst_n),
     .test_mode    (test_mode),
     .core_reset_n (core_reset_n),
     .start        (start),
     .bist_ack     (bist_ack),
     .bist_req     (bist_req),
-    .refused      (refused)
+    .bist_result  (bist_result),
+    .status       (status)
   );
-
-  // The result changes only at the start and end of a run, so each bit is
-  // synchronized on its own.
-  for (genvar i = 0; i < 14; i++) begin : g_result_sync
-    sync_2ff #(
-      .RESET_VALUE (1'b0)
-    ) u_sync (
-      .clk      (tck),
-      .rst_n    (trst_n),
-      .data_in  (bist_result[i]),
-      .data_out (result[i])
-    );
-  end
 
   // DATA REGISTERS
   // IDCODE uses all 32 bits, BIST_STATUS the low 16, and BYPASS and
@@ -143,7 +143,7 @@ module jtag_tap (
     if (state == CAPTURE_DR) begin
       case (instruction)
         IDCODE:      dr_shift       <= ID_VALUE;
-        BIST_STATUS: dr_shift[15:0] <= {2'b00, result[13:12], result[11] || refused, result[10:0]};
+        BIST_STATUS: dr_shift[15:0] <= {2'b00, status};
         default:     dr_shift[0]    <= 1'b0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -156,16 +156,8 @@ module jtag_tap (
   end
 
   // TDO
-  // Launched on the falling edge of TCK through tck_clock, and driven only
-  // in the two shift states.
-
-  logic tck_falling;
-
-  tck_clock u_tck_clock (
-    .tck         (tck),
-    .test_mode   (test_mode),
-    .tck_falling (tck_falling)
-  );
+  // Launched on the falling edge of TCK, and driven only in the two shift
+  // states.
 
   always_ff @(posedge tck_falling or negedge trst_n) begin
     if (!trst_n) begin

@@ -7,7 +7,7 @@ module mbist_ctrl (
   input  logic        bist_req,      // from tck, unsynchronized
   output logic        bist_ack,
   input  logic        bist_idle_ok,
-  output logic        bist_running,
+  output logic        bist_running,  // also bit 13 of bist_result
   output logic [13:0] bist_result,
 
   // Broadcast to the collars
@@ -206,12 +206,18 @@ module mbist_ctrl (
 
   // RESULT
   // Fail flags come back through a register of their own and are taken when
-  // the collars have left BIST mode.
+  // the collars have left BIST mode. They are written one cycle before done
+  // so that the word is complete when running falls. The TAP side takes the
+  // word only while it sees running low, so nothing here may change while
+  // running is low, except in answer to a request.
 
-  logic [9:0] fail_q;
-  logic       finish;
+  logic [9:0]  fail_q;
+  logic        collect;
+  logic        finish;
+  logic [12:0] result;
 
-  assign finish = (state == LEAVE) && (wait_count == 4'd1);
+  assign collect = (state == LEAVE) && (wait_count == 4'd2);
+  assign finish  = (state == LEAVE) && (wait_count == 4'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,35 +229,44 @@ module mbist_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_result <= 14'd0;
+      result <= 13'd0;
     end else begin
       if (accept) begin
-        bist_result[10:0] <= 11'd0;
-      end else if (finish) begin
-        bist_result[9:0] <= fail_q;
-        bist_result[10]  <= 1'b1;
+        result[9:0] <= 10'd0;
+      end else if (collect) begin
+        result[9:0] <= fail_q;
       end
 
       if (accept) begin
-        bist_result[11] <= 1'b0;
+        result[10] <= 1'b0;
+      end else if (finish) begin
+        result[10] <= 1'b1;
+      end
+
+      if (accept) begin
+        result[11] <= 1'b0;
       end else if (take && armed) begin
-        bist_result[11] <= 1'b1;
+        result[11] <= 1'b1;
       end
 
       if (accept) begin
-        bist_result[12] <= 1'b0;
+        result[12] <= 1'b0;
       end else if (take && !armed) begin
-        bist_result[12] <= 1'b1;
-      end
-
-      if (accept) begin
-        bist_result[13] <= 1'b1;
-      end else if (finish) begin
-        bist_result[13] <= 1'b0;
+        result[12] <= 1'b1;
       end
     end
   end
 
-  assign bist_running = bist_result[13];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_running <= 1'b0;
+    end else if (accept) begin
+      bist_running <= 1'b1;
+    end else if (finish) begin
+      bist_running <= 1'b0;
+    end
+  end
+
+  assign bist_result = {bist_running, result};
 
 endmodule

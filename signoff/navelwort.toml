@@ -81,8 +81,13 @@ reason = "four-phase request and acknowledge between tck and clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist.bist_result*"]
-reason = "BIST result bits, which change only at the start and end of a run, each through its own synchronizer into tck"
+from = ["u_core.u_mbist.bist_running*"]
+reason = "BIST running flag, the one bit of the result synchronized into tck, which qualifies the rest of the result word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.result*"]
+reason = "BIST result word, loaded into tck as a whole only while the synchronized running flag is low and no request is in flight; the clk side changes it only while running is high or while it answers a request"
 
 # RESETS
 [[crossing]]
@@ -122,3 +127,37 @@ reason = "scan flops and chains are inserted after synthesis, and the scan ports
 workload = "test=workload"
 from_ns = "decode_start_ns"
 to_ns = "decode_end_ns"
+
+# FAULTS
+[[fault]]
+name = "crc_polynomial_bit"
+patch = "tests/faults/crc_polynomial_bit.patch"
+fails = "bench"
+
+[[fault]]
+name = "collar_compare_stuck"
+patch = "tests/faults/collar_compare_stuck.patch"
+fails = "bench"
+
+# Verilator starts the divider at 0, so the bench cannot see a lost reset.
+# The four-state X check of the RTL can.
+[[fault]]
+name = "divider_reset_dropped"
+patch = "tests/faults/divider_reset_dropped.patch"
+command = "python3 checks/xcheck/run.py --build faults_work/xcheck"
+says = "out_clk unknown"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_chain.py build/navelwort/6_final.v build/navelwort/6_final.v"
+command = "python3 checks/scan_shift/run.py build/navelwort/6_final.v --build faults_work/scan_shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/navelwort/6_final.v"]
+
+# A zero-delay shift passes without the latch, so the chain trace judges it.
+[[fault]]
+name = "lockup_latch_removed"
+build = "python3 tests/faults/drop_lockup.py build/navelwort/6_final.v build/navelwort/6_final.v"
+command = "python3 checks/scan_chains.py build/navelwort/6_final.v"
+says = "with 0 latches"
+needs = ["build/navelwort/6_final.v"]
