@@ -64,8 +64,12 @@ endef
 place: report
 
 # 1 SYNTHESIS
+# Synthesis reads only the top, the files and the include folders of
+# design.json, so a change to its bench section does not rebuild the layout.
+DESIGN_SYNTH := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(json.dumps([design.get(key) for key in ("top", "files", "inc")]))' | sha256sum | cut -c1-64)
+
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,design.json $(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH))
+	$(call stamp,$(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH) design=$(DESIGN_SYNTH))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(REPORTS)
