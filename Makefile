@@ -68,6 +68,9 @@ place: report
 # design.json, so a change to its bench section does not rebuild the layout.
 DESIGN_SYNTH := $(shell python3 -c 'import json; design = json.load(open("design.json")); print(json.dumps([design.get(key) for key in ("top", "files", "inc")]))' | sha256sum | cut -c1-64)
 
+# The stitch reads only the clock ports.
+DESIGN_CLOCKS := $(shell python3 -c 'import json; print(json.dumps(json.load(open("design.json"))["clocks"]))' | sha256sum | cut -c1-64)
+
 $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH) design=$(DESIGN_SYNTH))
 
@@ -126,7 +129,7 @@ gplace: $(BUILD)/5_1_gplace.odb
 # 5 SCAN STITCHING
 # Chains are ordered from the global placement, before legalization.
 $(STAMPS)/stitch.sha: $(BUILD)/5_1_gplace.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/settings.tcl design.json flow/scan_stitch.py)
+	$(call stamp,$(filter-out FORCE,$^) flow/settings.tcl flow/scan_stitch.py,clocks=$(DESIGN_CLOCKS))
 
 $(BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -186,10 +189,19 @@ $(STAMPS)/eco.sha: $(BUILD)/6_3_route.odb FORCE
 $(BUILD)/6_4_eco.odb: $(STAMPS)/eco.sha
 	$(call openroad_stage,flow/eco.tcl,6_4_eco)
 
-eco: $(BUILD)/6_4_eco.odb
+# A second pass repairs hold again on its own extraction, since rerouting
+# the first pass's changes moved a few shift paths below zero (trial on run
+# 006's placement: -0.065 ns, +0.043 ns after this pass).
+$(STAMPS)/eco_hold.sha: $(BUILD)/6_4_eco.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/eco.tcl)
+
+$(BUILD)/6_5_hold.odb: $(STAMPS)/eco_hold.sha
+	$(call openroad_stage,flow/eco.tcl,6_5_hold,ECO_PASS=hold IN_DB=$(BUILD)/6_4_eco.odb OUT_DB=$(BUILD)/6_5_hold.odb)
+
+eco: $(BUILD)/6_5_hold.odb
 
 # 10 FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha: $(BUILD)/6_4_eco.odb FORCE
+$(STAMPS)/final.sha: $(BUILD)/6_5_hold.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha

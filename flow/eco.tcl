@@ -1,6 +1,13 @@
 source [file dirname [info script]]/settings.tcl
 file mkdir $report_dir
 
+# ECO_PASS=hold is a second pass on the database of the first, which only
+# repairs hold again on its own extraction and routes the change.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "full"}]
+if {$pass ni {full hold}} {
+  error "ECO_PASS is full or hold, not '$pass'"
+}
+set prefix [expr {$pass eq "hold" ? "hold_" : ""}]
 set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/6_3_route.odb"}]
 set out_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build_dir/6_4_eco.odb"}]
 set spef_dir $build_dir/eco
@@ -45,7 +52,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 
 proc extract_corners {db tag} {
   set start [clock seconds]
-  exec env ECO_EXTRACT=$tag IN_DB=$db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
+  exec env ECO_EXTRACT=$tag ECO_PASS=$::pass IN_DB=$db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
   puts "extraction took [expr {[clock seconds] - $start}] s"
 }
 
@@ -73,7 +80,7 @@ proc define_scenes {tag} {
 
 proc report_scenes {title} {
   global scenes report_dir
-  set report $report_dir/eco_$title.rpt
+  set report $report_dir/eco_$::prefix$title.rpt
   file delete $report
   foreach scene $scenes {
     report_checks -scenes $scene -path_delay min_max -group_path_count 1 -format end >> $report
@@ -84,12 +91,12 @@ proc report_scenes {title} {
 # The timing after the ECO is read in a session of its own too.
 if {[info exists ::env(ECO_REPORT)]} {
   define_scenes $::env(ECO_REPORT)
-  report_scenes $::env(ECO_REPORT)
+  report_scenes after
   exit 0
 }
 
-extract_corners $in_db before
-define_scenes before
+extract_corners $in_db ${prefix}before
+define_scenes ${prefix}before
 report_scenes before
 
 # EDITS
@@ -120,6 +127,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+if {$pass eq "full"} {
 
 # UNLOADED BUFFERS
 # Repair during placement can leave a buffer whose output drives nothing.
@@ -292,12 +301,16 @@ dict for {net pins} $sram_nets {
 }
 puts "SRAM input nets buffered: $sram_buffers"
 
+}
+
 # HOLD
 # The hold margin covers the difference between this extraction and
 # sign-off's.
 set start [clock seconds]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 puts "hold repair took [expr {[clock seconds] - $start}] s"
+
+if {$pass eq "full"} {
 
 # DRIVERS OVER THEIR CAPACITANCE LIMIT
 # Placement estimates miss some loads that extraction shows, so a driver
@@ -342,6 +355,8 @@ if {[sta::worst_slack -max] < 0} {
 }
 puts "design rule repair took [expr {[clock seconds] - $start}] s"
 
+}
+
 # LEGALIZATION
 # Only new and resized cells move, so that the wires of the others stay.
 set locked {}
@@ -359,7 +374,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
-check_placement -verbose -report_file_name $report_dir/check_placement_eco.rpt
+check_placement -verbose -report_file_name $report_dir/check_placement_eco$prefix.rpt
 
 # CHANGED NETS
 set changed 0
@@ -388,27 +403,27 @@ foreach net [$block getNets] {
   }
 }
 puts "nets to route again: $changed"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco$prefix.rpt
 
 # DETAILED ROUTE
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set start [clock seconds]
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_${prefix}route_drc.rpt -verbose 1
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
 unset_dont_use $diode_cell
 for {set round 1} {$round <= 3} {incr round} {
-  if {[check_antennas -report_file $report_dir/eco_antenna_$round.rpt] == 0} {
+  if {[check_antennas -report_file $report_dir/eco_${prefix}antenna_$round.rpt] == 0} {
     break
   }
   repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $report_dir/eco_route_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $report_dir/eco_${prefix}route_drc_$round.rpt -verbose 1
 }
-check_antennas -report_file $report_dir/eco_antenna.rpt
+check_antennas -report_file $report_dir/eco_${prefix}antenna.rpt
 write_db $out_db
 
 # TIMING AFTER THE ECO
-extract_corners $out_db after
-exec env ECO_REPORT=after IN_DB=$out_db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
+extract_corners $out_db ${prefix}after
+exec env ECO_REPORT=${prefix}after ECO_PASS=$pass IN_DB=$out_db openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr

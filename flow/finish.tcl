@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 file mkdir $report_dir
 
-set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/6_4_eco.odb"}]
+set in_db [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build_dir/6_5_hold.odb"}]
 set out_db [expr {[info exists ::env(OUT_DB)] ? $::env(OUT_DB) : "$build_dir/6_final.odb"}]
 set out_base [file rootname $out_db]
 
