@@ -59,7 +59,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -366,12 +366,17 @@ check-x: $(BUILD)/5_2_dplace.odb
 # The early run judges the globally placed database. Detailed placement
 # follows only for its check_placement and for the floorplan check, since it
 # takes seconds.
+# Unit benches of the TAP, BIST, SRAM wrappers, peripherals and decoder.
+unit:
+	BUILD=$(abspath $(BUILD))/unit tb/unit/run.sh $(THREADS)
+
 ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-own-tests
+	$(MAKE) unit
 
 clean:
 	rm -rf $(BUILD)

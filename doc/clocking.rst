@@ -161,6 +161,14 @@ only a repair that reads the test constraints sees those paths.
   wires, the incremental global router routes them, and the detailed router
   and up to three rounds of antenna repair finish them.
 
+A second pass of the same script (``ECO_PASS=hold``, ``6_5_hold.odb``)
+extracts the result of the first, upsizes cells on paths with less than
+0.6 ns of setup slack, repairs hold again with the same margin, and routes
+its changes. Rerouting the first pass's changes had moved a few shift and
+SRAM input paths below zero (run 007: -0.099 ns) and lengthened the net of
+a weak driver on the handover bus, so that its path fell from +0.59 to
++0.30 ns. Sizing keeps every net, so the extraction stays valid for it.
+
 ``repair_design`` runs on placement estimates rather than on the extracted
 parasitics, because the new nets have none until they are routed. A trial
 on the extracted nets alone built weak buffer trees on the reset net that

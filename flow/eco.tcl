@@ -303,6 +303,18 @@ puts "SRAM input nets buffered: $sram_buffers"
 
 }
 
+# SETUP BY SIZING
+# The second pass first upsizes cells where setup is under the margin, on
+# the extracted nets, since rerouting the first pass's changes lengthened a
+# few weak drivers' nets (run 007: an a22oi_1 on the handover bus went from
+# 0.11 to 0.17 pF, and its path from +0.59 to +0.30 ns). Sizing keeps every
+# net, so the extraction stays valid.
+if {$pass eq "hold"} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin 0.6 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  puts "setup sizing took [expr {[clock seconds] - $start}] s"
+}
+
 # HOLD
 # The hold margin covers the difference between this extraction and
 # sign-off's.

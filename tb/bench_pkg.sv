@@ -44,6 +44,13 @@ package bench_pkg;
   localparam int BIST_ABORTED = 12;
   localparam int BIST_RUNNING = 13;
 
+  // BIST timing in rising edges of clk. A request is accepted at the third
+  // edge after the falling edge of TCK in Update-DR, done rises 10,262 edges
+  // later and IRQ_STATUS.BIST_DONE one edge after that.
+  localparam int BIST_ACCEPT_EDGE = 3;
+  localparam int BIST_RUN_CYCLES  = 10262;
+  localparam int BIST_DONE_TAKEN  = 4;    // TCK edges from done to the first capture that shows it
+
   // BIST_RESULT fail bits by macro type
   localparam logic [9:0] SURVIVOR_MACROS  = 10'h00F;
   localparam logic [9:0] EXTRINSIC_MACROS = 10'h0F0;
@@ -56,6 +63,7 @@ package bench_pkg;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
   localparam logic [31:0] IDCODE_VALUE   = 32'h15CCC001;
+  localparam int          STATUS_READ_PERIODS = 20;    // TCK periods of one chained BIST_STATUS read
 
   // FRAMES
   localparam int FRAME_SYMBOLS    = 8192;

@@ -41,11 +41,21 @@ module navelwort_tb;
     end
   end
 
+  // A tck_align_ns of 0 or more stretches the next low phase of TCK, so that
+  // the rising edge after it comes that long plus half a TCK period after a
+  // rising edge of clk.
+  real tck_align_ns = -1.0;
+
   initial begin
     #7.7;
     forever begin
       #(tck_period_ns / 2.0);
       tck = ~tck;
+      if (!tck && tck_align_ns >= 0.0) begin
+        @(posedge clk);
+        #(tck_align_ns);
+        tck_align_ns = -1.0;
+      end
     end
   end
 
@@ -176,6 +186,7 @@ module navelwort_tb;
       "tap":        watchdog_us = 600.0;
       "bist":       watchdog_us = 3000.0;
       "bist_fault": watchdog_us = 300.0;
+      "bist_end":   watchdog_us = 12000.0;
       "badinput":   watchdog_us = 4000.0;
       "iterations": watchdog_us = 4000.0;
       default: begin
@@ -191,6 +202,7 @@ module navelwort_tb;
       "tap":        test_tap();
       "bist":       test_bist();
       "bist_fault": test_bist_fault();
+      "bist_end":   test_bist_end();
       "badinput":   test_badinput();
       "iterations": test_iterations();
       default: ;
@@ -942,6 +954,7 @@ module navelwort_tb;
     // A run from idle, polled through the TAP
     u_tap.request_bist(1'b1);
     request_time = u_tap.update_dr_time;
+    request_edge = update_dr_edge;
     check_register(REG_STATUS, 16'h001F, 16'h0010, "STATUS during BIST");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_RUNNING, "BIST_RESULT during BIST");
     u_tap.load_ir(IR_BIST_STATUS);
@@ -1073,11 +1086,50 @@ module navelwort_tb;
   // BIST_DONE raises irq at the end of the run. The window between them holds
   // every March C- cycle and the few cycles of the handshake and the
   // interrupt on either side.
-  real irq_rise_time = -1.0;
+  real    irq_rise_time = -1.0;
+  longint clk_edges;
+  longint update_dr_edge;
+  longint request_edge;    // update_dr_edge of the last BIST_START
+  longint irq_rise_edge;
+
+  always @(posedge clk) begin
+    clk_edges++;
+  end
+
+  always @(u_tap.update_dr_falling) begin
+    update_dr_edge = clk_edges;
+  end
 
   always @(posedge irq) begin
     irq_rise_time = $realtime;
+    irq_rise_edge = clk_edges;
   end
+
+  // In simulation a synchronizer never needs its extra edge, since no TCK
+  // edge meets a clk edge, so irq must rise at exactly this edge. A
+  // +sync_slack=1 allows the extra edge, for synchronizer models that
+  // resolve late at random.
+  int sync_slack;
+
+  initial begin
+    void'($value$plusargs("sync_slack=%d", sync_slack));
+  end
+
+  localparam int BIST_IRQ_EDGE = BIST_ACCEPT_EDGE + BIST_RUN_CYCLES + 1;
+
+  function automatic bit bist_length_ok(output int edges);
+    edges = int'(irq_rise_edge - request_edge);
+    return edges >= BIST_IRQ_EDGE && edges <= BIST_IRQ_EDGE + sync_slack;
+  endfunction
+
+  task automatic check_bist_length(input string what);
+    int edges;
+
+    if (!bist_length_ok(edges)) begin
+      fail($sformatf("%s: irq rose at clk edge %0d after the falling edge of TCK in Update-DR, expected %0d (run of %0d cycles accepted at edge %0d)",
+                     what, edges, BIST_IRQ_EDGE, BIST_RUN_CYCLES, BIST_ACCEPT_EDGE));
+    end
+  endtask
 
   task automatic report_bist_window(input real request_time);
     real start_time;
@@ -1085,12 +1137,9 @@ module navelwort_tb;
 
     start_time = request_time + tck_period_ns / 2.0;
     window_cycles = (irq_rise_time - start_time) / clk_period_ns;
-    note($sformatf("BIST runs from %0.3f ns to %0.3f ns, %0.1f clk cycles", start_time, irq_rise_time,
-                   window_cycles));
-    if (window_cycles < real'(MARCH_CYCLES) || window_cycles > real'(MARCH_CYCLES) + 160.0) begin
-      fail($sformatf("irq rose %0.1f clk cycles after the BIST request, expected %0d to %0d", window_cycles,
-                     MARCH_CYCLES, MARCH_CYCLES + 160));
-    end
+    note($sformatf("BIST runs from %0.3f ns to %0.3f ns, %0.1f clk cycles, irq at clk edge %0d", start_time,
+                   irq_rise_time, window_cycles, irq_rise_edge - request_edge));
+    check_bist_length("first BIST run");
 
     $display("FIGURE bist_start_ns %0.3f", start_time);
     $display("FIGURE bist_end_ns %0.3f", irq_rise_time);
@@ -1113,12 +1162,9 @@ module navelwort_tb;
   // BIST WITH A STUCK BIT
   // The SRAM models hold one DOUT bit at 0 in every macro of each type named
   // by a +sram_fault_* plusarg, so exactly those types' fail bits must rise.
-  task automatic test_bist_fault();
-    logic [15:0] value;
-    logic [15:0] expected;
-    logic [9:0]  faulty;
-    string       setting;
-    real         request_time;
+  function automatic logic [9:0] faulty_macros();
+    logic [9:0] faulty;
+    string      setting;
 
     faulty = '0;
     if ($value$plusargs("sram_fault_2p_256x32=%s", setting)) begin
@@ -1133,7 +1179,15 @@ module navelwort_tb;
     if (faulty == '0) begin
       fail("no +sram_fault_* plusarg names a macro type to break");
     end
-    expected = {6'd0, faulty} | (16'h0001 << BIST_DONE);
+    return faulty;
+  endfunction
+
+  task automatic test_bist_fault();
+    logic [15:0] value;
+    logic [15:0] expected;
+    real         request_time;
+
+    expected = {6'd0, faulty_macros()} | (16'h0001 << BIST_DONE);
 
     power_up();
     u_tap.request_bist(1'b1);
@@ -1149,6 +1203,170 @@ module navelwort_tb;
     end
     check_register(REG_BIST_RESULT, 16'hFFFF, expected, "BIST_RESULT after a run with stuck bits");
     check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a run with stuck bits");
+  endtask
+
+  // BIST END
+  // Every run of the sweep reads BIST_STATUS back to back across the end of
+  // a BIST run, its train starting one TCK period later than the run before,
+  // so that a Capture-DR falls in every TCK period around the end. The sweep
+  // is repeated with TCK moved against clk in quarters of a clk period. The
+  // extra picosecond keeps TCK edges off clk edges.
+  //
+  // A read is judged by the rising edges of TCK from the clk edge at which
+  // done rises, one clk period before irq. Up to the third it must show
+  // running alone, and from the fourth the final word.
+  localparam int END_PHASES = 4;
+  localparam int END_MARGIN = 30;    // TCK periods of reads ahead of the shortest run
+  localparam int END_WINDOW = 10;    // TCK edges on either side of done that every phase must read
+  localparam int END_READS  = 64;
+  localparam int END_EXTRA  = 8;     // runs to fill gaps left by synchronizers that resolve late
+
+  logic [15:0] end_expected;
+  int          end_first_read;
+  int          end_first_edge;       // TCK edge of the first read after done, in the last run
+  int          end_last_offset;
+  int          end_wrong_lengths;
+  int          end_wrong_edges;
+  bit          end_covered [2 * END_WINDOW + 1];
+
+  function automatic int tck_periods(input real span_ns);
+    return $rtoi(span_ns / tck_period_ns + 0.5);
+  endfunction
+
+  task automatic align_tck(input real delay_ns);
+    tck_align_ns = delay_ns;
+    wait (tck_align_ns < 0.0);
+  endtask
+
+  task automatic bist_end_run(input int phase, input int offset, input real align_ns);
+    logic [15:0] running;
+    logic [15:0] wanted;
+    logic [15:0] values [END_READS];
+    real         captures [END_READS];
+    real         request_time;
+    real         done_time;
+    int          reads;
+    int          done_reads;
+    int          edge_index;
+    int          edges;
+    string       reason;
+
+    running = 16'h0001 << BIST_RUNNING;
+    end_last_offset = offset;
+    align_tck(align_ns);
+    u_tap.load_ir(IR_BIST_START);
+    u_tap.request_bist(1'b0);
+    request_time = u_tap.update_dr_time;
+    request_edge = update_dr_edge;
+    u_tap.load_ir(IR_BIST_STATUS);
+    while (tck_periods(u_tap.rise_time - request_time) + 3 < end_first_read + offset) begin
+      u_tap.move(1'b0);
+    end
+
+    // Reads up to two past the first that shows done
+    reads = 0;
+    done_reads = 0;
+    while (done_reads < 2 && reads < END_READS) begin
+      u_tap.read_status_chained(done_reads == 1, values[reads], captures[reads]);
+      done_reads += values[reads][BIST_DONE];
+      reads++;
+    end
+    `BENCH_WAIT(irq === 1'b1 && irq_rise_time > request_time, cycles_ns(2000),
+                $sformatf("BIST end, phase %0d, offset %0d: no irq at the end of the run", phase, offset))
+    if (!bist_length_ok(edges)) begin
+      end_wrong_lengths++;
+      end_wrong_edges = edges;
+    end
+    done_time = irq_rise_time - clk_period_ns;
+
+    for (int index = 0; index < reads; index++) begin
+      edge_index = $rtoi($ceil((captures[index] - done_time) / tck_period_ns));
+      if (index == 0) begin
+        end_first_edge = edge_index;
+        if (values[index][BIST_DONE]) begin
+          fail($sformatf("BIST end, phase %0d, offset %0d: the first read already shows done, so the sweep starts too late",
+                         phase, offset));
+        end
+      end
+      if (edge_index >= -END_WINDOW && edge_index <= END_WINDOW) begin
+        end_covered[edge_index + END_WINDOW] = 1'b1;
+      end
+
+      wanted = edge_index < BIST_DONE_TAKEN ? running : end_expected;
+      if (edge_index < BIST_DONE_TAKEN + sync_slack && values[index] === running) begin
+        wanted = running;
+      end
+      if (values[index] !== wanted) begin
+        if (values[index] === end_expected) begin
+          reason = "the final word before the fourth TCK edge";
+        end else if (values[index][BIST_DONE]) begin
+          reason = "done with another word than the final one";
+        end else if (edge_index < BIST_DONE_TAKEN) begin
+          reason = "running alone";
+        end else begin
+          reason = "the final word";
+        end
+        fail($sformatf("BIST end, phase %0d, offset %0d: BIST_STATUS %04h captured at TCK edge %0d after done rose, expected %04h, %s",
+                       phase, offset, values[index], edge_index, wanted, reason));
+      end
+    end
+
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+  endtask
+
+  task automatic test_bist_end();
+    real align_ns;
+    int  runs;
+    int  missed;
+    int  gap;
+    int  offset;
+
+    end_expected = {6'd0, faulty_macros()} | (16'h0001 << BIST_DONE);
+    end_first_read = tck_periods(cycles_ns(MARCH_CYCLES)) - END_MARGIN;
+    power_up();
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
+
+    for (int phase = 0; phase < END_PHASES; phase++) begin
+      align_ns = 0.001 + real'(phase) * clk_period_ns / 4.0;
+      end_covered = '{default: 1'b0};
+      end_wrong_lengths = 0;
+      runs = 0;
+      for (int offset = 0; offset < STATUS_READ_PERIODS; offset++) begin
+        bist_end_run(phase, offset, align_ns);
+        runs++;
+      end
+
+      // A late synchronizer can shift a run by a clk cycle and leave a gap,
+      // which a run aimed at it fills.
+      for (int extra = 0; extra < END_EXTRA; extra++) begin
+        gap = -END_WINDOW - 1;
+        foreach (end_covered[index]) begin
+          if (!end_covered[index] && gap < -END_WINDOW) begin
+            gap = index - END_WINDOW;
+          end
+        end
+        if (gap < -END_WINDOW) begin
+          break;
+        end
+        offset = (gap - end_first_edge + end_last_offset) % STATUS_READ_PERIODS;
+        bist_end_run(phase, offset < 0 ? offset + STATUS_READ_PERIODS : offset, align_ns);
+        runs++;
+      end
+
+      if (end_wrong_lengths > 0) begin
+        fail($sformatf("BIST end, phase %0d: irq rose at the wrong clk edge after the falling edge of TCK in Update-DR in %0d runs, the last at edge %0d, expected %0d",
+                       phase, end_wrong_lengths, end_wrong_edges, BIST_IRQ_EDGE));
+      end
+      missed = 0;
+      foreach (end_covered[index]) begin
+        missed += !end_covered[index];
+      end
+      note($sformatf("BIST end, phase %0d (TCK %0.3f ns after clk): %0d runs, reads captured at every TCK edge from %0d to %0d around done with %0d missed",
+                     phase, align_ns, runs, -END_WINDOW, END_WINDOW, missed));
+      if (missed > 0) begin
+        fail($sformatf("BIST end, phase %0d: the sweep missed %0d TCK edges around done", phase, missed));
+      end
+    end
   endtask
 
   // BAD INPUT

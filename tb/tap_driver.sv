@@ -45,6 +45,7 @@ module tap_driver (
   real        update_dr_time = -1000.0;
   real        capture_dr_time = -1000.0;
   event       capture_dr_entered;
+  event       update_dr_falling;
 
   // The integration notes require trst_n low at power-up. It falls at
   // 0.5 ns so that the TAP's asynchronous reset sees an edge.
@@ -91,6 +92,12 @@ module tap_driver (
       if (state == UPDATE_DR) begin
         update_dr_time = $realtime;
       end
+    end
+  end
+
+  always @(negedge tck) begin
+    if (trst_n && state == UPDATE_DR) begin
+      -> update_dr_falling;
     end
   end
 
@@ -272,6 +279,28 @@ module tap_driver (
     end
     shift_dr(16, 64'd0, 0, value);
     result = value[15:0];
+  endtask
+
+  // Back-to-back BIST_STATUS reads. Update-DR goes straight on to Select-DR
+  // unless the read is the last, so reads repeat every STATUS_READ_PERIODS
+  // TCK periods. The capture time is the rising edge that leaves Capture-DR,
+  // at which the data register takes the status word.
+  task automatic read_status_chained(input bit last, output logic [15:0] value, output real capture_time);
+    logic bit_out;
+
+    if (state == RUN_TEST_IDLE) begin
+      move(1'b1);
+    end
+    expect_state(SELECT_DR, "chained BIST_STATUS read");
+    move(1'b0);
+    move(1'b0);
+    capture_time = rise_time;
+    for (int index = 0; index < 16; index++) begin
+      cycle(index == 15, 1'b0, bit_out);
+      value[index] = bit_out;
+    end
+    move(1'b1);
+    move(last ? 1'b0 : 1'b1);
   endtask
 
   // TRST_N

@@ -10,6 +10,7 @@ PYTHON ?= python3
 IVERILOG ?= iverilog
 VVP ?= vvp
 VERILATOR ?= verilator
+JOBS ?= 4
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 ENGINE_RTL := $(ROOT)/rtl/siso_engine.sv $(ROOT)/rtl/acs_unit.sv $(ROOT)/rtl/reliability_pipe.sv $(ROOT)/rtl/clock_gate.sv
@@ -70,7 +71,7 @@ engine: $(foreach r,$(ENGINE_RUNS),$(BUILD)/engine/engine_$(word 1,$(subst :, ,$
 
 $(BUILD)/frame_%/sim: $(ROOT)/tb/unit/decoder_unit_tb.sv $(ROOT)/tb/unit/gating_cell_model.sv $(DECODER_RTL)
 	@mkdir -p $(dir $@)
-	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 -GRELIABILITY_DEPTH=$* \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) -GRELIABILITY_DEPTH=$* \
 	  --top-module decoder_unit_tb -Mdir $(dir $@) -o sim $(filter %.sv,$^) > $(dir $@)build.log 2>&1 \
 	  || (tail -n 20 $(dir $@)build.log; exit 1)
 

@@ -1,9 +1,10 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/periph
-RTL := $(ROOT)/rtl
+RTL ?= $(ROOT)/rtl
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
+JOBS ?= 4
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(JOBS)
 
 WRAPPERS := $(RTL)/sync_2ff.sv $(RTL)/reset_sync.sv
 

@@ -2,9 +2,10 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/test
+OUT=${BUILD:-$ROOT/build/test}
 TB=$ROOT/tb/unit/test
-RTL=$ROOT/rtl
+RTL=${RTL:-$ROOT/rtl}
+JOBS=${JOBS:-4}
 
 if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/ihp-sg13g2" ]; then
   echo "PDK_ROOT does not point at the IHP SG13G2 kit"
@@ -21,7 +22,7 @@ KIT_SRAM="$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_512x32_c2_
 TAP="$RTL/jtag_tap.sv $RTL/bist_request.sv $RTL/tck_clock.sv $RTL/sync_2ff.sv $RTL/reset_sync.sv"
 MEMORY="$RTL/mbist_collar.sv $RTL/sram_2p.sv $RTL/sram_1p.sv"
 BIST="$TAP $MEMORY $RTL/mbist_ctrl.sv"
-VERILATOR="verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 -I$TB"
+VERILATOR="verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j $JOBS -I$TB"
 
 mkdir -p "$OUT"
 passed=0

@@ -69,6 +69,79 @@ module tb_jtag_tap;
     model_state = S_RESET;
   endtask
 
+  // UPDATE STAGES
+  // The instruction moves at the falling edge of TCK in Update-IR and
+  // Test-Logic-Reset, and the BIST request rises at the falling edge in
+  // Update-DR. The instruction register is looked at 1 ns before and 1 ns
+  // after that edge, against a model of the IR shift stage.
+  logic [3:0] seen_state = S_RESET;
+  logic [3:0] ir_model_shift;
+  logic [3:0] ir_expected = IDCODE;
+  real        fall_time = -1.0;
+  int         ir_updates = 0;
+  int         ir_changes = 0;
+  int         request_rises = 0;
+
+  function automatic string state_name(input logic [3:0] state);
+    case (state)
+      S_RESET:     return "Test-Logic-Reset";
+      S_UPDATE_IR: return "Update-IR";
+      S_UPDATE_DR: return "Update-DR";
+      S_IDLE:      return "Run-Test/Idle";
+      default:     return $sformatf("state %0d of the reference model", state);
+    endcase
+  endfunction
+
+  always @(negedge tck) begin
+    fall_time = $realtime;
+  end
+
+  always @(negedge trst_n) begin
+    seen_state = S_RESET;
+    ir_expected = IDCODE;
+  end
+
+  always @(posedge tck) begin : update_stage
+    logic [3:0] next_instruction;
+
+    if (seen_state == S_CAPTURE_IR) begin
+      ir_model_shift = 4'b0101;
+    end else if (seen_state == S_SHIFT_IR) begin
+      ir_model_shift = {tdi, ir_model_shift[3:1]};
+    end
+    #2.0;
+    seen_state = model_state;
+
+    if (trst_n && (model_state == S_UPDATE_IR || model_state == S_RESET)) begin
+      next_instruction = (model_state == S_UPDATE_IR) ? ir_model_shift : IDCODE;
+      #(TCK_HALF - 3.0);
+      if (dut.instruction !== ir_expected) begin
+        $display("ERROR %0t: instruction %b 1 ns before the falling edge of TCK in %s, expected %b still",
+                 $time, dut.instruction, state_name(model_state), ir_expected);
+        errors++;
+      end
+      @(negedge tck);
+      #1.0;
+      if (dut.instruction !== next_instruction) begin
+        $display("ERROR %0t: instruction %b 1 ns after the falling edge of TCK in %s, expected %b",
+                 $time, dut.instruction, state_name(model_state), next_instruction);
+        errors++;
+      end
+      ir_updates++;
+      ir_changes += (next_instruction != ir_expected);
+      ir_expected = next_instruction;
+    end
+  end
+
+  always @(posedge bist_req) begin
+    request_rises++;
+    if (tck !== 1'b0 || $realtime != fall_time || seen_state != S_UPDATE_DR) begin
+      $display("ERROR %0t: bist_req rose with TCK %b, %0.3f ns after the falling edge of TCK in %s, expected at the falling edge in Update-DR",
+               $time, tck, $realtime - fall_time, state_name(seen_state));
+      errors++;
+    end
+  end
+
   logic [63:0] data;
   logic [3:0]  captured;
   logic        unused;
@@ -134,11 +207,20 @@ module tb_jtag_tap;
     check("IDCODE after five TMS ones", data, {32'd0, ID_VALUE});
 
     // BIST_STATUS CAPTURE
-    bist_result = 14'h2A5C;
+    // The TAP's copy takes the whole word while running is low, and holds
+    // running alone once the synchronized running is high.
+    bist_result = 14'h1A5C;
     load_ir(BIST_STATUS, captured);
     shift_dr(64'd0, 16, data);
-    check("BIST_STATUS capture", data, 64'h2A5C);
+    check("BIST_STATUS capture", data, 64'h1A5C);
+    bist_result = 14'h3A5C;
+    repeat (2) tck_cycle(1'b0, 1'b0, unused);
+    shift_dr(64'd0, 16, data);
+    check("BIST_STATUS capture while running", data, 64'h2000);
     bist_result = 14'h0000;
+    repeat (2) tck_cycle(1'b0, 1'b0, unused);
+    shift_dr(64'd0, 16, data);
+    check("BIST_STATUS capture after running fell", data, 64'h0000);
 
     // BIST_START HANDSHAKE ON THE TCK SIDE
     core_reset_n = 1'b0;
@@ -199,6 +281,12 @@ module tb_jtag_tap;
     check("IDCODE after trst_n in Shift-DR", data, {32'd0, ID_VALUE});
 
     $display("TCK periods: %0d", tck_cycles);
+    $display("Update stages: %0d instruction updates checked at the falling edge, %0d of them changes; %0d BIST requests",
+             ir_updates, ir_changes, request_rises);
+    if (ir_changes == 0 || request_rises < 2) begin
+      $display("ERROR: too few instruction changes or BIST requests to check the update stages");
+      errors++;
+    end
     if (errors == 0) begin
       $display("tb_jtag_tap: 1 passed, 0 failed");
     end else begin
