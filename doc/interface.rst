@@ -109,6 +109,11 @@ Pins
      - scan clock
      - scan chain ends; ``scan_out`` is 0 when ``test_mode`` is 0
 
+Every output is specified into 10 pF of board load, except ``tdo`` and
+``spi_miso``, which are specified into 9.5 pF. Both leave through the kit's
+tri-state pad, which is characterized up to 10 pF on its pad pin, and the
+pad's own pin adds up to 0.27 pF.
+
 Channel input
 -------------
 
@@ -356,6 +361,42 @@ upper half. The end of the run, in the same count:
 The fail bits mean something only with ``done`` set. Outside a run,
 ``BIST_RESULT`` changes only when the ``clk`` side answers a request and at
 ``rst_n``.
+
+Every collar changes its macro's BIST_EN (``A_BIST_EN``, and ``B_BIST_EN``
+on a two-port macro) at the same edges. The macro's datasheet allows no read
+or write in the cycle before and the cycle after a BIST_EN change, so the
+collar holds every enable of the macro at 0 around it, the functional MEN,
+REN and WEN as well as their BIST counterparts. A signal that changes at edge
+N is sampled by the macro at edge N + 1. In the same count from the
+accepting edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At every macro
+     - Entry
+     - Exit
+   * - Hold of every enable at 0 begins
+     - 2
+     - 10,256
+   * - BIST_EN changes
+     - 5
+     - 10,259
+   * - Hold ends
+     - 7
+     - 10,261
+   * - Edges at which the macro samples every enable at 0
+     - 3 to 7
+     - 10,257 to 10,261
+   * - Of these, with the old and with the new BIST_EN
+     - 3 and 2
+     - 3 and 2
+
+The first March C- access reaches the macros at edge 11. Outside the holds
+the collar passes the functional enables as requested, and the macro ignores
+them while BIST_EN is 1. They stay at 0 through a run, since a run is
+accepted only while capture, decoding and output are idle. A functional
+access can reach a macro again from edge 10,262, at which ``done`` rises.
 
 BIST status in the TAP
 ~~~~~~~~~~~~~~~~~~~~~~

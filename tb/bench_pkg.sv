@@ -51,6 +51,13 @@ package bench_pkg;
   localparam int BIST_RUN_CYCLES  = 10262;
   localparam int BIST_DONE_TAKEN  = 4;    // TCK edges from done to the first capture that shows it
 
+  // Collar timing at every macro, in the same count. BIST_EN changes just
+  // after the edges given here, so the macro first samples it one edge later.
+  localparam int BIST_EN_RISE_EDGE      = 5;
+  localparam int BIST_FIRST_ACCESS_EDGE = 11;
+  localparam int BIST_EN_FALL_EDGE      = 10259;
+  localparam int BIST_MACROS            = 10;
+
   // BIST_RESULT fail bits by macro type
   localparam logic [9:0] SURVIVOR_MACROS  = 10'h00F;
   localparam logic [9:0] EXTRINSIC_MACROS = 10'h0F0;

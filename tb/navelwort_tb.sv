@@ -955,6 +955,7 @@ module navelwort_tb;
     u_tap.request_bist(1'b1);
     request_time = u_tap.update_dr_time;
     request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     check_register(REG_STATUS, 16'h001F, 16'h0010, "STATUS during BIST");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_RUNNING, "BIST_RESULT during BIST");
     u_tap.load_ir(IR_BIST_STATUS);
@@ -1091,13 +1092,18 @@ module navelwort_tb;
   longint update_dr_edge;
   longint request_edge;    // update_dr_edge of the last BIST_START
   longint irq_rise_edge;
+  real    clk_edge_time;
+  real    update_dr_edge_time;
+  real    request_edge_time;
 
   always @(posedge clk) begin
     clk_edges++;
+    clk_edge_time = $realtime;
   end
 
   always @(u_tap.update_dr_falling) begin
     update_dr_edge = clk_edges;
+    update_dr_edge_time = clk_edge_time;
   end
 
   always @(posedge irq) begin
@@ -1140,9 +1146,77 @@ module navelwort_tb;
     note($sformatf("BIST runs from %0.3f ns to %0.3f ns, %0.1f clk cycles, irq at clk edge %0d", start_time,
                    irq_rise_time, window_cycles, irq_rise_edge - request_edge));
     check_bist_length("first BIST run");
+    check_macro_pins("first BIST run");
 
     $display("FIGURE bist_start_ns %0.3f", start_time);
     $display("FIGURE bist_end_ns %0.3f", irq_rise_time);
+  endtask
+
+  // BIST_EN AT THE MACROS
+  // The SRAM models record the clock edges at which each macro first samples
+  // BIST_EN high and low again, and its BIST accesses in between. They are
+  // counted here from the edge that accepted the request.
+  function automatic int run_edge(input real sample_time);
+    if (sample_time < request_edge_time) begin
+      return -1;
+    end
+    return $rtoi((sample_time - request_edge_time) / clk_period_ns + 0.5) - BIST_ACCEPT_EDGE;
+  endfunction
+
+  task automatic check_macro_pins(input string what);
+    sram_pins_pkg::macro_record_t record;
+    int shift;
+    int rise;
+    int fall;
+    int first;
+    int expected_accesses;
+
+    if (sram_pins_pkg::macros.size() != BIST_MACROS) begin
+      fail($sformatf("%s: %0d SRAM models found, expected %0d", what, sram_pins_pkg::macros.size(), BIST_MACROS));
+    end
+
+    // A synchronizer that resolves late moves the whole run by its slack.
+    shift = 0;
+    if (sram_pins_pkg::macros.size() > 0) begin
+      first = run_edge(sram_pins_pkg::macros[0].first_access) - BIST_FIRST_ACCESS_EDGE;
+      if (first > 0 && first <= sync_slack) begin
+        shift = first;
+      end
+    end
+
+    foreach (sram_pins_pkg::macros[index]) begin
+      record = sram_pins_pkg::macros[index];
+      rise  = run_edge(record.enable_rise) - shift - 1;
+      fall  = run_edge(record.enable_fall) - shift - 1;
+      first = run_edge(record.first_access) - shift;
+      expected_accesses = record.ports * record.words * 10;
+      if (record.enable_rise < request_edge_time) begin
+        fail($sformatf("%s: %s saw no BIST_EN rise in the run", what, record.name));
+        continue;
+      end
+      if (rise != BIST_EN_RISE_EDGE) begin
+        fail($sformatf("%s: %s: BIST_EN rose after clk edge %0d of the run, expected %0d",
+                       what, record.name, rise, BIST_EN_RISE_EDGE));
+      end
+      if (record.enable_fall < record.enable_rise) begin
+        fail($sformatf("%s: %s: BIST_EN still high at the end of the run", what, record.name));
+      end else if (fall != BIST_EN_FALL_EDGE) begin
+        fail($sformatf("%s: %s: BIST_EN fell after clk edge %0d of the run, expected %0d",
+                       what, record.name, fall, BIST_EN_FALL_EDGE));
+      end
+      if (first != BIST_FIRST_ACCESS_EDGE) begin
+        fail($sformatf("%s: %s: first BIST access at clk edge %0d of the run, expected %0d",
+                       what, record.name, first, BIST_FIRST_ACCESS_EDGE));
+      end
+      if (record.accesses != expected_accesses) begin
+        fail($sformatf("%s: %s: %0d BIST accesses, expected %0d", what, record.name, record.accesses,
+                       expected_accesses));
+      end
+      if (record.functional_accesses != 0) begin
+        fail($sformatf("%s: %s: MEN high at %0d clock edges with BIST_EN high", what, record.name,
+                       record.functional_accesses));
+      end
+    end
   endtask
 
   task automatic refused_request(input string phase);
@@ -1192,6 +1266,8 @@ module navelwort_tb;
     power_up();
     u_tap.request_bist(1'b1);
     request_time = u_tap.update_dr_time;
+    request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     u_tap.load_ir(IR_BIST_STATUS);
     value = '0;
     while (!value[BIST_DONE] && $realtime < request_time + cycles_ns(15000)) begin
@@ -1202,6 +1278,7 @@ module navelwort_tb;
       fail($sformatf("BIST_STATUS %04h after a run with stuck bits, expected %04h", value, expected));
     end
     check_register(REG_BIST_RESULT, 16'hFFFF, expected, "BIST_RESULT after a run with stuck bits");
+    check_macro_pins("BIST with stuck bits");
     check_register(REG_STATUS, 16'h001F, 16'h0000, "STATUS after a run with stuck bits");
   endtask
 
@@ -1258,6 +1335,7 @@ module navelwort_tb;
     u_tap.request_bist(1'b0);
     request_time = u_tap.update_dr_time;
     request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     u_tap.load_ir(IR_BIST_STATUS);
     while (tck_periods(u_tap.rise_time - request_time) + 3 < end_first_read + offset) begin
       u_tap.move(1'b0);
@@ -1277,6 +1355,7 @@ module navelwort_tb;
       end_wrong_lengths++;
       end_wrong_edges = edges;
     end
+    check_macro_pins($sformatf("BIST end, phase %0d, offset %0d", phase, offset));
     done_time = irq_rise_time - clk_period_ns;
 
     for (int index = 0; index < reads; index++) begin

@@ -1,4 +1,6 @@
 // The kit's 512x64 single-port SRAM core with an optional stuck output bit.
+`include "tb/sram_fault/sram_pin_monitor.svh"
+
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -42,6 +44,21 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     .A_BIST_ADDR (A_BIST_ADDR),
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // PIN MONITOR
+
+  sram_pin_monitor #(
+    .WORDS (512),
+    .PORTS (1)
+  ) u_monitor (
+    .clk        (A_CLK),
+    .a_men      (A_MEN),
+    .a_bist_en  (A_BIST_EN),
+    .a_bist_men (A_BIST_MEN),
+    .b_men      (1'b0),
+    .b_bist_en  (1'b0),
+    .b_bist_men (1'b0)
   );
 
   // FAULT SELECTION

@@ -1,4 +1,6 @@
 // The kit's 512x32 two-port SRAM core with an optional stuck output bit.
+`include "tb/sram_fault/sram_pin_monitor.svh"
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -77,6 +79,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     .B_BIST_ADDR (B_BIST_ADDR),
     .B_BIST_DIN  (B_BIST_DIN),
     .B_BIST_BM   (B_BIST_BM)
+  );
+
+  // PIN MONITOR
+
+  sram_pin_monitor #(
+    .WORDS (512),
+    .PORTS (2)
+  ) u_monitor (
+    .clk        (A_CLK),
+    .a_men      (A_MEN),
+    .a_bist_en  (A_BIST_EN),
+    .a_bist_men (A_BIST_MEN),
+    .b_men      (B_MEN),
+    .b_bist_en  (B_BIST_EN),
+    .b_bist_men (B_BIST_MEN)
   );
 
   // FAULT SELECTION
