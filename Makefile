@@ -158,7 +158,7 @@ report: $(STAMPS)/report.done
 
 # 7 CLOCK TREES AND REPAIR
 $(STAMPS)/cts.sha: $(BUILD)/5_2_dplace.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/cts.tcl)
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/cts.tcl flow/clock_tree.tcl)
 
 $(BUILD)/6_1_cts.odb: $(STAMPS)/cts.sha
 	$(call openroad_stage,flow/cts.tcl,6_1_cts)
@@ -288,7 +288,7 @@ CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$
 
 $(REPORTS)/clock_tree/%.json: $(BUILD)/6_final.odb $(VIEW_SPEF) checks/clock_tree/measure.tcl
 	@mkdir -p $(@D)
-	@corner=$$(echo $* | sed -E 's/_(func|bist|shift|capture)$$//'); mode=$${*##*_}; \
+	@corner=$$(echo $* | sed -E 's/_(func|bist|shift|capture)$$//'); mode=$$(echo $* | sed -E 's/.*_//'); \
 	CORNER=$$corner MODE=$$mode DB=$(BUILD)/6_final.odb SPEF=$(VIEWS)/navelwort_chip_$$corner.spef OUT=$@ \
 	openroad -exit -no_init -no_splash -threads 1 checks/clock_tree/measure.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log >&2; exit 1; }
 

@@ -110,6 +110,49 @@ target is missed at the slow corner (``checks/clock_tree``). The TAP's
 falling-edge stages, the clock gates and the SRAM pins are reported apart
 from the registers.
 
+Results
+-------
+
+Run 007 on its final database, with the SPEF of the hand-off views
+(``make check-clock-tree``; every mode gives the same tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` registers, mean
+     - 3.608
+     - 2.316
+     - 1.580
+   * - ``clk`` registers, earliest to latest
+     - 3.381 to 4.255
+     - 2.172 to 2.807
+     - 1.479 to 1.974
+   * - SRAM clock ahead of the register mean
+     - 0.787
+     - 0.493
+     - 0.325
+   * - ``ch_clk`` registers, spread
+     - 0.107
+     - 0.079
+     - 0.063
+   * - ``tck`` registers, spread
+     - 0.050
+     - 0.033
+     - 0.025
+
+The SRAM offset and the ``ch_clk`` and ``tck`` trees meet their targets.
+The ``clk`` registers miss the spread target (0.874 against 0.6 ns) and the
+insertion target (4.255 against 4.2 ns) through their latest 1%, the read
+registers of ``u_sv1`` at the far corner of the ungated registers' tree. At
+the tree stage, on placement estimates, that tree spread from 3.53 to
+4.20 ns. Four quadrant branches for the ungated registers were tried on the
+same placement and spread from 3.51 to 4.56 ns, so the single branch stays.
+Hold buffers fell from 6,848 in run 006 to 1,921 (1.60% of cell area).
+
 Repair after the tree
 ---------------------
 

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later from the same documents.
+requirements and the plan, a second time later from the same documents,
+and a third time from the records of the first full pass.
 Each finding below came with a worked failing case. The plan and the
 specification carry every fix. The last column names the test or run that
 covers the case; results are in ``runs/`` and the README.
@@ -166,10 +167,105 @@ Second review
        (``make check-power``) computes both windows' power on the final
        netlist and the drop at 1.25 times the heavier
 
+Review of the first full pass
+-----------------------------
+
+The layout, records and constraints of run 006 were reviewed once more, with
+no flow run. The failing cases and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13. The fail bits, done and running crossed into ``tck`` each
+       through its own synchronizer. In the TCK period where a run ends,
+       a BIST_STATUS capture can show done with a failing macro's bit still
+       clear, so a bad die reads as good.
+     - high
+     - The status crosses as one qualified word. The ``clk`` side writes the
+       fail bits a cycle before done and running change, and changes the
+       word only while running is high or in answer to a request. Only
+       running is synchronized into ``tck``, and the ``tck`` side loads the
+       whole word while it sees running low and no request in flight.
+     - testbench ``bist_poll`` run: a failing macro, BIST_STATUS read in
+       every TCK period and at four phases around the end of the run; it
+       failed on the frozen RTL
+   * - R14. The instruction register changed on the rising edge after
+       Update-IR, half a period later than IEEE 1149.1 has it.
+     - medium
+     - The instruction register and the BIST_START update stage are clocked
+       by ``tck_clock``'s output, the falling edge of TCK in operation and
+       TCK itself in scan test.
+     - TAP unit test: the instruction at the falling edge in Update-IR; it
+       failed on the frozen RTL
+   * - R15. The ``clk`` registers arrived 2.2 to 4.8 ns after the pad through
+       14 to 15 levels, and the SRAM branches 1.8 to 2.1 ns ahead of the
+       register mean against the planned 0.8 ns, which cost setup margin
+       under the 5% derate and most of 6,848 hold buffers.
+     - medium
+     - A tree designed from the floorplan (clocking document): trunk,
+       one branch a sink group, gates at their registers, balanced branch
+       means and the SRAMs 0.8 ns ahead.
+     - ``make check-clock-tree`` on the final database at every corner and
+       mode
+   * - R16. Routed scan wire was 5.20% of signal wire, mostly from the
+       chain order.
+     - medium
+     - Each strip is ordered by a local search on the tapped-net wire plus
+       half the Q-to-SI distance, with a cost on a change of gate output.
+     - the chain check at global route and on the final database
+   * - R17. A VSS followpin at 80.7% and a 0.26 um VDD cell pin at 123.4% of
+       the DC limit.
+     - medium
+     - The followpins no longer reach the ring, which fed them from the
+       side, and the TopMetal2 straps stand 40 um apart. The check lists the
+       shapes it counts and names a cell pin's instance and master.
+     - ``make check-current-density`` on the decoding window
+   * - R18. The bond pads meet their pad cells on the cell's 3 um pad strip,
+       and the kit's recommended rule Pad.fR marks all 73 pads.
+     - medium
+     - None in the layout. The kit's own pad-ring arrangement places the
+       same 70 um bond pad abutted at the same offset, and gives the same
+       markers (see below).
+     - the kit's DRC deck on a row of seven pad types
+
+Bond pads and the kit's pad cells
+---------------------------------
+
+The kit's layout rules (section Pad Dimensions) recommend a metal exit of
+at least 7 um in width (Pad.eR) and length (Pad.fR) from a pad on each
+metal layer, and the kit's DRC deck checks Pad.fR from Metal1 to TopMetal2.
+Every ``sg13g2_IOPad*`` cell has its pad terminal as a 70 x 3 um strip on
+Metal2 to TopMetal2 at its outer edge, with its own via stack, and the
+cell's bus starts 7 um further in. The only pad-ring arrangement that the
+kit ships, the LibreLane set-up of its I/O library, places the same
+``bondpad_70x70`` abutted at an offset of (5, -70) um, as our floorplan
+does.
+
+We ran the kit's deck (flat, recommended and extra rules, no density) on a
+row of the seven pad types that the chip uses, each with that bond pad as
+the kit places it. Weighted by the chip's pad mix, the row gives 552, 73,
+73, 73, 73 and 109 Pad.fR markers on Metal2 to TopMetal2, 953 in all,
+exactly the count of run 006. So the markers come with the kit's own
+arrangement, and we keep it.
+
+No offset or overlap of a 70 um bond pad clears the rule: the 3 um strip
+then either ends inside the 7 um exit zone or puts its TopVia2 under the
+bond pad's opening (Pad.gR), and past about 3.25 um of overlap the two
+cells' vias collide (V3.b, a required rule). A bond pad drawn with the
+kit's ``bondpad`` cell, 70 x 63 um with a 7 um neck on Metal3 to
+TopMetal2, gave no marker on the same row, but it shrinks the passivation
+opening to 65.8 x 58.8 um, and its abstract and LVS behaviour in sign-off
+were not tried, so it is not taken.
+
 Runs of the first review's findings
 -----------------------------------
 
-Results of the runs named above, on the layout of run 006 (``runs/``).
+Results of the runs named above, on the layout of run 007 (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -182,12 +278,12 @@ Results of the runs named above, on the layout of run 006 (``runs/``).
      - floorplan with pad ring and core ring; global route of every net,
        the pad nets included
      - die 2,820 um square; global route with no overflow on Metal2 to
-       Metal5 (11.2% of the resources used)
+       Metal5 (10.8% of the resources used)
    * - R6
      - ``shift`` and ``capture`` timing at every corner; scan shift
        simulation through every chain on the final netlist
-     - setup +0.987 ns and hold +0.110 ns at the slow corner, hold
-       +0.008 ns at the fast one; every chain starts and ends on a
+     - setup +1.045 ns and hold +0.052 ns at the slow corner, hold
+       +0.045 ns at the fast one; every chain starts and ends on a
        rising-edge flop, and the shift simulation passes
    * - R7
      - ``func`` timing at the slow corner; testbench ``tap`` run
@@ -196,19 +292,41 @@ Results of the runs named above, on the layout of run 006 (``runs/``).
        shift states
    * - R10
      - floorplan check on the final database
-     - 51.4% (0.924 mm2 of cells without fill and 1.288 mm2 of macros over
+     - 50.2% (0.874 mm2 of cells without fill and 1.288 mm2 of macros over
        4.306 mm2 of core less the keep-out), target 52%; the placed-design
        check runs in CI
    * - R11
      - clock-tree stage, both corners
-     - SRAM clocks 1.82 to 2.06 ns ahead of the flop mean at the slow corner
-       and 0.76 to 0.99 ns at the fast one, more than the planned 0.8 ns at
-       the slow corner; worst SRAM input hold slack +0.208 ns (slow) and
-       +0.015 ns (fast); hold buffers 4.40% of cell area after the tree and
-       5.42% on the final database (limit 8%)
+     - SRAM clocks 0.79 ns ahead of the register mean at the slow corner
+       and 0.33 ns at the fast one on the final database; worst hold slack
+       +0.045 ns (fast, an SRAM data input); hold buffers 1.04% of cell
+       area after the tree and 1.60% on the final database (limit 8%)
    * - R12
      - sign-off electrical check at every corner
      - the 23 output and tri-state pads' outside pins listed under
-       ``[[timing.macro_pin]]`` pass within their tables, except the two
-       tri-state pads (``tdo``, ``spi_miso``) at 10.25 pF, whose tables end
-       at 10 pF; that miss stands in ``signoff/pending``
+       ``[[timing.macro_pin]]`` pass within their tables; the two tri-state
+       pads (``tdo``, ``spi_miso``) are specified into 9.5 pF, 9.75 pF with
+       the pad's own pin, inside tables that end at 10 pF
+   * - R13
+     - testbench ``bist_end`` run on the RTL and the final netlist
+     - passes; on the frozen RTL it failed, and with a synchronizer model
+       that resolves one edge late it read words such as 0x0500, done with
+       a failing macro's bit clear
+   * - R14
+     - TAP unit test
+     - passes; 29 errors on the frozen RTL
+   * - R15
+     - ``make check-clock-tree`` on the final database
+     - registers 3.38 to 4.26 ns after the pad at the slow corner (run 006:
+       1.78 to 4.64), SRAMs 0.79 ns ahead; the spread of 0.874 ns misses the
+       0.6 ns target and stands in ``signoff/pending``
+   * - R16
+     - chain check on the final database
+     - scan wire 3.38% of routed signal wire (run 006: 5.20%)
+   * - R17
+     - ``make check-current-density`` on the decoding window
+     - worst Metal1 30.5% (run 006: 123.4%), every layer under 50%
+   * - R18
+     - the kit's DRC deck on a row of seven pad types
+     - the kit's arrangement gives the same 953 Pad.fR markers as the
+       chip; the sign-off DRC counts none

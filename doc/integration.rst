@@ -9,8 +9,10 @@ and a JTAG TAP runs the memory BIST. This note collects what a board needs.
 The pins and registers are specified in *Interface*, and the pad order in
 *Pad ring*. Every figure from a layout stands in a table that names its run.
 
-The design is not signed off. The whole sign-off run of run 006 ended open,
-and the items still listed as not met are at the end of this note.
+The sign-off run of run 007 passed all 30 of its checks. The part is not
+signed off yet, because one of the project's own targets (the core clock
+tree's register spread) is missed, and that run was not made from a clean
+checkout. The items still listed as not met are at the end of this note.
 
 Supplies and pads
 -----------------
@@ -78,7 +80,7 @@ the south side.
 ``scan_in[7:0]``, since the functional timing holds all of them at 0. The
 ``scan_out`` pins read 0 in operation.
 
-.. list-table:: Die (run 006)
+.. list-table:: Die (run 007)
    :header-rows: 1
 
    * - Figure
@@ -144,7 +146,7 @@ The sequence at power-up:
 A four-state simulation of the final netlist checks that none of these
 outputs is unknown once both resets have been low with the clocks running.
 
-.. list-table:: Four-state check (run 006)
+.. list-table:: Four-state check (run 007)
    :header-rows: 1
 
    * - Check
@@ -192,17 +194,17 @@ same pad type as the bus. At the pins its rising edge follows the rising edge
 of ``clk`` that toggles the divider by the delays below, so the board takes
 the bus with ``out_clk`` and never with its own copy of ``clk``.
 
-.. list-table:: ``out_clk`` phase at the pins, 10 pF on every output (run 006)
+.. list-table:: ``out_clk`` phase at the pins, 10 pF on ``out_clk`` and the bus (run 007)
    :header-rows: 1
 
    * - Corner
      - ``out_clk`` rise after the ``clk`` rise
    * - Slow, 1.08 V, 125 C
-     - 7.47 to 8.37 ns
+     - 7.97 to 8.92 ns
    * - Typical, 1.20 V, 25 C
-     - 4.65 to 5.21 ns
+     - 4.93 to 5.52 ns
    * - Fast, 1.32 V, -40 C
-     - 3.22 to 3.61 ns
+     - 3.39 to 3.79 ns
 
 Output bus
 ----------
@@ -216,7 +218,7 @@ edge for the board's setup time and traces, and 8.68 ns of hold after it. A
 frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
 ``out_valid`` high, and ``out_last`` and ``out_crc_ok`` go with byte 511.
 
-.. list-table:: Bus timing against ``out_clk`` at the pins (run 006)
+.. list-table:: Bus timing against ``out_clk`` at the pins (run 007)
    :header-rows: 1
 
    * - Corner
@@ -224,22 +226,23 @@ frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
      - Setup slack against 15 ns
      - Hold slack against 0 ns
    * - Slow
-     - 7.73 to 10.72 ns
-     - 8.26 ns
-     - 7.995 ns
+     - 7.34 to 10.46 ns
+     - 8.60 ns
+     - 7.67 ns
    * - Typical
-     - 7.90 to 9.92 ns
-     - 8.96 ns
-     - 8.05 ns
+     - 7.67 to 9.74 ns
+     - 9.17 ns
+     - 7.86 ns
    * - Fast
-     - 8.06 to 9.49 ns
-     - 9.32 ns
-     - 8.15 ns
+     - 7.91 to 9.33 ns
+     - 9.50 ns
+     - 8.02 ns
 
 The slacks include the clock uncertainty (1.042 ns for setup, 0.05 ns for
-hold). At the slow corner, therefore, each byte is valid at the pins from at
-least 23.26 ns before to at least 7.995 ns after the edge that samples it, and
-the skew of the board's traces between ``out_clk`` and the bus comes out of
+hold) and come from sign-off's timing of run 007 in the ``func`` mode. At the
+slow corner, therefore, each byte is valid at the pins from at least
+23.60 ns before to at least 7.67 ns after the edge that samples it, and the
+skew of the board's traces between ``out_clk`` and the bus comes out of
 those two margins.
 
 Board loads
@@ -279,18 +282,18 @@ are sampled at the rising edge of TCK with 25 ns of setup and hold at 20 MHz.
 TDO changes at the falling edge and is valid 22.5 ns after it. The margins of
 the TAP pins are listed in *Test description* (Test access port).
 
-.. list-table:: Channel input margins (run 006)
+.. list-table:: Channel input margins (run 007)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - Channel input setup slack against 17 ns
-     - 15.89 ns
-     - 16.38 ns
+     - 15.93 ns
+     - 16.40 ns
    * - Channel input hold slack against 2 ns
-     - 1.56 ns
-     - 1.79 ns
+     - 1.52 ns
+     - 1.77 ns
 
 SPI
 ---
@@ -329,12 +332,12 @@ Process-monitor keep-out
 
 A 250 um square at the south-west corner of the core is kept free for the
 process monitor and the temperature diode. Neither is part of this design's
-netlist or GDS. The square holds no cells, no routing and no fill on any layer
-below TopMetal1, and standard cells stand at least 2 um off its edges. The
-TopMetal1 and TopMetal2 straps of the power grid cross it, with the TopVia2
-cuts between them and the fill of both top metals.
+netlist or GDS. The square holds no cells, no routing and nothing at all on
+any layer below TopMetal1, and standard cells stand at least 2 um off its
+edges. Only the TopMetal1 and TopMetal2 straps of the power grid cross it,
+with the TopVia2 cuts between them. It holds no fill on any layer.
 
-.. list-table:: Keep-out (run 006)
+.. list-table:: Keep-out (run 007)
    :header-rows: 1
 
    * - Item
@@ -345,15 +348,15 @@ cuts between them and the fill of both top metals.
      - every layer below TopMetal1: the device layers, Metal1 to Metal5 and
        the vias up to TopVia1
    * - Shapes over it in the filled GDS
-     - TopMetal1 straps 9,000 um2 and fill 21,768 um2; TopMetal2 straps
-       11,064 um2 and fill 16,618 um2; 216 TopVia2 cuts
+     - TopMetal1 straps 9,000 um2, TopMetal2 straps 20,804 um2, 414 TopVia2
+       cuts, no fill on either top metal
    * - Nearest pads
      - supply pads only (``u_pad_iovdd_west_0`` and ``u_pad_vss_west_1``
        beside it, ``u_pad_iovss_south_0`` and ``u_pad_vdd_south_0`` below
        it); the lowest west signal pad (``ch_soft[0]``) starts 26.3 um above
        its north edge
-   * - Check of the filled GDS
-     - no shape below TopMetal1 in the square
+   * - Check of the filled GDS (``make check-keepout``)
+     - no shape below TopMetal1 and no fill in the square
 
 Power and IR drop
 -----------------
@@ -370,7 +373,7 @@ and computes its power at the typical corner, with parasitics extracted with
 the kit's rules. It scales the sign-off drop by the ratio of the powers,
 without the pads, whose current the drop analysis leaves out.
 
-.. list-table:: Power per workload, typical corner (run 006)
+.. list-table:: Power per workload, typical corner (run 007)
    :header-rows: 1
 
    * - Workload
@@ -381,18 +384,18 @@ without the pads, whose current the drop analysis leaves out.
      - VDD current at 1.20 V, without pads
    * - Decoding
      - 20,117 ``clk`` cycles
-     - 153.96 mW
-     - 5.90 mW
-     - 148.06 mW
-     - 123.4 mA
+     - 148.79 mW
+     - 5.77 mW
+     - 143.02 mW
+     - 119.2 mA
    * - BIST
-     - 10,268.2 ``clk`` cycles
-     - 47.79 mW
-     - 4.61 mW
-     - 43.18 mW
-     - 36.0 mA
+     - 10,265.2 ``clk`` cycles
+     - 46.72 mW
+     - 4.55 mW
+     - 42.17 mW
+     - 35.1 mA
 
-.. list-table:: Sign-off power in the decoding window, by group (run 006)
+.. list-table:: Sign-off power in the decoding window, by group (run 007)
    :header-rows: 1
 
    * - Group
@@ -400,21 +403,21 @@ without the pads, whose current the drop analysis leaves out.
    * - Macros
      - 56.73 mW
    * - Sequential cells
-     - 41.41 mW
+     - 41.44 mW
    * - Clock tree
-     - 36.48 mW
+     - 33.36 mW
    * - Combinational cells
-     - 12.95 mW
+     - 11.01 mW
    * - Pads
-     - 5.90 mW
-   * - Total (leakage 0.015 mW)
-     - 153.48 mW
+     - 5.77 mW
+   * - Total (leakage 0.014 mW)
+     - 148.32 mW
 
 The drop is static, with the supply held ideal at the Metal5 pin shapes of
 the VDD and VSS pads. The pads' own current is left out, and IOVDD and IOVSS
 are not analysed.
 
-.. list-table:: Static IR drop (run 006)
+.. list-table:: Static IR drop (run 007)
    :header-rows: 1
 
    * - Case
@@ -422,49 +425,47 @@ are not analysed.
      - VSS
      - Limit
    * - Decoding window, at its own power
-     - 1.141% (13.7 mV)
-     - 0.648% (7.77 mV)
+     - 0.817% (9.81 mV)
+     - 0.449% (5.39 mV)
      - 1.6%
    * - Decoding, at 1.25 times its power
-     - 1.431%
-     - 0.812%
+     - 1.025%
+     - 0.563%
      - 2%
    * - BIST window, scaled from decoding by its power
-     - 0.334%
-     - 0.189%
+     - 0.242%
+     - 0.133%
      -
 
-The worst VDD drop sits at a clock buffer of engine 3, at (1753.2, 974.7) um.
-Grid current density is not met, as the next section lists.
+In run 007 the worst VDD drop sits at the output buffer of a clock gate, at
+(1066.3, 907.7) um, and the worst VSS drop at (1067.3, 1704.8) um. The
+current in the grid stays under 70% of the kit's DC limit on every layer.
+``make check-current-density``, which reads the sign-off run's IR output,
+finds at most 30.5% on VDD (a Metal1 cell pin) and 46.8% on VSS (the
+TopMetal1 supply pin of a pad filler on the east side).
 
 Not yet met
 -----------
 
-These items of run 006 stand in the pending list of the sign-off
-configuration or among the known weaknesses of the project.
+Sign-off of run 007 passes, and so do the project's own checks on run 007
+except the clock-tree check. The items below stand in the pending list of
+the sign-off configuration or among the known weaknesses of the project.
+The tri-state loads, the grid current density, the scan wire, the
+``BIST_STATUS`` read at the end of a run and the TAP's update edge, which
+were open in run 006, are met in run 007.
 
-.. list-table:: Open items (run 006)
+.. list-table:: Open items (run 007)
    :header-rows: 1
 
    * - Item
      - Figure
      - Meaning for the board
-   * - Load of the tri-state pads
-     - 10.25 pF on the pad pins of ``tdo`` and ``spi_miso`` (10 pF of board
-       load and the pad's own pin), against delay tables that end at 10 pF
-     - the constraints now give both pins 9.5 pF of board load, which
-       run 006 predates
-   * - Grid current density on Metal1
-     - 123.4% of the DC limit on VDD (a cell pin joining a followpin at
-       2410.6, 2117.0 um) and 80.7% on VSS (a followpin at 363.1, 2097.9 um),
-       against 70%; every layer from Via1 up is under 70%
-     - electromigration margin of the core grid while decoding
-   * - Scan wire
-     - 5.20% of routed signal wire, against under 5%
-     - none
-   * - Planned size in the locked limits
-     - 62,000 cells, twice the statement of work's 31,000
-     - none
+   * - ``clk`` tree at the slow corner
+     - the registers spread 0.874 ns (3.381 to 4.255 ns) against the 0.6 ns
+       derived in *Clock trees*, and the latest reaches 4.255 ns against
+       4.2 ns; 99% of them lie within 0.71 ns, and the latest are the read
+       registers of ``u_sv1`` at the north-east corner
+     - none, since sign-off timing passes in every mode and corner
    * - Bond pad to pad cell
      - the kit's recommended rule Pad.fR marks all 73 pads, where the bond
        pad's metal ends on the pad cell's pad strip; LVS takes the pad cells
@@ -473,26 +474,8 @@ configuration or among the known weaknesses of the project.
    * - ``spi_miso`` enable
      - follows ``spi_cs_n`` combinationally
      - none within the SPI timing above
-   * - ``BIST_STATUS`` read as a run ends
-     - can show a mix of old and new bits once
-     - read it again
-   * - SRAM clock branches
-     - 1.82 to 2.06 ns ahead of the register mean at the slow corner,
-       against the specification's 0.8 ns or so; SRAM input hold is met at
-       the cost of hold buffers (5.40% of cell area)
-     - none
-   * - Spread of the ``clk`` register leaves
-     - about 2.7 ns at the slow corner
-     - none
-   * - Hold repair after global routing
-     - 73 minutes for eight buffers
-     - none
-   * - TAP register updates
-     - on the rising edge after Update-DR and Update-IR rather than on the
-       falling edge
-     - none at the pins
    * - Hand-off views
-     - the LEF abstract obstructs every layer over the whole die, pins
-       included; the Liberty models list the supplies as signal pins; the
-       SPEF views scale nominal extraction by 1.12 and 0.88
+     - the LEF abstract obstructs Metal1 to TopMetal1 over the whole die and
+       leaves only the pins free; the SPEF views scale nominal extraction by
+       1.12 and 0.88
      - a package or system flow that reads the views must allow for them

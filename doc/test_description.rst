@@ -54,8 +54,11 @@ Test pins
 
 With ``test_mode`` at 1 the chip is set up for the tester as follows.
 
-- The TAP's clock wrapper passes ``tck`` uninverted, so every scan flop
-  shifts and captures on the rising edge of its clock pad.
+- The TAP's falling-edge clock (one XNOR of ``tck`` and ``test_mode``)
+  passes ``tck`` uninverted. The instruction register, the BIST request, the
+  refusal flag and TDO, which update at the falling edge of TCK in
+  operation, therefore shift and capture on the rising edge like every other
+  scan flop.
 - The reset synchronizers are bypassed, so ``rst_n`` reaches every flop of
   the ``clk`` and ``ch_clk`` domains directly, and ``trst_n`` resets the TAP.
 - ``scan_en`` at 1 opens every clock gate through the gating cell's test
@@ -100,32 +103,35 @@ capture pulse on all three pads is safe.
 between shift and capture is not analysed. We change it at 20 ns, like the
 data inputs, which leaves it half a period before the next rising edge.
 
-.. list-table:: Scan pin margins (run 006)
+.. list-table:: Scan pin margins (run 007)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - ``scan_in`` setup slack against the 20 ns input time
-     - 19.73 ns
-     - 19.29 ns
+     - 20.23 ns
+     - 19.48 ns
    * - ``scan_in`` hold slack
-     - 16.48 ns
-     - 18.43 ns
+     - 16.84 ns
+     - 18.52 ns
    * - ``scan_out`` setup slack against the 22 ns valid time
-     - 10.40 ns
-     - 16.46 ns
+     - 10.59 ns
+     - 16.54 ns
    * - ``scan_out`` hold slack after the next rising edge
-     - 7.08 ns
-     - 2.81 ns
+     - 7.63 ns
+     - 3.03 ns
    * - Worst setup slack in shift and capture
-     - +0.987 ns
-     -
+     - +1.045 ns
+     - +5.600 ns
    * - Worst hold slack in shift and capture
-     - +0.110 ns
-     - +0.008 ns
+     - +0.052 ns
+     - +0.045 ns
 
-The setup slacks include 1.2 ns of clock uncertainty. A chain shifts one bit
+The figures come from sign-off's timing of run 007's final database in the
+``shift`` and ``capture`` modes. The setup slacks include 1.2 ns of clock
+uncertainty. The worst setup path in both modes is the ``spi_miso`` enable
+under its one-period ``set_max_delay``, not a scan path. A chain shifts one bit
 per cycle, with no extra cycle at a lockup latch, so a full load or unload
 takes as many cycles as the longest chain has flops. On a shorter chain the
 first bits shifted in fall out at ``scan_out`` and are don't-care.
@@ -136,15 +142,17 @@ Scan chains
 The chains are stitched after global placement by ``flow/scan_stitch.py``.
 The flops are split into eight vertical strips of equal count, one per chain,
 and each chain climbs its strip from its ``scan_in`` pad and comes back down
-to its ``scan_out`` pad. Within a strip the order follows the wire that each
-scan connection adds to the net it taps, so a chain runs along the
+to its ``scan_out`` pad. A scan connection is costed as the wire it adds to
+the net it taps plus half the straight distance from Q to the scan input.
+Each chain is built nearest neighbour first and then improved by 2-opt
+and by moving runs of up to three flops, so a chain runs along the
 functional pipelines wherever it can. The ``ch_clk`` and ``tck`` domains are
 each smaller than a chain and stay inside one.
 
 Positions count the flops from ``scan_in``. Position 1 is the flop that
 ``scan_in`` feeds, and the last position drives ``scan_out``.
 
-.. list-table:: Chains (run 006)
+.. list-table:: Chains (run 007)
    :header-rows: 1
 
    * - Chain
@@ -153,46 +161,50 @@ Positions count the flops from ``scan_in``. Position 1 is the flop that
      - Clock trees along the chain, by position
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 945
-     - ``clk`` 1 to 832, ``ch_clk`` 833 to 895, ``clk`` 896 to 945
+     - 944
+     - ``clk`` 1 to 50, ``ch_clk`` 51 to 113, ``clk`` 114 to 944
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 946
-     - ``clk`` 1 to 946
+     - 944
+     - ``clk`` 1 to 944
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 946
-     - ``clk`` 1 to 946
+     - 945
+     - ``clk`` 1 to 945
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 946
-     - ``clk`` 1 to 771, ``tck`` 772 to 863, ``clk`` 864 to 946
+     - 944
+     - ``clk`` 1 to 389, ``tck`` 390 to 469, ``clk`` 470 to 944
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 946
-     - ``clk`` 1 to 946
+     - 944
+     - ``clk`` 1 to 944
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 946
-     - ``clk`` 1 to 946
+     - 945
+     - ``clk`` 1 to 945
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 946
-     - ``clk`` 1 to 946
+     - 944
+     - ``clk`` 1 to 944
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 946
-     - ``clk`` 1 to 946
+     - 945
+     - ``clk`` 1 to 945
 
-.. list-table:: Chain figures (run 006)
+.. list-table:: Chain figures (run 007)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Scan flops
-     - 7,567 (``clk`` 7,412, ``ch_clk`` 63, ``tck`` 92), none off a chain
+     - 7,555 (``clk`` 7,412, ``ch_clk`` 63, ``tck`` 80), none off a chain
+   * - Chain lengths
+     - 944 to 945 flops
+   * - Lockup latches
+     - 4
    * - Longest chain, shift cycles per load at 25 MHz
-     - 946 cycles, 37.84 us
+     - 945 cycles, 37.80 us
    * - Spread in length
      - 0.11% (limit 1%)
    * - Inversions between ``scan_in`` and any element
@@ -201,8 +213,11 @@ Positions count the flops from ``scan_in``. Position 1 is the flop that
      - every chain starts and ends on a rising-edge flop, none ends on a
        synchronizer's first stage
    * - Scan wire
-     - 144.82 mm of 2,783.69 mm routed signal wire, 5.20% (target under
-       5%, missed)
+     - 89.70 mm of 2,654.30 mm routed signal wire, 3.38% (target under 5%,
+       met)
+
+The chain table is taken from the shift-order file of run 007 and agrees
+with the chain check of its final database.
 
 Shift order
 ~~~~~~~~~~~
@@ -217,9 +232,9 @@ chain under the shift settings with the same tracer as the chain check, and
 it also takes the final netlist (``6_final.v``) in place of the database. It
 fails and writes nothing when a chain does not run from ``scan_in[i]`` to
 ``scan_out[i]``, when an element's clock does not trace back to a clock pad,
-or when a scan flop is on no chain. On a copy of the final netlist whose
-101st flop on chain 3 has its scan input tied low, it stops with ``chain 3:
-broken after`` and the name of the 100th.
+or when a scan flop is on no chain. On a copy of run 006's final netlist
+whose 101st flop on chain 3 had its scan input tied low, it stopped with
+``chain 3: broken after`` and the name of the 100th.
 
 .. list-table:: Columns of the shift-order file
    :header-rows: 1
@@ -258,10 +273,11 @@ flop's clock and is open while that clock is low, so the capturing flop on
 the other tree gets half a period of hold margin against the skew between
 the trees. The latch takes no shift cycle. The stitcher prices each change of
 clock at 1 mm of wire, so it puts more latches on a chain only where that
-saves more wire. The clock-gated branches of ``clk`` and the TAP's inverted
-``tck`` are the same tree as their pad in test mode and need no latch.
+saves more wire. The clock-gated branches of ``clk`` and the TAP's
+falling-edge clock are the same tree as their pad in test mode and need no
+latch.
 
-.. list-table:: Lockup latches (run 006)
+.. list-table:: Lockup latches (run 007)
    :header-rows: 1
 
    * - Latch
@@ -272,28 +288,28 @@ saves more wire. The clock-gated branches of ``clk`` and the TAP's inverted
      - Flop before the latch
    * - ``scan_lockup_0_0``
      - 0
-     - 832 and 833
+     - 50 and 51
      - ``clk``
      - ``ch_clk``
-     - ``u_core.u_capture.write_quarter[9]$_DFFE_PP_``
+     - ``u_core.u_xbar.ex_rd_en[0]$_DFF_PN0_``
    * - ``scan_lockup_0_1``
      - 0
-     - 895 and 896
+     - 113 and 114
      - ``ch_clk``
      - ``clk``
-     - ``u_core.u_capture.u_symbol_fifo.g_rd_gray_sync[2].u_sync.stage2$_DFF_PN0_``
+     - ``u_core.u_capture.u_ch_reset_sync.stage2$_DFF_PN0_``
    * - ``scan_lockup_3_0``
      - 3
-     - 771 and 772
+     - 389 and 390
      - ``clk``
      - ``tck``
-     - ``u_core.u_mbist.bist_port_b$_DFF_PN0_``
+     - ``u_core.u_mbist.bist_addr[2]$_DFF_P_``
    * - ``scan_lockup_3_1``
      - 3
-     - 863 and 864
+     - 469 and 470
      - ``tck``
      - ``clk``
-     - ``u_core.u_tap.dr_shift[10]$_DFFE_PP_``
+     - ``u_core.u_tap.state[7]$_DFF_PN0_``
 
 Test access port
 ----------------
@@ -314,11 +330,13 @@ is specified in *Interface* (Test access port, Resets). For the tester:
   strobed at the falling edge that launches the next one.
 - The instruction register is 4 bits long and captures 0b0101, which leaves
   TDO as 1, 0, 1, 0. Every register shifts least significant bit first.
-- A new instruction takes effect at the falling edge of TCK in Update-IR, and
-  the data registers first use it at the rising edge that leaves the next
-  Capture-DR. ``IDCODE`` is selected at the falling edge of TCK in
+- The instruction register's update stage loads at the falling edge of TCK
+  in Update-IR, so a new instruction holds from the middle of Update-IR on.
+  The data registers first use it at the rising edge that leaves the next
+  Capture-DR. ``IDCODE`` is loaded at the falling edge of TCK in
   Test-Logic-Reset, and at once by ``trst_n``.
-- The ``BIST_START`` request rises at the falling edge of TCK in Update-DR.
+- The ``BIST_START`` request and the TAP's own refusal flag change at the
+  falling edge of TCK in Update-DR.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -349,21 +367,21 @@ is specified in *Interface* (Test access port, Resets). For the tester:
      - the TAP's copy of ``BIST_RESULT``
      - nothing
 
-.. list-table:: TAP pin margins (run 006)
+.. list-table:: TAP pin margins, ``func`` and ``bist`` modes (run 007)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - TDO setup slack against 22.5 ns after the falling edge
-     - 18.70 ns
-     - 22.88 ns
+     - 18.71 ns
+     - 22.89 ns
    * - TDO hold slack at the strobe edge
-     - 4.18 ns
-     - 1.66 ns
+     - 4.22 ns
+     - 1.69 ns
    * - TDI and TMS setup slack against 25 ns before the rising edge
-     - 22.72 ns
-     - 23.22 ns
+     - 22.66 ns
+     - 23.19 ns
 
 Memory BIST
 -----------
@@ -414,23 +432,52 @@ the decoder is idle and disabled, as *Interface* (Test access port) states.
    * - Falling edge of TCK in Update-DR to the acceptance of the request
      - 17.4 to 34.7 ns
    * - Acceptance (``running`` rises) to ``done``, which is fixed
-     - 10,262 ``clk`` cycles, 89.07 us at 115.2 MHz
-   * - ``done`` in ``BIST_RESULT`` to ``done`` in the TAP's copy
+     - exactly 10,262 ``clk`` cycles, 89.08 us at 115.2 MHz
+   * - ``done`` in ``BIST_RESULT`` to the first capture that shows it
      - at most five TCK periods, 250 ns at 20 MHz
    * - Falling edge in Update-DR to a capture that shows ``done``
      - at most 89.36 us, 1,788 TCK periods at 20 MHz
+   * - Falling edge in Update-DR to the rise of ``irq``, with
+       ``IRQ_ENABLE.BIST_DONE`` set
+     - the 10,266th rising edge of ``clk``
 
-The wait of 2,000 TCK cycles covers the last line at any TCK up to 20 MHz.
+The wait of 2,000 TCK cycles covers the fourth row at any TCK up to 20 MHz.
 The phases of the run are listed in *Interface* (BIST run).
 
-.. list-table:: Measured run time (run 006)
+The TAP's copy of the result changes only at rising edges of TCK, so what a
+capture reads depends on how many rising edges of TCK have passed since the
+``clk`` edge at which ``done`` rises in ``BIST_RESULT``. The synchronized
+``running`` falls at the second of them and the copy takes the final word at
+the third.
+
+.. list-table:: ``BIST_STATUS`` at the end of a run
+   :header-rows: 1
+
+   * - Capture-DR at this rising edge of TCK after ``done`` rises
+     - Reads
+   * - third or earlier
+     - 0x2000 (``running`` alone)
+   * - fourth or later
+     - the final word with ``done``, 0x0400 on a passing part
+
+In simulation the synchronizers never need an extra edge, so the boundary
+lies exactly there. In silicon a synchronizer can need one more edge, which
+moves the boundary to the fifth edge, and the request's synchronizer can
+move the acceptance and ``irq`` one ``clk`` edge later. At the start, the
+copy shows 0x2000 from the third rising edge of TCK after the ``clk`` edge
+that accepts the request, and the earliest Capture-DR after Update-DR of
+``BIST_START`` is the twelfth rising edge, so a read never shows the
+``done`` of an earlier run.
+
+.. list-table:: Measured run time, gate simulation of the final netlist (run 007)
    :header-rows: 1
 
    * - Figure
      - Value
    * - From the falling edge of TCK in Update-DR to the rise of ``irq`` at
        ``BIST_DONE``
-     - 10,268.2 ``clk`` cycles, 89.13 us
+     - at the 10,266th rising edge of ``clk``, 10,265.2 ``clk`` cycles,
+       89.10 us
    * - First ``BIST_STATUS`` read with ``done`` set, polling from Update-DR
      - within 10,438 ``clk`` cycles
 
@@ -558,47 +605,78 @@ work. All run without cell delays, so they show function and order.
 Timing comes from sign-off in the ``shift``, ``capture``, ``func`` and
 ``bist`` modes.
 
-.. list-table:: Simulations (run 006)
+.. list-table:: Simulations (run 007)
    :header-rows: 1
 
    * - What
      - Command
-     - Result on run 006's final netlist
+     - Result on run 007's final netlist
    * - Scan shift through every chain
      - ``python3 checks/scan_shift/run.py build/navelwort/6_final.v``
-     - pass, 1,010 bits compared on each chain (1,011 on chain 0), no
-       mismatch
+     - pass, 1,010 bits compared on each chain of 944 flops and 1,009 on
+       each of 945, no mismatch
    * - TAP
      - testbench run ``+test=tap`` in ``signoff run signoff/navelwort.toml
        --only gatesim``
      - pass from three random starts and from all ones
    * - BIST that passes, with refused and aborted starts
      - testbench run ``+test=bist``, as above
-     - pass, ``BIST_STATUS`` 0x0400, window of 10,268.2 ``clk`` cycles, 9 of
-       16 requests around a ``rst_n`` pulse aborted
-   * - BIST with failing macros
+     - pass, ``BIST_STATUS`` 0x0400, ``irq`` at the 10,266th ``clk`` edge
+       after Update-DR (10,265.2 cycles), 7 of 16 requests around a
+       ``rst_n`` pulse aborted
+   * - BIST with failing two-port macros
      - testbench run ``+test=bist_fault +sram_fault_2p_256x32=port_a_bit5
        +sram_fault_2p_512x32=port_b_bit17``, as above
      - pass, ``BIST_STATUS`` 0x04FF with A_DOUT[5] held at 0 in ``u_sv0`` to
        ``u_sv3`` and B_DOUT[17] held at 0 in ``u_ex0`` to ``u_ex3``
+   * - End of a BIST run with failing channel buffers
+     - testbench run ``+test=bist_end +sram_fault_1p_512x64=port_a_bit40``,
+       as above
+     - pass, 80 runs with A_DOUT[40] held at 0 in ``u_ch0`` and ``u_ch1``,
+       every TCK edge from ten before to ten after ``done`` captured in each
+       of the four TCK phases, none missed
    * - Four-state outputs after reset
      - ``python3 checks/xcheck/run.py build/navelwort/6_final.v``
      - pass, no control output unknown from 200 ns to 4,200 ns
 
-The gate simulation runs every testbench run on the synthesized netlist and on
-the final netlist, each from three random starts and from all ones. A single
-run is repeated with the ``.cmd`` file beside its log in
+The ``bist`` run requires ``irq`` at exactly the 10,266th rising edge of
+``clk`` after the falling edge of TCK in Update-DR of ``BIST_START``. Up to
+run 006 it accepted any window from 10,240 to 10,400 cycles.
+
+The ``bist_end`` run checks the end of a run at every TCK edge. It makes 80
+BIST runs with ``u_ch0`` and ``u_ch1`` failing, in four TCK phases a quarter
+of a ``clk`` period apart (0.001, 2.171, 4.341 and 6.511 ns after a ``clk``
+edge). Each phase has 20 runs, and in each run a train of back-to-back
+``BIST_STATUS`` reads starts one TCK period later than in the run before,
+so a Capture-DR falls at every TCK edge from ten before to ten after the
+``clk`` edge at which ``done`` rises. A capture at the third TCK edge after
+``done`` or earlier must read 0x2000, and one at the fourth or later 0x0700,
+which shows fail flags 8 and 9 together with ``done``. In every run ``irq``
+must rise at the 10,266th rising edge of ``clk`` after the falling edge of
+TCK in Update-DR.
+
+The gate simulation runs every testbench run on the synthesized netlist and
+on the final netlist, each from three random starts and from all ones. In
+run 007 it passed all 18 items, the nine testbench runs on each of the two
+netlists. A single run is repeated with the ``.cmd`` file beside its log in
 ``build/signoff/navelwort/gatesim/final``.
 
-Today these runs cover all three on run 006's final netlist, which is built
-from the RTL of commit b0133ca. That RTL predates the TAP's copy of the BIST
-result and the instruction update at the falling edge of TCK described above,
-so the TAP and BIST runs do not yet cover them on a netlist. The failing-BIST
-run breaks the two-port macros only, so the fail flags of ``u_ch0`` and
-``u_ch1`` (bits 8 and 9) are not shown on a netlist either. In run 006
-``make check-scan-final`` stopped at the chain check, which fails on scan
-wire, before it reached the shift simulation, and the shift simulation in the
-table was run on the same netlist with its own command.
+Run 007's final netlist is built from the RTL of commit 351432a, which
+contains the TAP's copy of the BIST result and the update stages at the
+falling edge of TCK described above. On that netlist the TAP run, a passing
+BIST run, a BIST run with failing two-port macros and the ``bist_end`` run
+with failing channel buffers all passed. The scan shift simulation ran on
+the same netlist with ``make check-scan-shift-final`` and passed on all
+eight chains, so every acceptance simulation of this section ran on run
+007's final netlist and passed.
+
+The unit benches run on the RTL alone, with ``make unit``
+(``tb/unit/run.sh``), which runs the TAP, BIST and SRAM benches, the
+peripheral benches and the decoder benches. The TAP bench checks the
+instruction register 1 ns before and 1 ns after the falling edge of TCK in
+Update-IR and in Test-Logic-Reset, and that the BIST request rises at the
+falling edge of TCK in Update-DR. On the RTL of commit 351432a all 55 unit
+benches pass.
 
 The project's checks for the chains are listed below. A check that cannot run
 fails.

@@ -80,3 +80,12 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR at the bond pads, inside black boxes)
      - 0.924
+   * - 007 designed clock tree, new grid and stitch, whole sign-off
+     - 351432a / d8d7507
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.686 (func)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
+     - 0.874
