@@ -149,8 +149,11 @@ The ``clk`` registers miss the spread target (0.874 against 0.6 ns) and the
 insertion target (4.255 against 4.2 ns) through their latest 1%, the read
 registers of ``u_sv1`` at the far corner of the ungated registers' tree. At
 the tree stage, on placement estimates, that tree spread from 3.53 to
-4.20 ns. Four quadrant branches for the ungated registers were tried on the
-same placement and spread from 3.51 to 4.56 ns, so the single branch stays.
+4.20 ns. Three other trees were built on the same placement (run 007's record):
+four quadrant branches for the ungated registers spread from 3.51 to
+4.56 ns, the tree builder's run 006 settings from 3.74 to 4.71 ns, and
+separate branches for the registers beside each macro column from 3.56 to
+4.07 ns. The last is the candidate for the next pass.
 Hold buffers fell from 6,848 in run 006 to 1,921 (1.60% of cell area).
 
 Repair after the tree

@@ -141,10 +141,40 @@ The own check fails on the ``clk`` register spread (0.874 ns against
 0.6 ns) and on the latest register (4.255 ns against 4.2 ns). 99% of the
 registers lie within 0.71 ns. The latest are the read registers of
 ``u_sv1`` at the north-east corner, at the far end of the ungated
-registers' tree, which spans the whole core. A second attempt on this
-run's placement split those registers into four quadrant branches; at the
-tree stage it gave 3.51 to 4.56 ns, wider than the single branch (3.53 to
-4.20 ns), and was not taken. The miss stands in ``signoff/pending``.
+registers' tree, which spans the whole core. Three other trees were built
+on this run's placement and judged at the tree stage, on placement
+estimates, against this run's own 3.53 to 4.20 ns there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage trial (slow, placement estimates)
+     - Ungated registers (ns)
+     - Registers, all groups (ns)
+     - Hold buffers
+   * - run 007: one branch for the ungated registers
+     - 3.53 to 4.20
+     - 3.53 to 4.20
+     - 1,232
+   * - four quadrant branches for them
+     - 3.51 to 4.56
+     - 3.51 to 4.56
+     - 1,762
+   * - one branch, leaf clusters of 60 um and buffers every 100 um, as in
+       run 006
+     - 3.74 to 4.71
+     - 3.74 to 4.71
+     - 1,484
+   * - three branches: registers within 500 um of the spine, and those of
+       each macro column
+     - 3.56 to 4.07
+     - 3.56 to 4.07
+     - 1,303
+
+The last one narrows the spread at the tree stage from 0.67 to 0.51 ns.
+From the tree stage to the final database the spread grew by about 0.2 ns
+in this run, so it may still miss 0.6 ns. It was not taken into the flow,
+since no run has routed it yet. The miss stands in ``signoff/pending``.
 
 Not checked
 -----------

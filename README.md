@@ -63,8 +63,10 @@ bench, coverage and mutant figures from the bench of commit d5fcbdf.
 
 - The `clk` registers spread by 0.874 ns at the slow corner on the final
   database. The ungated registers share one tree over the whole core, and
-  its far leaves (the read registers of `u_sv1`) come last. Four quadrant
-  branches for them were tried and spread further.
+  its far leaves (the read registers of `u_sv1`) come last. Of three other
+  trees tried at the tree stage, separate branches for the registers beside
+  each macro column narrowed the spread there from 0.67 to 0.51 ns; it has
+  not been routed yet (run 007's record).
 - Balancing the tree took away the 1 ns of skew that run 006's late engine
   trees gave the paths from the iteration controller into the engines, so
   setup at the slow corner is +0.686 ns against run 006's +0.792 ns. An
@@ -95,7 +97,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, the sign-off checks lock, design, bench, coverage and
 mutants, the flow through detailed placement with scan stitching, `signoff
 run --early` on the global placement, the floorplan check, the bad-input
-tests of the project's own checks, and the unit benches (`make unit`).
+tests of the project's own checks, and the unit benches (`make unit`). It
+took 9 minutes 27 seconds on four threads from a clean clone with an empty
+HOME (commit cd0612d).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
