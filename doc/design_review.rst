@@ -191,9 +191,9 @@ no flow run. The failing cases and their fixes:
        word only while running is high or in answer to a request. Only
        running is synchronized into ``tck``, and the ``tck`` side loads the
        whole word while it sees running low and no request in flight.
-     - testbench ``bist_poll`` run: a failing macro, BIST_STATUS read in
-       every TCK period and at four phases around the end of the run; it
-       failed on the frozen RTL
+     - testbench ``bist_end`` run: failing macros, BIST_STATUS captured at
+       every TCK edge from ten before to ten after done, at four phases;
+       it failed on the frozen RTL
    * - R14. The instruction register changed on the rising edge after
        Update-IR, half a period later than IEEE 1149.1 has it.
      - medium
