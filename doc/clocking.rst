@@ -153,7 +153,9 @@ the tree stage, on placement estimates, that tree spread from 3.53 to
 four quadrant branches for the ungated registers spread from 3.51 to
 4.56 ns, the tree builder's run 006 settings from 3.74 to 4.71 ns, and
 separate branches for the registers beside each macro column from 3.56 to
-4.07 ns. The last is the candidate for the next pass.
+4.07 ns. The last, taken to a final database in a scratch build, spread
+0.700 ns with the latest register at 4.198 ns, and is the candidate for the
+next pass.
 Hold buffers fell from 6,848 in run 006 to 1,921 (1.60% of cell area).
 
 Repair after the tree

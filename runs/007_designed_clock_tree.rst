@@ -171,10 +171,23 @@ estimates, against this run's own 3.53 to 4.20 ns there:
      - 3.56 to 4.07
      - 1,303
 
-The last one narrows the spread at the tree stage from 0.67 to 0.51 ns.
-From the tree stage to the final database the spread grew by about 0.2 ns
-in this run, so it may still miss 0.6 ns. It was not taken into the flow,
-since no run has routed it yet. The miss stands in ``signoff/pending``.
+The last one narrows the spread at the tree stage from 0.67 to 0.51 ns. It
+was taken on through routing, both ECO passes, fill and extraction with the
+flow scripts of this run, in a scratch build on the same placement, and
+measured by the same check on its final database; no sign-off run was made
+on it:
+
+::
+
+  clock   corner           mode      sinks    mean     min     max  spread    sram  offset
+  clk     slow_1p08V_125C  func       7414   3.881   3.498   4.198   0.700   3.129   0.753
+  ch_clk  slow_1p08V_125C  func         64   1.024   1.008   1.097   0.089       -       -
+  tck     slow_1p08V_125C  func         73   1.334   1.325   1.377   0.053       -       -
+  6_5_hold  after: setup 0.620 ns, hold 0.017 ns   (this run at the same point: 0.444, 0.003)
+
+It meets the insertion target and misses the spread target by 0.1 ns. It
+is not in the flow yet, since only a whole run can judge it. The miss stands
+in ``signoff/pending``.
 
 Not checked
 -----------

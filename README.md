@@ -65,8 +65,8 @@ bench, coverage and mutant figures from the bench of commit d5fcbdf.
   database. The ungated registers share one tree over the whole core, and
   its far leaves (the read registers of `u_sv1`) come last. Of three other
   trees tried at the tree stage, separate branches for the registers beside
-  each macro column narrowed the spread there from 0.67 to 0.51 ns; it has
-  not been routed yet (run 007's record).
+  each macro column narrowed the spread there from 0.67 to 0.51 ns, and to
+  0.700 ns on a final database built without sign-off (run 007's record).
 - Balancing the tree took away the 1 ns of skew that run 006's late engine
   trees gave the paths from the iteration controller into the engines, so
   setup at the slow corner is +0.686 ns against run 006's +0.792 ns. An
