@@ -67,8 +67,9 @@ builder:
 #. The trunk runs from the pad to one buffer at the core centre, with a
    ``sg13g2_buf_16`` every 350 um.
 #. From the centre, each group gets its own branch of the same repeaters:
-   one to the ungated registers' centroid, one to each engine gate, and one
-   to each SRAM column. A branch that feeds the tree builder ends in two
+   one to each engine gate, one to each SRAM column, and one to each of the
+   three columns of ungated registers (those more than 500 um west or east
+   of the core's centre line, and those along the spine between them). A branch that feeds the tree builder ends in two
    inverters, because the builder skips a net that a buffer drives.
 #. The tree builder builds below the branch ends, with leaf clusters of at
    most eight sinks (the kit's fanout limit) within 100 um, and SRAM clusters
@@ -76,6 +77,10 @@ builder:
 #. A buffer next to each gate drives the trees hung on the gate's output,
    since ``sg13g2_slgcp_1`` is the only scan clock gate in the kit and is
    weak. Without it the engine gate's output slew reached 0.8 ns.
+#. The tree builder hangs a few registers straight on a net that also
+   feeds further tree buffers. Each of them that arrives more than 0.05 ns
+   before its group's mean gets a ``sg13g2_buf_4`` leaf of its own, raised
+   like a branch until it is within 0.05 ns of that mean.
 #. Balancing then adds ``sg13g2_buf_4`` stages at the head of each early
    branch, one at a time, until the branch's mean register arrival at the
    slow corner is within 0.05 ns of the latest branch. Handover stores are

@@ -161,7 +161,6 @@ proc pin_names {iterms} {
   return $names
 }
 
-set group_pins(core) [pin_names $register_loads]
 set group_pins(sram_west) [pin_names $sram_loads(west)]
 set group_pins(sram_east) [pin_names $sram_loads(east)]
 set engine_gates {}
@@ -190,9 +189,29 @@ set spine_net [output_net $spine]
 set tree_nets {}
 array set branch_head {}
 
-lassign [centroid $register_loads] x y
-lassign [clock_route_to_tree $spine_net $register_loads $x $y clk_core] branch_head(core) tree_net
-lappend tree_nets $tree_net
+# Ungated registers
+# The ungated registers stand in three columns: beside the west SRAM column,
+# along the spine, and beside the east SRAM column. One tree over all three
+# put its far leaves 0.9 ns after its near ones (run 007), so each column
+# gets its own branch: registers further than clock_column_offset from the
+# core's centre line in x belong to the column on their side.
+foreach iterm $register_loads {
+  lassign [inst_center [$iterm getInst]] ix iy
+  if {abs($ix - $core_center_x) > $clock_column_offset} {
+    set side [expr {$ix < $core_center_x ? "west" : "east"}]
+  } else {
+    set side spine
+  }
+  lappend side_loads($side) $iterm
+}
+foreach side [lsort [array names side_loads]] {
+  set group core_$side
+  set group_pins($group) [pin_names $side_loads($side)]
+  puts "clock group $group: [llength $side_loads($side)] registers"
+  lassign [centroid $side_loads($side)] x y
+  lassign [clock_route_to_tree $spine_net $side_loads($side) $x $y clk_$group] branch_head($group) tree_net
+  lappend tree_nets $tree_net
+}
 
 foreach side {west east} {
   lassign [centroid $sram_loads($side)] x y
@@ -265,8 +284,70 @@ proc raise_branch {group head target} {
   puts "clock balance: $group stays at [format %.3f [group_arrival $group]] ns against [format %.3f $target] ns"
 }
 
+proc hang_inner_registers {} {
+  set pin_group [dict create]
+  set group_mean [dict create]
+  foreach group [array names ::group_pins] {
+    if {[string match sram* $group]} {
+      continue
+    }
+    dict set group_mean $group [group_arrival $group]
+    foreach name $::group_pins($group) {
+      dict set pin_group $name $group
+    }
+  }
+  # Found first, then buffered, so that each register is judged on the tree
+  # as the builder left it.
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [catch {net_driver $net} driver]} {
+      continue
+    }
+    if {![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set has_buffer 0
+    set early [dict create]
+    foreach iterm [net_loads $net] {
+      set name [iterm_name $iterm]
+      if {[dict exists $pin_group $name]} {
+        set group [dict get $pin_group $name]
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {$arrival ne "" && $arrival < [dict get $group_mean $group] - $::clock_balance_tolerance} {
+          dict lappend early $group $iterm
+        }
+      } elseif {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]] ||
+                [string match {sg13g2_inv_*} [[[$iterm getInst] getMaster] getName]]} {
+        set has_buffer 1
+      }
+    }
+    if {$has_buffer} {
+      dict for {group iterms} $early {
+        lappend found [list $net $group $iterms]
+      }
+    }
+  }
+  set leaves {}
+  foreach item $found {
+    lassign $item net group iterms
+    lassign [centroid $iterms] x y
+    set leaf [clock_buffer $net $iterms $x $y clk_leaf_[incr ::clock_leaf_count] $::clock_delay_buffer]
+    lappend leaves [list $leaf $group [pin_names $iterms]]
+  }
+  estimate_parasitics -placement
+  foreach leaf $leaves {
+    lassign $leaf inst group names
+    set ::group_pins(leaf) $names
+    raise_branch leaf $inst [group_arrival $group]
+    puts [format "clock leaf %s: %d registers of %s at %.3f ns" [$inst getName] [llength $names] $group [group_arrival leaf]]
+    unset ::group_pins(leaf)
+  }
+  puts "clock balance: [llength $leaves] leaf buffers for registers on inner tree nets"
+}
+
 proc balance_clock_tree {} {
   set ::clock_delay_count 0
+  set ::clock_leaf_count 0
 
   # Gate outputs
   # The gate cell is weak, so a buffer beside each gate drives the trees
@@ -280,6 +361,16 @@ proc balance_clock_tree {} {
     set ::gate_buffer([$gate getName]) [clock_buffer $net [net_loads $net] $x $y clk_gate_output]
   }
   estimate_parasitics -placement
+
+  # Registers on inner tree nets
+  # The tree builder hangs a few registers straight on a net that also feeds
+  # further tree buffers, one level or more above the leaves. In this tree
+  # on run 007's placement, taken to a final database, 23 registers sat
+  # there, and the earliest came 0.19 ns before its neighbours' leaves: the
+  # earliest three made the miss in spread. Each such register that is early against its group's mean
+  # gets a leaf buffer, raised like a branch until it is within the
+  # tolerance of that mean.
+  hang_inner_registers
 
   # Handover registers against the rest of their engine
   # The engine's register tree is the load of the gate output that the tree
@@ -316,7 +407,9 @@ proc balance_clock_tree {} {
   foreach engine {0 1 2 3} {
     raise_branch engine${engine}_regs $::branch_head(engine$engine) $latest
   }
-  raise_branch core $::branch_head(core) $latest
+  foreach group [array names ::group_pins core_*] {
+    raise_branch $group $::branch_head($group) $latest
+  }
 
   # SRAM columns
   set register_mean [register_arrival]

@@ -153,6 +153,9 @@ set clock_trunk_inverter sg13g2_inv_16
 set clock_trunk_step 350.0
 set clock_delay_buffer sg13g2_buf_4
 set clock_delay_limit 20
+# Ungated registers further than this from the core's centre line in x take
+# the branch of their macro column (um).
+set clock_column_offset 500.0
 set clock_balance_tolerance 0.05
 set sram_clock_offset 0.8
 
