@@ -86,6 +86,19 @@ builder:
    slow corner is within 0.05 ns of the latest branch. Handover stores are
    first balanced against their own engine. The SRAM branches are set the
    same way to 0.8 ns ahead of the register mean.
+#. On the routed database, the ECO stage sets the tree again on its own
+   extraction, once in each pass (``flow/eco.tcl``, clock insertion and
+   spread). While the latest ``clk`` register arrives after 4.15 ns and its
+   path carries a balancing stage, the stage nearest to it is taken out.
+   Then every register that arrives more than 0.5 ns before the latest is
+   delayed: the tree is walked from the pad, and the highest buffer or gate
+   whose registers are all early gets ``sg13g2_buf_4`` stages at its input
+   (0.13 to 0.19 ns each), as many as lift its earliest register to that
+   bound while its latest stays a stage's 0.2 ns before the latest
+   register; early registers on a net that cannot be delayed whole get
+   stages next to their clock pins. SRAM branches are not delayed. The
+   placement estimates that the tree stage balances on move the branches
+   apart by up to 0.2 ns once routed, which this step takes back.
 
 Targets
 -------

@@ -271,6 +271,7 @@ foreach pin $slow_pins {
 }
 puts "clock buffers added: $clock_buffers"
 
+
 # SRAM INPUTS
 # The macros allow 0.595 ns of input slew at the slow corner, and the long
 # nets to their pin rows give more than placement estimates show. The pins
@@ -302,6 +303,268 @@ dict for {net pins} $sram_nets {
 puts "SRAM input nets buffered: $sram_buffers"
 
 }
+
+# CLOCK INSERTION AND SPREAD
+# The tree is balanced at the tree stage on placement estimates, and its
+# branches move apart by up to 0.2 ns once routed (clocking document). Both
+# passes set it again on their own extraction, once each, since the nets
+# that a pass changes have no extracted wires until the next.
+#
+# Insertion: while the latest clk register arrives after clock_eco_latest
+# and its clock path carries a balancing stage (clk_delay) that the tree
+# stage added, the stage nearest to it is taken out, which moves its branch
+# one stage earlier.
+#
+# Spread: the clk registers that then arrive more than clock_eco_spread
+# before the latest one are delayed. The tree is walked from the pad: a
+# buffer or gate whose registers are all early, and far enough from the
+# latest that the stages keep them clock_eco_step each before it, gets
+# delay stages at its input and is not descended into; early registers on a
+# net that cannot be delayed whole get stages between the net and their
+# clock pins. Branches with SRAM pins are never delayed whole, since that
+# would move the SRAMs' offset. Only early registers move here.
+#
+# clock_eco_latest is the insertion target (4.2 ns) and clock_eco_spread
+# the spread target (0.6 ns), less margins for the difference between this
+# extraction and the final database's (per-column tree on run 007's
+# placement: latest register 4.216 ns here on the routed database, 4.198 ns
+# on the final one). A sg13g2_buf_4 stage in the tree takes 0.13 to 0.19 ns
+# at the slow corner (clk_delay stages on that routed database):
+# clock_eco_stage is the least, clock_eco_step the most with room.
+set clock_eco_latest 4.15
+set clock_eco_spread 0.5
+set clock_eco_step 0.2
+set clock_eco_stage 0.13
+
+proc clock_node_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] && $master ne $::clock_gate_cell} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc clock_node_input {inst} {
+  set name [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
+  get_pins [$inst getName]/$name
+}
+
+# Earliest and latest clk register below a net, and whether an SRAM or a
+# pin of another kind hangs below it.
+proc clock_subtree {net} {
+  set name [$net getName]
+  if {[info exists ::subtree_min($name)]} {
+    return
+  }
+  set low 1e9
+  set high -1e9
+  set fixed 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [clock_node_output $inst]
+    if {$output ne ""} {
+      clock_subtree $output
+      set output_name [$output getName]
+      set low [expr {min($low, $::subtree_min($output_name))}]
+      set high [expr {max($high, $::subtree_max($output_name))}]
+      set fixed [expr {$fixed || $::subtree_fixed($output_name)}]
+    } elseif {[dict exists $::register_arrival [$inst getName]/[[$iterm getMTerm] getName]]} {
+      set arrival [dict get $::register_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      set fixed 1
+    }
+  }
+  set ::subtree_min($name) $low
+  set ::subtree_max($name) $high
+  set ::subtree_fixed($name) $fixed
+}
+
+proc clock_delay_here {pins x y} {
+  set buffer [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name clock_spread_$::prefix$::spread_buffers -net_name clock_spread_net_$::prefix$::spread_buffers]
+  incr ::spread_buffers
+  return $buffer
+}
+
+# Stages that lift the earliest register to the threshold at a stage's
+# least delay, no more than keep the latest clock_eco_step a stage before
+# the latest register.
+proc clock_stages {low high threshold latest} {
+  set needed [expr {int(ceil(($threshold - $low) / $::clock_eco_stage))}]
+  set allowed [expr {int(floor(($latest - $high) / $::clock_eco_step))}]
+  expr {max(0, min($needed, $allowed))}
+}
+
+proc clock_spread_net {net threshold latest} {
+  set early {}
+  set early_arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [clock_node_output $inst]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {$output ne ""} {
+      set output_name [$output getName]
+      if {$::subtree_min($output_name) >= $threshold} {
+        continue
+      }
+      set stages [clock_stages $::subtree_min($output_name) $::subtree_max($output_name) $threshold $latest]
+      if {!$::subtree_fixed($output_name) && $stages > 0} {
+        lassign [$inst getLocation] x y
+        puts [format "clock spread: %s delayed by %d stages, registers below %.3f to %.3f ns" [$inst getName] \
+          $stages $::subtree_min($output_name) $::subtree_max($output_name)]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          clock_delay_here [clock_node_input $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+        }
+        incr ::spread_nodes
+      } else {
+        clock_spread_net $output $threshold $latest
+      }
+    } elseif {[dict exists $::register_arrival $pin_name] && [dict get $::register_arrival $pin_name] < $threshold} {
+      lappend early [get_pins $pin_name]
+      lappend early_arrivals [dict get $::register_arrival $pin_name]
+    }
+  }
+  if {[llength $early]} {
+    set x 0.0
+    set y 0.0
+    foreach pin $early {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px / 1000.0}]
+      set y [expr {$y + $py / 1000.0}]
+    }
+    set x [expr {$x / [llength $early]}]
+    set y [expr {$y / [llength $early]}]
+    set stages [clock_stages [tcl::mathfunc::min {*}$early_arrivals] [tcl::mathfunc::max {*}$early_arrivals] $threshold $latest]
+    puts [format "clock spread: %d registers on %s delayed by %d stages" [llength $early] [$net getName] $stages]
+    if {$stages > 0} {
+      set buffer [clock_delay_here $early $x $y]
+      for {set stage 1} {$stage < $stages} {incr stage} {
+        clock_delay_here [get_pins [get_full_name $buffer]/A] $x $y
+      }
+    }
+    incr ::spread_pins [llength $early]
+  }
+}
+
+proc clk_register_arrivals {} {
+  global block sram_cells clock_gate_cell
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getName] in $sram_cells || [$master getName] eq $clock_gate_cell} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {![llength $pin]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && "clk" in [get_property $clocks full_name]} {
+      dict set arrivals [$inst getName]/CLK [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc latest_register {arrivals} {
+  set latest_pin ""
+  set latest 0.0
+  dict for {pin arrival} $arrivals {
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+  }
+  list $latest_pin $latest
+}
+
+# The balancing stage (clk_delay) nearest to a register on its clock path.
+proc balancing_stage {pin_name} {
+  set net [[[ord::get_db_block] findITerm $pin_name] getNet]
+  for {set level 0} {$level < 60} {incr level} {
+    if {[catch {net_driver_iterm $net} driver]} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clk_delay_* [$inst getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "no driver"
+}
+
+# A buffer taken out of the tree: its loads go to its input net.
+proc remove_clock_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set removed_stages 0
+for {set round 1} {$round <= 8} {incr round} {
+  lassign [latest_register [clk_register_arrivals]] latest_pin latest
+  if {$latest <= $clock_eco_latest} {
+    break
+  }
+  set stage [balancing_stage $latest_pin]
+  if {$stage eq ""} {
+    puts [format "clock insertion: latest register %s at %.3f ns has no balancing stage on its path" $latest_pin $latest]
+    break
+  }
+  puts [format "clock insertion: latest register %s at %.3f ns, stage %s taken out" $latest_pin $latest [$stage getName]]
+  remove_clock_stage $stage
+  incr removed_stages
+}
+puts "clock insertion: $removed_stages balancing stages taken out"
+
+set spread_buffers 0
+set clk_root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set register_arrival [clk_register_arrivals]
+lassign [latest_register $register_arrival] latest_pin latest
+clock_subtree $clk_root
+set threshold [expr {$latest - $clock_eco_spread}]
+set spread_nodes 0
+set spread_pins 0
+if {$subtree_min([$clk_root getName]) < $threshold} {
+  clock_spread_net $clk_root $threshold $latest
+}
+puts [format "clock spread: registers %.3f to %.3f ns, %d tree nodes and %d register pins delayed" \
+  $subtree_min([$clk_root getName]) $latest $spread_nodes $spread_pins]
+puts "clock spread buffers added: $spread_buffers"
 
 # SETUP BY SIZING
 # The second pass first upsizes cells where setup is under the margin, on
