@@ -131,7 +131,7 @@ from the registers.
 Results
 -------
 
-Run 007 on its final database, with the SPEF of the hand-off views
+Run 008 on its final database, with the SPEF of the hand-off views
 (``make check-clock-tree``; every mode gives the same tree):
 
 .. list-table::
@@ -142,39 +142,43 @@ Run 007 on its final database, with the SPEF of the hand-off views
      - Typical
      - Fast
    * - ``clk`` registers, mean
-     - 3.608
-     - 2.316
-     - 1.580
+     - 3.837
+     - 2.463
+     - 1.682
    * - ``clk`` registers, earliest to latest
-     - 3.381 to 4.255
-     - 2.172 to 2.807
-     - 1.479 to 1.974
+     - 3.668 to 4.138
+     - 2.347 to 2.680
+     - 1.603 to 1.903
    * - SRAM clock ahead of the register mean
-     - 0.787
-     - 0.493
-     - 0.325
+     - 0.800
+     - 0.505
+     - 0.335
    * - ``ch_clk`` registers, spread
-     - 0.107
-     - 0.079
-     - 0.063
+     - 0.113
+     - 0.086
+     - 0.069
    * - ``tck`` registers, spread
-     - 0.050
-     - 0.033
-     - 0.025
+     - 0.065
+     - 0.045
+     - 0.034
 
-The SRAM offset and the ``ch_clk`` and ``tck`` trees meet their targets.
-The ``clk`` registers miss the spread target (0.874 against 0.6 ns) and the
-insertion target (4.255 against 4.2 ns) through their latest 1%, the read
-registers of ``u_sv1`` at the far corner of the ungated registers' tree. At
-the tree stage, on placement estimates, that tree spread from 3.53 to
-4.20 ns. Three other trees were built on the same placement (run 007's record):
-four quadrant branches for the ungated registers spread from 3.51 to
-4.56 ns, the tree builder's run 006 settings from 3.74 to 4.71 ns, and
-separate branches for the registers beside each macro column from 3.56 to
-4.07 ns. The last, taken to a final database in a scratch build, spread
-0.700 ns with the latest register at 4.198 ns, and is the candidate for the
-next pass.
-Hold buffers fell from 6,848 in run 006 to 1,921 (1.60% of cell area).
+Every target is met at the slow corner: the ``clk`` registers spread
+0.470 ns (target 0.6 ns) with the latest at 4.138 ns (target 4.2 ns).
+
+In run 007 one branch fed every ungated
+register, and its far leaves (the read registers of ``u_sv1``) made the
+registers spread 0.874 ns with the latest at 4.255 ns. Four trees were then
+built on run 007's placement and judged at the tree stage on placement
+estimates: that single branch (3.53 to 4.20 ns), four quadrant branches
+(3.51 to 4.56 ns), run 006's leaf settings (3.74 to 4.71 ns) and one branch
+per column of ungated registers (3.56 to 4.07 ns). The per-column tree,
+taken to a final database in a scratch build, spread 0.700 ns. Three
+registers on inner tree nets came 0.17 ns before the next earliest, and its
+latest register came at 4.198 ns. Run 008 added their
+leaves and the ECO's clock steps, which took one balancing stage out in
+each pass and delayed four early subtrees.
+Hold buffers went from 6,848 in run 006 to 1,921 in run 007 and 2,061 in
+run 008 (1.72% of cell area).
 
 Repair after the tree
 ---------------------

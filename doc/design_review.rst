@@ -208,8 +208,9 @@ no flow run. The failing cases and their fixes:
        under the 5% derate and most of 6,848 hold buffers.
      - medium
      - A tree designed from the floorplan (clocking document): trunk,
-       one branch a sink group, gates at their registers, balanced branch
-       means and the SRAMs 0.8 ns ahead.
+       one branch a sink group (the ungated registers in three columns),
+       gates at their registers, balanced branch means and the SRAMs 0.8 ns
+       ahead. The ECO stage sets the branches again on its own extraction.
      - ``make check-clock-tree`` on the final database at every corner and
        mode
    * - R16. Routed scan wire was 5.20% of signal wire, mostly from the
@@ -265,7 +266,7 @@ were not tried, so it is not taken.
 Runs of the first review's findings
 -----------------------------------
 
-Results of the runs named above, on the layout of run 007 (``runs/``).
+Results of the runs named above, on the layout of run 008 (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +283,8 @@ Results of the runs named above, on the layout of run 007 (``runs/``).
    * - R6
      - ``shift`` and ``capture`` timing at every corner; scan shift
        simulation through every chain on the final netlist
-     - setup +1.045 ns and hold +0.052 ns at the slow corner, hold
-       +0.045 ns at the fast one; every chain starts and ends on a
+     - setup +0.982 ns and hold +0.094 ns at the slow corner, hold
+       +0.049 ns at the fast one; every chain starts and ends on a
        rising-edge flop, and the shift simulation passes
    * - R7
      - ``func`` timing at the slow corner; testbench ``tap`` run
@@ -297,10 +298,10 @@ Results of the runs named above, on the layout of run 007 (``runs/``).
        check runs in CI
    * - R11
      - clock-tree stage, both corners
-     - SRAM clocks 0.79 ns ahead of the register mean at the slow corner
-       and 0.33 ns at the fast one on the final database; worst hold slack
-       +0.045 ns (fast, an SRAM data input); hold buffers 1.04% of cell
-       area after the tree and 1.60% on the final database (limit 8%)
+     - SRAM clocks 0.80 ns ahead of the register mean at the slow corner
+       and 0.34 ns at the fast one on the final database; worst hold slack
+       +0.049 ns (fast, an SRAM data input); hold buffers 1.10% of cell
+       area after the tree and 1.72% on the final database (limit 8%)
    * - R12
      - sign-off electrical check at every corner
      - the 23 output and tri-state pads' outside pins listed under
@@ -317,15 +318,15 @@ Results of the runs named above, on the layout of run 007 (``runs/``).
      - passes; 29 errors on the frozen RTL
    * - R15
      - ``make check-clock-tree`` on the final database
-     - registers 3.38 to 4.26 ns after the pad at the slow corner (run 006:
-       1.78 to 4.64), SRAMs 0.79 ns ahead; the spread of 0.874 ns misses the
-       0.6 ns target and stands in ``signoff/pending``
+     - registers 3.668 to 4.138 ns after the pad at the slow corner (run
+       006: 1.78 to 4.64; run 007: 3.381 to 4.255), a spread of 0.470 ns
+       against 0.6 ns, and SRAMs 0.80 ns ahead; every target met
    * - R16
      - chain check on the final database
-     - scan wire 3.38% of routed signal wire (run 006: 5.20%)
+     - scan wire 3.36% of routed signal wire (run 006: 5.20%)
    * - R17
      - ``make check-current-density`` on the decoding window
-     - worst Metal1 30.5% (run 006: 123.4%), every layer under 50%
+     - worst Metal1 30.0% (run 006: 123.4%), every layer under 50%
    * - R18
      - the kit's DRC deck on a row of seven pad types
      - the kit's arrangement gives the same 953 Pad.fR markers as the

@@ -9,10 +9,10 @@ and a JTAG TAP runs the memory BIST. This note collects what a board needs.
 The pins and registers are specified in *Interface*, and the pad order in
 *Pad ring*. Every figure from a layout stands in a table that names its run.
 
-The sign-off run of run 007 passed all 30 of its checks. The part is not
-signed off yet, because one of the project's own targets (the core clock
-tree's register spread) is missed, and that run was not made from a clean
-checkout. The items still listed as not met are at the end of this note.
+Run 008 was built from synthesis to sign-off by ``make signoff`` in a clean
+checkout. Its sign-off run passed all 30 of its checks, and every one of the
+project's own checks passed, the clock-tree check included. The items still
+listed as not met are at the end of this note.
 
 Supplies and pads
 -----------------
@@ -80,7 +80,7 @@ the south side.
 ``scan_in[7:0]``, since the functional timing holds all of them at 0. The
 ``scan_out`` pins read 0 in operation.
 
-.. list-table:: Die (run 007)
+.. list-table:: Die (run 008)
    :header-rows: 1
 
    * - Figure
@@ -146,7 +146,7 @@ The sequence at power-up:
 A four-state simulation of the final netlist checks that none of these
 outputs is unknown once both resets have been low with the clocks running.
 
-.. list-table:: Four-state check (run 007)
+.. list-table:: Four-state check (run 008)
    :header-rows: 1
 
    * - Check
@@ -194,17 +194,17 @@ same pad type as the bus. At the pins its rising edge follows the rising edge
 of ``clk`` that toggles the divider by the delays below, so the board takes
 the bus with ``out_clk`` and never with its own copy of ``clk``.
 
-.. list-table:: ``out_clk`` phase at the pins, 10 pF on ``out_clk`` and the bus (run 007)
+.. list-table:: ``out_clk`` phase at the pins, 10 pF on ``out_clk`` and the bus (run 008)
    :header-rows: 1
 
    * - Corner
      - ``out_clk`` rise after the ``clk`` rise
    * - Slow, 1.08 V, 125 C
-     - 7.97 to 8.92 ns
+     - 8.09 to 9.06 ns
    * - Typical, 1.20 V, 25 C
-     - 4.93 to 5.52 ns
+     - 5.05 to 5.65 ns
    * - Fast, 1.32 V, -40 C
-     - 3.39 to 3.79 ns
+     - 3.49 to 3.91 ns
 
 Output bus
 ----------
@@ -218,7 +218,7 @@ edge for the board's setup time and traces, and 8.68 ns of hold after it. A
 frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
 ``out_valid`` high, and ``out_last`` and ``out_crc_ok`` go with byte 511.
 
-.. list-table:: Bus timing against ``out_clk`` at the pins (run 007)
+.. list-table:: Bus timing against ``out_clk`` at the pins (run 008)
    :header-rows: 1
 
    * - Corner
@@ -226,22 +226,22 @@ frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
      - Setup slack against 15 ns
      - Hold slack against 0 ns
    * - Slow
-     - 7.34 to 10.46 ns
-     - 8.60 ns
-     - 7.67 ns
+     - 7.33 to 10.27 ns
+     - 8.73 ns
+     - 7.60 ns
    * - Typical
-     - 7.67 to 9.74 ns
+     - 7.64 to 9.70 ns
      - 9.17 ns
-     - 7.86 ns
+     - 7.78 ns
    * - Fast
-     - 7.91 to 9.33 ns
-     - 9.50 ns
-     - 8.02 ns
+     - 7.87 to 9.40 ns
+     - 9.41 ns
+     - 7.95 ns
 
 The slacks include the clock uncertainty (1.042 ns for setup, 0.05 ns for
-hold) and come from sign-off's timing of run 007 in the ``func`` mode. At the
+hold) and come from sign-off's timing of run 008 in the ``func`` mode. At the
 slow corner, therefore, each byte is valid at the pins from at least
-23.60 ns before to at least 7.67 ns after the edge that samples it, and the
+23.73 ns before to at least 7.60 ns after the edge that samples it, and the
 skew of the board's traces between ``out_clk`` and the bus comes out of
 those two margins.
 
@@ -282,18 +282,18 @@ are sampled at the rising edge of TCK with 25 ns of setup and hold at 20 MHz.
 TDO changes at the falling edge and is valid 22.5 ns after it. The margins of
 the TAP pins are listed in *Test description* (Test access port).
 
-.. list-table:: Channel input margins (run 007)
+.. list-table:: Channel input margins (run 008)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - Channel input setup slack against 17 ns
-     - 15.93 ns
-     - 16.40 ns
+     - 15.97 ns
+     - 16.41 ns
    * - Channel input hold slack against 2 ns
-     - 1.52 ns
-     - 1.77 ns
+     - 1.48 ns
+     - 1.75 ns
 
 SPI
 ---
@@ -337,7 +337,7 @@ any layer below TopMetal1, and standard cells stand at least 2 um off its
 edges. Only the TopMetal1 and TopMetal2 straps of the power grid cross it,
 with the TopVia2 cuts between them. It holds no fill on any layer.
 
-.. list-table:: Keep-out (run 007)
+.. list-table:: Keep-out (run 008)
    :header-rows: 1
 
    * - Item
@@ -373,7 +373,7 @@ and computes its power at the typical corner, with parasitics extracted with
 the kit's rules. It scales the sign-off drop by the ratio of the powers,
 without the pads, whose current the drop analysis leaves out.
 
-.. list-table:: Power per workload, typical corner (run 007)
+.. list-table:: Power per workload, typical corner (run 008)
    :header-rows: 1
 
    * - Workload
@@ -384,18 +384,18 @@ without the pads, whose current the drop analysis leaves out.
      - VDD current at 1.20 V, without pads
    * - Decoding
      - 20,117 ``clk`` cycles
-     - 148.79 mW
+     - 148.47 mW
      - 5.77 mW
-     - 143.02 mW
-     - 119.2 mA
+     - 142.70 mW
+     - 118.9 mA
    * - BIST
      - 10,265.2 ``clk`` cycles
-     - 46.72 mW
+     - 46.34 mW
      - 4.55 mW
-     - 42.17 mW
-     - 35.1 mA
+     - 41.79 mW
+     - 34.8 mA
 
-.. list-table:: Sign-off power in the decoding window, by group (run 007)
+.. list-table:: Sign-off power in the decoding window, by group (run 008)
    :header-rows: 1
 
    * - Group
@@ -405,19 +405,19 @@ without the pads, whose current the drop analysis leaves out.
    * - Sequential cells
      - 41.44 mW
    * - Clock tree
-     - 33.36 mW
+     - 33.01 mW
    * - Combinational cells
-     - 11.01 mW
+     - 11.03 mW
    * - Pads
      - 5.77 mW
    * - Total (leakage 0.014 mW)
-     - 148.32 mW
+     - 147.99 mW
 
 The drop is static, with the supply held ideal at the Metal5 pin shapes of
 the VDD and VSS pads. The pads' own current is left out, and IOVDD and IOVSS
 are not analysed.
 
-.. list-table:: Static IR drop (run 007)
+.. list-table:: Static IR drop (run 008)
    :header-rows: 1
 
    * - Case
@@ -425,47 +425,46 @@ are not analysed.
      - VSS
      - Limit
    * - Decoding window, at its own power
-     - 0.817% (9.81 mV)
-     - 0.449% (5.39 mV)
+     - 0.817% (9.80 mV)
+     - 0.444% (5.33 mV)
      - 1.6%
    * - Decoding, at 1.25 times its power
-     - 1.025%
-     - 0.563%
+     - 1.024%
+     - 0.557%
      - 2%
    * - BIST window, scaled from decoding by its power
-     - 0.242%
-     - 0.133%
+     - 0.240%
+     - 0.130%
      -
 
-In run 007 the worst VDD drop sits at the output buffer of a clock gate, at
-(1066.3, 907.7) um, and the worst VSS drop at (1067.3, 1704.8) um. The
-current in the grid stays under 70% of the kit's DC limit on every layer.
-``make check-current-density``, which reads the sign-off run's IR output,
-finds at most 30.5% on VDD (a Metal1 cell pin) and 46.8% on VSS (the
-TopMetal1 supply pin of a pad filler on the east side).
+In run 008 the worst VDD drop sits at a hold buffer, at (1752.5, 884.4) um,
+and the worst VSS drop at (1069.9, 1705.1) um. The current in the grid stays
+under 70% of the kit's DC limit on every layer. ``make
+check-current-density``, which reads the sign-off run's IR output, finds at
+most 26.6% in the metal of VDD (a Metal1 cell pin) and 46.6% in the metal of
+VSS (the TopMetal1 supply pin of a pad filler on the east side). Among the
+vias the highest is 47.5%, in a TopVia2 array on VDD.
 
 Not yet met
 -----------
 
-Sign-off of run 007 passes, and so do the project's own checks on run 007
-except the clock-tree check. The items below stand in the pending list of
-the sign-off configuration or among the known weaknesses of the project.
+Sign-off of run 008 passes, and so do all of the project's own checks on
+run 008. The items below are among the known weaknesses of the project.
 The tri-state loads, the grid current density, the scan wire, the
 ``BIST_STATUS`` read at the end of a run and the TAP's update edge, which
-were open in run 006, are met in run 007.
+were open in run 006, are met in run 007. The ``clk`` tree targets of
+*Clock trees*, which run 007 missed with a register spread of 0.874 ns and
+the latest register at 4.255 ns, are met in run 008. At the slow corner the
+``clk`` registers spread 0.470 ns (3.668 to 4.138 ns) against 0.6 ns, the
+latest stays under 4.2 ns, and the SRAM clocks are 0.800 ns ahead of the
+register mean.
 
-.. list-table:: Open items (run 007)
+.. list-table:: Open items (run 008)
    :header-rows: 1
 
    * - Item
      - Figure
      - Meaning for the board
-   * - ``clk`` tree at the slow corner
-     - the registers spread 0.874 ns (3.381 to 4.255 ns) against the 0.6 ns
-       derived in *Clock trees*, and the latest reaches 4.255 ns against
-       4.2 ns; 99% of them lie within 0.71 ns, and the latest are the read
-       registers of ``u_sv1`` at the north-east corner
-     - none, since sign-off timing passes in every mode and corner
    * - Bond pad to pad cell
      - the kit's recommended rule Pad.fR marks all 73 pads, where the bond
        pad's metal ends on the pad cell's pad strip; LVS takes the pad cells

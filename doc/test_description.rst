@@ -103,32 +103,32 @@ capture pulse on all three pads is safe.
 between shift and capture is not analysed. We change it at 20 ns, like the
 data inputs, which leaves it half a period before the next rising edge.
 
-.. list-table:: Scan pin margins (run 007)
+.. list-table:: Scan pin margins (run 008)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - ``scan_in`` setup slack against the 20 ns input time
-     - 20.23 ns
-     - 19.48 ns
+     - 20.51 ns
+     - 19.61 ns
    * - ``scan_in`` hold slack
-     - 16.84 ns
-     - 18.52 ns
+     - 16.69 ns
+     - 18.49 ns
    * - ``scan_out`` setup slack against the 22 ns valid time
-     - 10.59 ns
-     - 16.54 ns
+     - 10.34 ns
+     - 16.45 ns
    * - ``scan_out`` hold slack after the next rising edge
-     - 7.63 ns
-     - 3.03 ns
+     - 7.91 ns
+     - 3.14 ns
    * - Worst setup slack in shift and capture
-     - +1.045 ns
-     - +5.600 ns
+     - +0.982 ns
+     - +5.583 ns
    * - Worst hold slack in shift and capture
-     - +0.052 ns
-     - +0.045 ns
+     - +0.094 ns
+     - +0.049 ns
 
-The figures come from sign-off's timing of run 007's final database in the
+The figures come from sign-off's timing of run 008's final database in the
 ``shift`` and ``capture`` modes. The setup slacks include 1.2 ns of clock
 uncertainty. The worst setup path in both modes is the ``spi_miso`` enable
 under its one-period ``set_max_delay``, not a scan path. A chain shifts one bit
@@ -152,7 +152,7 @@ each smaller than a chain and stay inside one.
 Positions count the flops from ``scan_in``. Position 1 is the flop that
 ``scan_in`` feeds, and the last position drives ``scan_out``.
 
-.. list-table:: Chains (run 007)
+.. list-table:: Chains (run 008)
    :header-rows: 1
 
    * - Chain
@@ -192,7 +192,7 @@ Positions count the flops from ``scan_in``. Position 1 is the flop that
      - 945
      - ``clk`` 1 to 945
 
-.. list-table:: Chain figures (run 007)
+.. list-table:: Chain figures (run 008)
    :header-rows: 1
 
    * - Figure
@@ -213,10 +213,10 @@ Positions count the flops from ``scan_in``. Position 1 is the flop that
      - every chain starts and ends on a rising-edge flop, none ends on a
        synchronizer's first stage
    * - Scan wire
-     - 89.70 mm of 2,654.30 mm routed signal wire, 3.38% (target under 5%,
+     - 89.32 mm of 2,655.44 mm routed signal wire, 3.36% (target under 5%,
        met)
 
-The chain table is taken from the shift-order file of run 007 and agrees
+The chain table is taken from the shift-order file of run 008 and agrees
 with the chain check of its final database.
 
 Shift order
@@ -277,7 +277,7 @@ saves more wire. The clock-gated branches of ``clk`` and the TAP's
 falling-edge clock are the same tree as their pad in test mode and need no
 latch.
 
-.. list-table:: Lockup latches (run 007)
+.. list-table:: Lockup latches (run 008)
    :header-rows: 1
 
    * - Latch
@@ -367,20 +367,20 @@ is specified in *Interface* (Test access port, Resets). For the tester:
      - the TAP's copy of ``BIST_RESULT``
      - nothing
 
-.. list-table:: TAP pin margins, ``func`` and ``bist`` modes (run 007)
+.. list-table:: TAP pin margins, ``func`` and ``bist`` modes (run 008)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - TDO setup slack against 22.5 ns after the falling edge
-     - 18.71 ns
+     - 18.72 ns
      - 22.89 ns
    * - TDO hold slack at the strobe edge
-     - 4.22 ns
-     - 1.69 ns
+     - 4.21 ns
+     - 1.68 ns
    * - TDI and TMS setup slack against 25 ns before the rising edge
-     - 22.66 ns
+     - 22.64 ns
      - 23.19 ns
 
 Memory BIST
@@ -469,7 +469,7 @@ that accepts the request, and the earliest Capture-DR after Update-DR of
 ``BIST_START`` is the twelfth rising edge, so a read never shows the
 ``done`` of an earlier run.
 
-.. list-table:: Measured run time, gate simulation of the final netlist (run 007)
+.. list-table:: Measured run time, gate simulation of the final netlist (run 008)
    :header-rows: 1
 
    * - Figure
@@ -605,12 +605,12 @@ work. All run without cell delays, so they show function and order.
 Timing comes from sign-off in the ``shift``, ``capture``, ``func`` and
 ``bist`` modes.
 
-.. list-table:: Simulations (run 007)
+.. list-table:: Simulations (run 008)
    :header-rows: 1
 
    * - What
      - Command
-     - Result on run 007's final netlist
+     - Result on run 008's final netlist
    * - Scan shift through every chain
      - ``python3 checks/scan_shift/run.py build/navelwort/6_final.v``
      - pass, 1,010 bits compared on each chain of 944 flops and 1,009 on
@@ -657,18 +657,18 @@ TCK in Update-DR.
 
 The gate simulation runs every testbench run on the synthesized netlist and
 on the final netlist, each from three random starts and from all ones. In
-run 007 it passed all 18 items, the nine testbench runs on each of the two
+run 008 it passed all 18 items, the nine testbench runs on each of the two
 netlists. A single run is repeated with the ``.cmd`` file beside its log in
 ``build/signoff/navelwort/gatesim/final``.
 
-Run 007's final netlist is built from the RTL of commit 351432a, which
+Run 008's final netlist is built from the RTL of commit 351432a, which
 contains the TAP's copy of the BIST result and the update stages at the
 falling edge of TCK described above. On that netlist the TAP run, a passing
 BIST run, a BIST run with failing two-port macros and the ``bist_end`` run
 with failing channel buffers all passed. The scan shift simulation ran on
 the same netlist with ``make check-scan-shift-final`` and passed on all
 eight chains, so every acceptance simulation of this section ran on run
-007's final netlist and passed.
+008's final netlist and passed.
 
 The unit benches run on the RTL alone, with ``make unit``
 (``tb/unit/run.sh``), which runs the TAP, BIST and SRAM benches, the

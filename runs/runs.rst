@@ -89,3 +89,13 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
      - 0.874
+   * - 008 clean checkout, clock tree set again on the routed database,
+       whole sign-off and every own check
+     - 351432a / f963835
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks pass
+     - +0.884 (func)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
+     - 0.874
