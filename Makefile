@@ -257,7 +257,8 @@ views: $(VIEWS)/navelwort_chip.gds $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwor
 
 # Each view read back: the abstract with OpenROAD against the netlist's
 # ports, the GDS with KLayout against the abstract, and the timing models
-# with OpenSTA against the netlist on its parasitics at every corner. The
+# with OpenSTA against the netlist on its parasitics at every corner, and
+# each mode's SDC with OpenSTA on the netlist against the constraints. The
 # test then feeds the same checks broken copies of the views.
 .PHONY: check-views
 check-views: views
@@ -265,6 +266,7 @@ check-views: views
 	openroad -python -exit -no_splash checks/views/abstract.py $(VIEWS)/navelwort_chip.lef $(VIEWS)/navelwort_chip.v --json $(BUILD)/check_views/pins.json
 	$${PYTHON_EXE:-python3} checks/views/layout.py $(VIEWS)/navelwort_chip.gds $(BUILD)/check_views/pins.json
 	python3 checks/views/timing_model.py --views $(VIEWS) --corners $(VIEW_CORNERS) --build $(BUILD)/check_views/timing --threads $(THREADS)
+	python3 checks/views/sdc.py --views $(VIEWS) --build $(BUILD)/check_views/sdc
 	python3 tests/checks/test_views.py $(BUILD)/check_tests/views --views $(VIEWS)
 
 # 11 SIGN-OFF

@@ -83,6 +83,24 @@ early_arcs = re.sub(r'((?:cell_rise|cell_fall)\(template_1\) \{\s*index_1\("[^"]
 optimistic = work / "optimistic_arc.lib"
 optimistic.write_text(liberty_text[:pin.end()] + early_arcs + liberty_text[end:])
 
+def sdc(replacement, work, name):
+    return run([sys.executable, str(CHECKS / "sdc.py"), "--views", str(views), "--build", str(work / name),
+                "--modes", "func"] + ([f"--sdc=func={replacement}"] if replacement else []), work / f"{name}.log")
+
+
+# SDC WITH ANOTHER clk PERIOD
+sdc_text = (views / f"{TOP}_func.sdc").read_text()
+period = work / "clk_period.sdc"
+period.write_text(re.sub(r"(create_clock -name clk -period )8\.6800", r"\g<1>9.6800", sdc_text, count=1))
+
+# SDC WITHOUT ITS CASE ANALYSIS
+unset = work / "no_case.sdc"
+unset.write_text("\n".join(line for line in sdc_text.splitlines() if not line.startswith("set_case_analysis")) + "\n")
+
+# SDC NAMING A PIN THAT IS NOT THERE
+missing = work / "missing_pin.sdc"
+missing.write_text(sdc_text + "set_false_path -to [get_pins u_core.no_such_register/D]\n")
+
 cases = [
     ("abstract, LEF without tdo", abstract(removed, netlist, work, "pin_removed"), 1, "port tdo of the netlist has no pin"),
     ("abstract, tdo covered", abstract(covered, netlist, work, "pin_covered"), 1, "pin tdo is under an obstruction"),
@@ -91,6 +109,10 @@ cases = [
     ("timing model, out_data[0] 1 ns late", timing(views, wrong, early, work, "wrong_arc"), 1, "VIEWS TIMING FAIL"),
     ("timing model, spi_miso 0.2 ns early", timing(views, optimistic, early, work, "optimistic_arc"), 1, "VIEWS TIMING FAIL"),
     ("timing model, built Liberty", timing(views, liberty, early, work, "liberty_good"), 0, "VIEWS TIMING PASS"),
+    ("SDC, clk period 9.68 ns", sdc(period, work, "clk_period"), 1, "SDC VIEWS FAIL"),
+    ("SDC, no case analysis", sdc(unset, work, "no_case"), 1, "SDC VIEWS FAIL"),
+    ("SDC, a pin that is not there", sdc(missing, work, "missing_pin"), 1, "not found"),
+    ("SDC, built view", sdc(None, work, "sdc_good"), 0, "SDC VIEWS PASS"),
 ]
 wrong_cases = 0
 for name, (code, output), expected_code, expected_text in cases:
