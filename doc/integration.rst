@@ -11,8 +11,9 @@ The pins and registers are specified in *Interface*, and the pad order in
 
 Run 008 was built from synthesis to sign-off by ``make signoff`` in a clean
 checkout. Its sign-off run passed all 30 of its checks, and every one of the
-project's own checks passed, the clock-tree check included. The items still
-listed as not met are at the end of this note.
+project's own checks passed, the clock-tree check included. The sign-off run
+with the release bars passed on the same build, and run 008 is release 1.0.
+The known weaknesses that remain are at the end of this note.
 
 Supplies and pads
 -----------------

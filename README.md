@@ -10,21 +10,18 @@ tested through full scan and a JTAG TAP that runs March C- on its ten SRAM
 macros. The whole chip, with its 73-pad ring, is one sign-off level named
 `navelwort`.
 
-![Layout of run 007 by unit](doc/images/navelwort_units.png)
+![Layout of run 008 by unit](doc/images/navelwort_units.png)
 
-The picture is drawn from run 007's final DEF by `make picture-units`
+The picture is drawn from run 008's final DEF by `make picture-units`
 (`flow/picture_units.py`): standard cells coloured by unit, the ten SRAM
 macros labelled, the monitor keep-out hatched, wiring and grid left out.
 `make picture` draws the grid view (`doc/images/navelwort_final.png`).
 
-Run 007 (RTL 351432a, flow d8d7507) ends **SIGNOFF PASS** for `navelwort`:
-30 checks pass, and frozen, rebuilt, levels and record have nothing to
-judge. The design is still **not signed off**, because one of the project's
-own checks fails and stands in `signoff/pending`: the `clk` register spread
-on the final database is 0.874 ns against the 0.6 ns that the clocking
-document derives, so `make signoff` ends with an error. Run 007 was also not
-a run from a clean checkout (its ECO stages were rerun on the same routed
-database as they changed), so its figures still await that run.
+Run 008 is `make signoff` on a clean clone (RTL 351432a, flow f963835). It
+ends **SIGNOFF PASS** for `navelwort`: 30 checks pass, and frozen, rebuilt,
+levels and record have nothing to judge. Every one of the project's own
+checks passes too, and the pending list is empty. The release run with the
+release bars passes as well, so run 008 is release 1.0 (section below).
 
 RTL freeze: the RTL was frozen at commit b0133ca. It changed once since, in
 commit 351432a, for two review findings (R13, the BIST status crossing, and
@@ -32,27 +29,27 @@ R14, the TAP update edge).
 
 ## Targets and results
 
-Figures are from run 007 (RTL 351432a, flow d8d7507) unless stated; the
-bench, coverage and mutant figures from the bench of commit d5fcbdf.
+Figures are from run 008 (RTL 351432a, flow f963835), recorded in
+`runs/008_clean_checkout.rst`.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup, slow corner | 115.2 MHz, WNS >= 0 in every mode | func and bist +0.686 ns, shift and capture +1.045 ns; TNS 0 |
-| Hold | >= 0 at every corner and mode | +0.045 ns (fast corner), +0.052 ns (slow corner) |
+| Setup, slow corner | 115.2 MHz, WNS >= 0 in every mode | func and bist +0.884 ns, shift and capture +0.982 ns; TNS 0 |
+| Hold | >= 0 at every corner and mode | +0.049 ns (fast corner), +0.094 ns (slow corner) |
 | Decode time, six iterations | <= 24,000 cycles | 20,117 cycles |
 | Last soft bit to last byte | <= 26,500 cycles | 22,186 cycles |
 | Size | about 31,000 cells (the locked ceiling is 62,000) | 31,153 logic cells, 7,555 flops (depth 30) |
 | Scan chains | 8, lengths within 1% | 944 to 945 flops, 0.11% spread, 4 lockup latches; shift simulation passes on the final netlist |
-| Scan wire | < 5% of signal wire | 3.38% of routed signal wire (89.7 of 2,654.3 mm) |
+| Scan wire | < 5% of signal wire | 3.36% of routed signal wire (89.3 of 2,655.4 mm) |
 | Utilization | 52% on the final database | 50.2% (cells without fill, and macros, over the core less the keep-out) |
 | Die | square, 73 pads, at most 2,820 um | 2,820 um square, 73 pads |
 | Global route | no overflow | 0 overflow on Metal2 to Metal5 |
 | DRC, LVS | clean | 0 counted by sign-off; LVS passes; 953 markers of the kit's recommended rule Pad.fR, which the kit's own pad-ring arrangement gives too (design review, R18) |
 | Electrical | board loads of 10 pF, 9.5 pF on `tdo` and `spi_miso` | 37 of 37 items pass |
-| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.817% VDD, 0.449% VSS at its own power; 1.025% and 0.563% at 1.25 times; BIST window 46.7 mW against 148.8 mW |
-| Grid current density | < 70% of the DC limit | worst 47.6% (TopVia2); Metal1 30.5% |
-| Hold buffers | < 8% of cell area | 1.60% (1,921 buffers) |
-| Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.874 ns and latest 4.255 ns (miss, in `signoff/pending`); SRAMs 0.787 ns ahead; `ch_clk` 0.107 ns, `tck` 0.050 ns |
+| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.817% VDD, 0.444% VSS at its own power; 1.024% and 0.557% at 1.25 times; BIST window 46.3 mW against 148.5 mW |
+| Grid current density | < 70% of the DC limit | worst 47.5% (TopVia2); Metal1 30.0% |
+| Hold buffers | < 8% of cell area | 1.72% (2,061 buffers) |
+| Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.470 ns (3.668 to 4.138 ns), SRAMs 0.800 ns ahead; `ch_clk` 0.113 ns, `tck` 0.065 ns |
 | TopMetal2 spacing | 5 um between wide lines side by side over 50 um | no violation |
 | Monitor keep-out | no cells, no routing below TopMetal1, no fill | none in the filled GDS |
 | Bench coverage | 90% lines and branches | 99.58% lines, 97.52% branches |
@@ -61,16 +58,12 @@ bench, coverage and mutant figures from the bench of commit d5fcbdf.
 
 ## Known weaknesses
 
-- The `clk` registers spread by 0.874 ns at the slow corner on the final
-  database. The ungated registers share one tree over the whole core, and
-  its far leaves (the read registers of `u_sv1`) come last. Of three other
-  trees tried at the tree stage, separate branches for the registers beside
-  each macro column narrowed the spread there from 0.67 to 0.51 ns, and to
-  0.700 ns on a final database built without sign-off (run 007's record).
-- Balancing the tree took away the 1 ns of skew that run 006's late engine
-  trees gave the paths from the iteration controller into the engines, so
-  setup at the slow corner is +0.686 ns against run 006's +0.792 ns. An
-  `a22oi_1` on the handover bus still drives 0.18 pF with a 2.3 ns slew.
+- The clock tree meets its targets only after the ECO stage sets it again
+  on the routed database. The tree stage balances on placement estimates,
+  which put the branches up to 0.2 ns apart from where routing leaves them.
+- The paths from the iteration controller across the handover bus into the
+  engines are the slowest (+0.884 ns). An `a22oi_1` on that bus drives
+  0.14 pF with a 1.3 ns slew.
 - The bond pads meet their pad cells as the kit's own arrangement places
   them, and the kit's recommended rule Pad.fR marks all 73 pads. LVS takes
   the pad cells as black boxes, so that join is not checked here.
@@ -80,6 +73,33 @@ bench, coverage and mutant figures from the bench of commit d5fcbdf.
   ends. The SPI MISO enable follows `spi_cs_n` combinationally.
 - The functional-enable hold around a BIST run's entry and exit is stated
   but not checked by the bench.
+
+## Release 1.0
+
+Release 1.0 of `navelwort` is built by run 008. Its design, flow and
+sign-off files are those of commit f6c64cc. Later commits change documents
+and add the SDC read-back to `make check-views`.
+
+| Step | Commit | Verdict |
+|---|---|---|
+| `make signoff THREADS=8` on a clean clone with an empty build folder | 261753c, moved to f963835 during detailed routing, before make reached the ECO stage (f963835 changes only the ECO script and the clocking document) | SIGNOFF PASS, 30 checks pass, frozen, rebuilt, levels and record not applicable; every own check passes; 116 minutes |
+| `signoff run signoff/navelwort.toml --release` on the same build | f6c64cc (the pending list emptied, `runs/signoff.csv` of run 008) | SIGNOFF PASS, 31 checks pass (record: 22 of 22 figures within 2% of `runs/signoff.csv`), frozen, rebuilt and levels not applicable; 20 minutes |
+
+Both runs give the figures of the table above. Nothing stays listed: the
+pending list is empty. The known weaknesses above are not sign-off items
+and stay as stated.
+
+The hand-off views are built by `make views` into `build/navelwort/views`
+and read back by `make check-views`, which `make signoff` runs:
+
+| View | Read back with |
+|---|---|
+| GDS with seal ring and fill (`navelwort_chip.gds`, a copy of the GDS that sign-off's DRC and LVS read) | KLayout (`checks/views/layout.py`): outline as the LEF's, seal ring and fill present, every LEF pin labelled, covered by its metal and opened in the passivation |
+| LEF (`navelwort_chip.lef`) | OpenROAD (`checks/views/abstract.py`): class BLOCK, one pin for each netlist port with its direction, supplies as POWER and GROUND, pins free of obstruction, every routing layer covered |
+| Netlist (`navelwort_chip.v`) | OpenROAD (ports against the LEF) and OpenSTA (the port check below) |
+| Liberty per corner, late and early (`navelwort_chip_CORNER.lib`, `_early.lib`) | OpenSTA (`checks/views/timing_model.py`): each port's arcs and checks against the full design on its SPEF, within 0.174 ns |
+| SPEF per corner (`navelwort_chip_CORNER.spef`) | OpenSTA in the port check, and the clock-tree check |
+| SDC per mode (`navelwort_chip_MODE.sdc`) | OpenSTA (`checks/views/sdc.py`): loads on the view netlist with no missing object, and gives the same clocks, worst slacks and twenty worst endpoints a path type as the mode's constraints; added after run 008's `make signoff`, and passed by `make check-views` on run 008's views at commit 97edb2e |
 
 ## Use
 
@@ -119,7 +139,7 @@ Other targets:
 | `make synth` | synthesis, `build/navelwort/1_synth.v` and a cell count |
 | `make place` | floorplan, scan replacement, grid, placement, scan stitching, placed timing per mode |
 | `make gds` | clock trees, repair, routing, the ECO stage, fill, final database, netlist and GDS |
-| `make eco` | hold in every mode and electrical repair on the routed database, then a second pass for setup sizing and hold (`flow/eco.tcl`) |
+| `make eco` | the clock tree set again, hold in every mode and electrical repair on the routed database, then a second pass for the clock tree, setup sizing and hold (`flow/eco.tcl`) |
 | `make views` | hand-off views in `build/navelwort/views`: GDS, LEF, Liberty (late and early) and SPEF per corner, netlist, SDC per mode |
 | `make check-views` | each view read back, and the checks fed broken views |
 | `make check-clock-tree` | insertion, spread and SRAM offset of every clock at every corner and mode |
