@@ -118,8 +118,8 @@ It runs `signoff lock`, the sign-off checks lock, design, bench, coverage and
 mutants, the flow through detailed placement with scan stitching, `signoff
 run --early` on the global placement, the floorplan check, the bad-input
 tests of the project's own checks, and the unit benches (`make unit`). It
-took 9 minutes 27 seconds on four threads from a clean clone with an empty
-HOME (commit cd0612d).
+took 9 minutes 47 seconds on four threads from a clean clone with an empty
+HOME (commit 8fe201a).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
