@@ -94,6 +94,9 @@ is empty.
    * - Scan wire, routed
      - 3.38%
      - 3.36% (89.3 of 2,655.4 mm)
+   * - Scan wire at global route (spanning-tree estimate)
+     - not measured
+     - 3.37% (86.0 of 2,552.0 mm)
    * - Worst current density, decoding window
      - 47.6% (TopVia2), Metal1 30.5%
      - 47.5% (TopVia2), Metal1 30.0%
@@ -155,6 +158,14 @@ alike):
   tck     slow_1p08V_125C  func         73   1.313   1.304   1.369   0.065       -       -
   clk     typ_1p20V_25C    func       7414   2.463   2.347   2.680   0.333   1.958   0.505
   clk     fast_1p32V_m40C  func       7414   1.682   1.603   1.903   0.299   1.347   0.335
+
+The scan wire at global route was measured after the run, by
+``checks/scan_chains.py`` on the global-route database ``6_2_grt.odb``,
+which holds no wires yet, so the check takes its spanning-tree estimate.
+
+The SDC views were read back after the run too: ``make check-views`` at
+commit 97edb2e, which adds that read-back, passed on this run's views with
+make rebuilding nothing.
 
 Not checked
 -----------
