@@ -3,6 +3,27 @@ BUILD ?= build/navelwort
 THREADS ?= 4
 DEPTH ?=
 
+# RELEASES
+# Release 1.0 is the flow below, built into build/navelwort. Release 1.1 is
+# an ECO on 1.0's routed database before fill: RELEASE=1.1 builds it into
+# build/navelwort_1p1 from a copy of the sources with eco/release_1p1.patch
+# applied, and the stages from fill on run there as in 1.0. 'make signoff'
+# signs off 1.1, and 'make signoff-1.0' release 1.0.
+RELEASE ?= 1.0
+BASE_BUILD := build/navelwort
+ECO_BUILD := build/navelwort_1p1
+DESIGN_JSON := design.json
+CONFIG := signoff/navelwort.toml
+SIGNOFF_DIR ?= build/signoff/navelwort
+ifeq ($(RELEASE),1.1)
+  BUILD := $(ECO_BUILD)
+  DESIGN_JSON := $(ECO_BUILD)/design.json
+  CONFIG := signoff/navelwort_1p1.toml
+  SIGNOFF_DIR := build/signoff/navelwort_1p1
+else ifneq ($(RELEASE),1.0)
+  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -17,17 +38,20 @@ ifneq ($(DEPTH),)
   BUILD := build/synth/depth_$(DEPTH)
 endif
 
-export BUILD THREADS DEPTH
+export BUILD THREADS DEPTH DESIGN_JSON
 
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-CONFIG := signoff/navelwort.toml
 
 # INPUTS
+# The patch adds no file, so the patched copy holds the same RTL files.
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RELEASE),1.1)
+  RTL := $(addprefix $(BUILD)/source/,$(RTL))
+endif
 KIT_SETUP := flow/settings.tcl flow/load_kit.tcl flow/free_modes.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SCAN_SCRIPT := $(firstword $(wildcard flow/scan_replace.tcl flow/scan_replace.py))
@@ -59,7 +83,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: eco-source signoff-1.0 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -71,7 +95,7 @@ DESIGN_SYNTH := $(shell python3 -c 'import json; design = json.load(open("design
 # The stitch reads only the clock ports.
 DESIGN_CLOCKS := $(shell python3 -c 'import json; print(json.dumps(json.load(open("design.json"))["clocks"]))' | sha256sum | cut -c1-64)
 
-$(STAMPS)/synth.sha: FORCE
+$(STAMPS)/synth.sha: $(if $(filter 1.1,$(RELEASE)),$(BUILD)/design.json) FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH) design=$(DESIGN_SYNTH))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -200,12 +224,50 @@ $(BUILD)/6_5_hold.odb: $(STAMPS)/eco_hold.sha
 
 eco: $(BUILD)/6_5_hold.odb
 
+# 9 RELEASE 1.1: ECO ON 1.0'S ROUTED DATABASE
+# The patched copy of the sources, with a design.json that points into it.
+ECO_SOURCE_INPUTS := eco/release_1p1.patch eco/make_source.py design.json $(shell find rtl tb doc model -type f | sort)
+
+$(ECO_BUILD)/design.json: $(ECO_SOURCE_INPUTS)
+	@mkdir -p $(@D)
+	python3 eco/make_source.py --patch eco/release_1p1.patch --source $(ECO_BUILD)/source --design $@
+
+eco-source: $(ECO_BUILD)/design.json
+
+ifeq ($(RELEASE),1.1)
+
+# The 1.0 database is brought up to date by its own make, then the change
+# and the spare groups go in, and the touched nets are routed again. Timing
+# after the ECO is read as the 1.0 ECO stage reads it, on its own extraction.
+$(BASE_BUILD)/6_5_hold.odb: FORCE
+	$(MAKE) RELEASE=1.0 BUILD=$(BASE_BUILD) eco
+
+$(STAMPS)/eco_1p1.sha: $(BASE_BUILD)/6_5_hold.odb $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/eco_release_1p1.py flow/eco_spares.py flow/eco.tcl)
+
+$(BUILD)/6_8_eco_route.odb: $(STAMPS)/eco_1p1.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "6_8_eco_route: flow/eco_release_1p1.py"
+	@BASE_DB=$(BASE_BUILD)/6_5_hold.odb openroad -python -exit -no_splash -threads $(THREADS) flow/eco_release_1p1.py > $(LOGS)/6_8_eco_route.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_route.log >&2; echo "6_8_eco_route failed, see $(LOGS)/6_8_eco_route.log" >&2; exit 1; }
+	$(call check_log,$(LOGS)/6_8_eco_route.log)
+	@ECO_EXTRACT=eco_1p1 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_8_eco_extract.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_extract.log >&2; exit 1; }
+	@ECO_REPORT=eco_1p1 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_8_eco_timing.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_timing.log >&2; exit 1; }
+	@grep -E '^after: ' $(LOGS)/6_8_eco_timing.log
+
+endif
+
+ifeq ($(RELEASE),1.1)
+  PREFILL := $(BUILD)/6_8_eco_route.odb
+else
+  PREFILL := $(BUILD)/6_5_hold.odb
+endif
+
 # 10 FILL, FINAL DATABASE AND GDS
-$(STAMPS)/final.sha: $(BUILD)/6_5_hold.odb FORCE
+$(STAMPS)/final.sha: $(PREFILL) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
-	$(call openroad_stage,flow/finish.tcl,6_final)
+	$(call openroad_stage,flow/finish.tcl,6_final,IN_DB=$(PREFILL))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/settings.tcl
 	@echo "6_gds: flow/gds.py"
@@ -273,11 +335,16 @@ check-views: views
 # The whole sign-off run, then the project's own checks on the final layout.
 # The own checks run whatever the verdict, and either failure fails the
 # target.
-SIGNOFF_DIR ?= build/signoff/navelwort
 OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
   check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
 
-signoff: $(BUILD)/6_final.gds views
+signoff:
+	$(MAKE) RELEASE=1.1 release-signoff
+
+signoff-1.0:
+	$(MAKE) RELEASE=1.0 release-signoff
+
+release-signoff: $(BUILD)/6_final.gds views
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -302,7 +369,7 @@ check-keepout: $(BUILD)/6_final.gds
 	$${PYTHON_EXE:-python3} checks/keepout_gds.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
 
 check-floorplan-final: $(BUILD)/6_final.odb
-	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb
+	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb $(if $(filter 1.1,$(RELEASE)),--spares)
 
 # The chain trace and the shift simulation are separate targets, so that
 # a miss of the first (such as scan wire) does not skip the second.
@@ -342,6 +409,7 @@ check-own-tests:
 	python3 tests/checks/test_clock_tree.py $(BUILD)/check_tests
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
+	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BASE_BUILD)/5_2_dplace.odb
 
 picture: $(BUILD)/6_final.odb
 	klayout -zz -r flow/picture.py
@@ -375,6 +443,8 @@ unit:
 ci:
 	signoff lock
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-source
+	signoff run signoff/navelwort_1p1.toml --only lock,design,bench
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-own-tests

@@ -1,3 +1,4 @@
+import argparse
 import collections
 import re
 import sys
@@ -20,7 +21,11 @@ def words(name):
     return setting(name).split()
 
 
-database = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(setting("build_dir")) / "5_2_dplace.odb"
+parser = argparse.ArgumentParser()
+parser.add_argument("database", nargs="?", type=Path, default=Path(setting("build_dir")) / "5_2_dplace.odb")
+parser.add_argument("--spares", action="store_true", help="every unit region must hold a spare group")
+arguments = parser.parse_args()
+database = arguments.database
 if not database.exists():
     print(f"FAIL: {database} is missing")
     sys.exit(1)
@@ -186,6 +191,7 @@ plan = words("macro_plan")
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 grid = db_tech.getManufacturingGrid()
 channel = round(float(setting("pin_channel")) * dbu)
+pin_channels = []
 for index in range(0, len(plan), 4):
     wrapper, column, row, orient = plan[index:index + 4]
     pattern = re.compile(rf"(^|[./\\]){wrapper}[./\\](.*[./\\])?u_macro$")
@@ -235,6 +241,7 @@ for index in range(0, len(plan), 4):
             fail(f"macro {name} faces its pins to macro {other.getName()}")
     if overlaps(strip, keepout):
         fail(f"macro {name} faces its pins to the keep-out")
+    pin_channels.append((name, strip))
     if not any(overlaps(strip, row_box(row)) for row in block.getRows()):
         fail(f"macro {name} faces no logic band")
 print(f"macros: {len(macros)} found, {len(plan) // 4} planned")
@@ -356,6 +363,65 @@ for inst in scan_flops:
 if loose:
     fail(f"{loose} scan flops take SCE from elsewhere than the {enable_pad} pad")
 print(f"scan: {len(scan_flops)} scan flops")
+
+# SPARES
+# Groups are found by name, spare_<region>_g<number>_<kind>_<letter>. Only
+# tie cells may drive a net, and no spare may stand where the floorplan
+# keeps room for the buffers of the SRAM pins or in the keep-out margin.
+regions = ["engine0", "engine1", "engine2", "engine3", "spine", "capture", "output", "tap"]
+spare_name = re.compile(r"^spare_([a-z0-9]+)_g(\d+)_([a-z0-9]+)_([a-z])$")
+sequential = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
+margin = round(float(setting("keepout_margin")) * dbu)
+cell_free = (keepout[0], keepout[1], keepout[2] + margin, keepout[3] + margin)
+groups = {region: set() for region in regions}
+spare_cells = collections.Counter()
+spare_area = collections.Counter()
+for inst in block.getInsts():
+    name = inst.getName()
+    if not name.startswith("spare_"):
+        continue
+    master = inst.getMaster()
+    match = spare_name.match(name)
+    if not match or match.group(1) not in groups:
+        fail(f"spare {name} does not name a known region, group and kind")
+        continue
+    region, number, kind = match.group(1), int(match.group(2)), match.group(3)
+    groups[region].add(number)
+    spare_cells[region] += 1
+    spare_area[region] += master.getWidth() * master.getHeight()
+    box = box_of(inst.getBBox())
+    if sequential.match(master.getName()):
+        fail(f"spare {name} is a flop or latch ({master.getName()})")
+    if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED"):
+        fail(f"spare {name} is {inst.getPlacementStatus()}")
+    if overlaps(box, cell_free):
+        fail(f"spare {name} at ({um(box[0]):.2f}, {um(box[1]):.2f}) is in the keep-out or its margin")
+    for macro, strip in pin_channels:
+        if overlaps(box, strip):
+            fail(f"spare {name} at ({um(box[0]):.2f}, {um(box[1]):.2f}) is in the pin channel of {macro}")
+    tie = kind == "tie" and re.match(r"sg13g2_tie(lo|hi)$", master.getName())
+    if kind == "tie" and not tie:
+        fail(f"spare {name} is named a tie but is {master.getName()}")
+    for pin in inst.getITerms():
+        if pin.isOutputSignal() and pin.getNet() is not None and not tie:
+            fail(f"spare {name} drives net {pin.getNet().getName()} from {pin.getMTerm().getName()}")
+        if pin.isInputSignal() and pin.getNet() is None:
+            fail(f"spare {name} has input {pin.getMTerm().getName()} open")
+total_groups = sum(len(numbers) for numbers in groups.values())
+if total_groups:
+    print("spares: region    groups  cells  area (um2)")
+    for region in regions:
+        print(f"spares: {region:<9} {len(groups[region]):>6} {spare_cells[region]:>6} "
+              f"{spare_area[region] / dbu ** 2:>11.1f}")
+    area = sum(spare_area.values())
+    print(f"spares: {total_groups} groups, {area / dbu ** 2:.1f} um2, "
+          f"{100.0 * area / (cell_area - area):.2f}% of the standard-cell area without them")
+else:
+    print("spares: none")
+if arguments.spares:
+    for region in regions:
+        if not groups[region]:
+            fail(f"region {region} has no spare group")
 
 print(f"floorplan check: {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -323,3 +323,142 @@ settings. It fails, with one line for each violation, when:
   and TopMetal2, or two TopMetal2 lines break the 5 um rule above,
 - a flop has no scan twin, or a scan flop's SCE is not driven from the
   ``scan_en`` pad through buffers.
+
+Spare cells
+-----------
+
+Release 1.0 has no spare cells. From Release 1.1 on, the routed database
+carries groups of unused gates spread over the logic of every unit, so that
+a later logic fix can be made by changing metal and vias alone. The groups
+are inserted by ``flow/eco_spares.py`` after the functional ECO and before
+fill, on free sites only. Every cell already placed keeps its place, and
+``check_placement`` must pass afterwards.
+
+A group contains ten gates and two tie cells, all of drive strength 1. Every
+gate input is tied low through a ``sg13g2_tielo`` of its own group, each tie
+driving ten inputs, and every gate output is left without a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 2
+
+A group takes 25.92 um of row, or 98.0 um2. There are no flops. A spare flop
+would need a branch of the clock tree and a place in a scan chain, and the
+floorplan check fails on a scan flop whose SCE is not driven from the
+``scan_en`` pad.
+
+Grid
+~~~~
+
+We lay 150 um tiles over the core from its south-west corner, 14 columns by
+14 lines, and sort the standard cells of each unit into tiles by their
+centre. A tile gets a group for a unit when that unit's cells in it cover at
+least 2,000 um2 (about 9% of the tile) or at least 10% of the unit's own cell
+area. The second rule gives the small output formatter a second group. The
+group is placed at the free sites nearest the area-weighted centre of those
+cells, inside the tile, the largest cells first. No spare leaves a one-site
+hole beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units below ``u_core``
+     - Groups
+   * - ``engine0``
+     - ``u_engine0``
+     - 19
+   * - ``engine1``
+     - ``u_engine1``
+     - 26
+   * - ``engine2``
+     - ``u_engine2``
+     - 23
+   * - ``engine3``
+     - ``u_engine3``
+     - 23
+   * - ``spine``
+     - ``u_xbar``, ``u_agu``, ``u_ctrl`` (iteration control), ``u_reset_sync``
+     - 11
+   * - ``capture``
+     - ``u_capture``
+     - 5
+   * - ``output``
+     - ``u_output``
+     - 2
+   * - ``tap``
+     - ``u_tap``, ``u_mbist``, ``u_spi``, ``u_csr``
+     - 4
+
+On run 1.0's repaired database this gives 113 groups, 1,356 cells and
+11,071.5 um2, which is 1.27% of the 874,101.7 um2 of standard cells without
+fill. Groups span about 19 um (median), and the largest 45 um. The engines
+are spread over 27 to 37 tiles each, partly into the spine, so they hold 91
+of the groups.
+
+Forbidden places
+~~~~~~~~~~~~~~~~
+
+No spare may stand in the cell-free box of the keep-out (the 250 um square
+and its 2 um margin), or overlap the pin channel of any of the ten macros
+(the 40 um strip along the pin edge, over the macro's width), the rows kept
+in it included. That room is kept for buffers beside the SRAM pins, which a
+later fix may need. Rows of the spine at the same height, outside the
+macro's width, may take spares.
+
+Finding them
+~~~~~~~~~~~~
+
+Spares are top-level instances named
+``spare_<region>_g<number>_<kind>_<letter>`` (``spare_engine2_g07_nand2_a``,
+``spare_engine2_g07_tie_b``), and the tie nets are named after their group
+(``spare_engine2_g07_lo_a``). Groups are numbered within each region by
+tile, line by line from the south and from west to east within a line. In an
+OpenROAD Python session the free NAND gates of engine 2 are, for example:
+
+.. code-block:: python
+
+   [inst for inst in block.getInsts()
+    if inst.getName().startswith("spare_engine2_") and "_nand2_" in inst.getName()
+    and inst.findITerm("Y").getNet() is None]
+
+Check
+~~~~~
+
+``checks/floorplan_check.py`` prints the groups, cells and area of every
+region and fails on a spare in the keep-out box or a pin channel, on a spare
+flop or latch, on a gate spare that drives a net, on a spare input left open
+and on a name it cannot parse. With ``--spares`` it also fails when a region
+has no group, which is how the Release 1.1 database is checked. Without it
+the Release 1.0 database, which has no spares, passes as before.
+
+Note that a spare taken into use by a fix drives a net, so the check fails
+on it until the instance is renamed without the ``spare_`` prefix. The name
+is in no mask, so renaming costs nothing.

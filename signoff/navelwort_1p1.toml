@@ -1,6 +1,7 @@
 include = "signoff/navelwort.limits.toml"
 design = "build/navelwort_1p1/design.json"
 
+# The final netlist is compared with the patched RTL and its synthesis.
 [files]
 synth = "build/navelwort_1p1/1_synth.v"
 odb = "build/navelwort_1p1/6_final.odb"
@@ -129,22 +130,24 @@ from_ns = "decode_start_ns"
 to_ns = "decode_end_ns"
 
 # FAULTS
+# Those of release 1.0, planted in the patched copy of the sources, and the
+# change itself taken back.
 [[fault]]
 name = "crc_polynomial_bit"
-patch = "tests/faults/crc_polynomial_bit.patch"
+build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/crc_polynomial_bit.patch"
 fails = "bench"
 
 [[fault]]
 name = "collar_compare_stuck"
-patch = "tests/faults/collar_compare_stuck.patch"
+build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/collar_compare_stuck.patch"
 fails = "bench"
 
 # Verilator starts the divider at 0, so the bench cannot see a lost reset.
 # The four-state X check of the RTL can.
 [[fault]]
 name = "divider_reset_dropped"
-patch = "tests/faults/divider_reset_dropped.patch"
-command = "python3 checks/xcheck/run.py --build faults_work/xcheck"
+build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/divider_reset_dropped.patch"
+command = "env DESIGN_JSON=build/navelwort_1p1/design.json python3 checks/xcheck/run.py --build faults_work/xcheck"
 says = "out_clk unknown"
 
 [[fault]]
@@ -161,3 +164,17 @@ build = "python3 tests/faults/drop_lockup.py build/navelwort_1p1/6_final.v build
 command = "python3 checks/scan_chains.py build/navelwort_1p1/6_final.v"
 says = "with 0 latches"
 needs = ["build/navelwort_1p1/6_final.v"]
+
+[[fault]]
+name = "tck_refusal_reverted"
+build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/tck_refusal_reverted.patch"
+fails = "bench"
+
+# FROZEN LAYOUT
+# Release 1.1 starts from release 1.0's routed and repaired database before
+# fill, which make rebuilds exactly from 1.0's files.
+[frozen]
+start = "build/navelwort/6_5_hold.odb"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["u_core.u_tap.u_request.refused$_DFFE_PN0P__D_sg13g2_a22oi_1_Y_B2_sg13g2_nor2_1_Y"]
+reason = "the NOR2 that forms core ready and start for the BIST request and its refusal flag is removed; a NOR3 with the synchronized running flag on its third input takes its function"

@@ -80,7 +80,7 @@ def read_inputs(args):
     odb = need_file(design / "6_final.odb", "final database")
     report_path = need_file(Path(args.signoff) / "report.json", "sign-off report")
     config_path = need_file(args.config, "sign-off configuration")
-    design_json = need_file(ROOT / "design.json", "design description")
+    design_json = need_file(ROOT / os.environ.get("DESIGN_JSON", "design.json"), "design description")
 
     try:
         config = tomllib.loads(config_path.read_text())
@@ -438,7 +438,7 @@ def main():
         inputs = read_inputs(args)
         signoff = signoff_figures(inputs["report"], inputs["report_path"])
         runs = bench_runs(inputs["bench"])
-        period_ns = float(json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"])
+        period_ns = float(json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())["clocks"][0]["period_ns"])
 
         program = build_model(inputs, work, args.threads)
         with ThreadPoolExecutor(max_workers=2) as pool:

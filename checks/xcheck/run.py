@@ -11,7 +11,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 BUILD = Path(os.environ.get("BUILD", ROOT / "build/navelwort"))
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
-DESIGN = json.loads((ROOT / "design.json").read_text())
+DESIGN = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
 
 # The kit's simulation models: cells with their primitives, pads, and the
 # SRAMs on their shared behavioural cores.
