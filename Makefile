@@ -83,7 +83,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: eco-source signoff-1.0 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: picture-eco eco-source signoff-1.0 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -418,6 +418,10 @@ picture: $(BUILD)/6_final.odb
 # which needs -z with the offscreen platform.
 picture-units: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_units.py
+
+# Release 1.1: spare groups by region and the changed cell.
+picture-eco: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_eco.py
 
 # CHECKS
 early: $(BUILD)/5_1_gplace.odb

@@ -331,3 +331,59 @@ Results of the runs named above, on the layout of run 008 (``runs/``).
      - the kit's DRC deck on a row of seven pad types
      - the kit's arrangement gives the same 953 Pad.fR markers as the
        chip; the sign-off DRC counts none
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan's section on release 1.1 (a functional ECO with spare cells on the
+release 1.0 layout) was reviewed from that section and the released project
+of run 008, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19. A spare scan flop with clock, reset and scan inputs tied off is
+       clocked by nothing: sign-off reports an unclocked register and
+       unconstrained endpoints, the chain check and the shift-order script
+       stop on a scan flop on no chain, and the floorplan check fails on a
+       scan enable that does not come from its pad.
+     - high
+     - The spare groups hold combinational cells only. A later fix that
+       needs a register is an all-layer change.
+     - sign-off of release 1.1 and every own check of release 1.0 on the
+       ECO database; the floorplan check fails on a spare flop
+   * - R20. ``BIST_START`` captures 0, so a second start needs a new shift,
+       and its Update-DR comes at least 250 ns after the first, when the
+       synchronized running flag is already high. No start during a run
+       reaches the ``clk`` side, ``BIST_RESULT.refused`` is never set by
+       one, and a tester polling for 0x2000 stops in mid-run on 0x2800. A
+       start in the two or three TCK edges after a run ends is refused
+       although the controller is idle.
+     - high
+     - *Interface* states all of this for release 1.1, beside release
+       1.0's behaviour, and the BIST procedure polls on bit 13 alone.
+     - testbench ``bist_busy`` run of release 1.1; it fails on the release
+       1.0 RTL
+   * - R21. The final database of release 1.0 has every free site filled,
+       so an ECO there would have to remove fill, which a frozen placement
+       forbids, and the cell counts would be off by thousands.
+     - high
+     - The ECO starts from the rebuilt routed database before fill
+       (``6_5_hold.odb``), and fill and the GDS follow as in release 1.0.
+     - the frozen check of the release 1.1 sign-off, started from that
+       database
+   * - R22. The plan kept spares out of four of the ten pin channels only,
+       while the floorplan cuts or thins rows along the pin edge of every
+       macro. Spares there take the room that buffers beside the SRAM pins
+       need for a later hold fix.
+     - medium
+     - No spare group in any row that the floorplan cuts or thins along a
+       macro's pin edge, nor in the keep-out.
+     - the floorplan check on the ECO database, which counts the groups by
+       region and fails on a spare in a pin channel or the keep-out; its
+       test feeds it a spare in each

@@ -399,8 +399,10 @@ the decoder is idle and disabled, as *Interface* (Test access port) states.
    output stay idle.
 #. Load ``BIST_START``, shift a 1 into its data register and pass Update-DR.
 #. Wait in Run-Test/Idle for at least 2,000 TCK cycles at 20 MHz.
-#. Load ``BIST_STATUS`` and shift out its 16 bits. While it reads 0x2000
-   (``running`` alone), wait and read it again.
+#. Load ``BIST_STATUS`` and shift out its 16 bits. While bit 13
+   (``running``) reads 1, wait and read it again. Bit 11 may be set with it
+   in release 1.1 (0x2800) if a second start was shifted in during the run,
+   so the poll must not compare the whole word with 0x2000.
 
 .. list-table:: TAP sequence from Run-Test/Idle
    :header-rows: 1
@@ -582,10 +584,19 @@ TAP's copy before the earliest capture that can follow the request.
        ``CTRL.ENABLE`` at 1
      - ``refused`` set, the rest kept (0x0C00 after a passing run, 0x0800
        when no run has ended since reset)
-   * - Start during a run
+   * - Start during a run, release 1.0
      - 0x2000 while the run goes on, then the run's result with ``refused``
        (0x0C00 after a passing run); ``BIST_RESULT`` shows ``refused`` at
        once
+   * - Start during a run, release 1.1
+     - refused on the ``tck`` side: 0x2800 from the next capture while the
+       run goes on, then the run's result with ``refused`` (0x0C00 after a
+       passing run); ``BIST_RESULT`` untouched, its ``refused`` stays 0
+   * - Start at the end of a run, release 1.1, with its falling edge in
+       Update-DR before the second rising edge of TCK after ``done`` rises
+     - refused on the ``tck`` side although the controller is idle: 0x2800
+       up to the third edge, then the final word with ``refused`` (0x0C00
+       after a passing run); a start at a later falling edge runs
    * - Start while ``rst_n`` is low, or before the previous request has
        finished its handshake
      - ``refused`` set on the ``tck`` side, ``BIST_RESULT`` untouched

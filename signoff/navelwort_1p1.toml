@@ -178,3 +178,33 @@ start = "build/navelwort/6_5_hold.odb"
 keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_core.u_tap.u_request.refused$_DFFE_PN0P__D_sg13g2_a22oi_1_Y_B2_sg13g2_nor2_1_Y"]
 reason = "the NOR2 that forms core ready and start for the BIST request and its refusal flag is removed; a NOR3 with the synchronized running flag on its third input takes its function"
+
+# ECO TARGETS
+# Set from the patch and the spare groups before the run, counted without
+# fill. The change removes one NOR2 and adds one NOR3. The spare groups are
+# 113 of twelve cells each on the 1.0 placement (1,356 cells). Up to ten
+# antenna diodes may follow the rerouting. The nets whose pins change are
+# the four of the NOR3 and the 226 tie nets; the detailed router also
+# rewires neighbours of the new wires (382 on a trial on the same start).
+[[goal]]
+figure = "cells_added"
+min = 1357
+max = 1367
+
+[[goal]]
+figure = "cells_removed"
+min = 1
+max = 1
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 230
+max = 1000
