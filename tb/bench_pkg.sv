@@ -56,6 +56,13 @@ package bench_pkg;
   localparam int BIST_EN_RISE_EDGE      = 5;
   localparam int BIST_FIRST_ACCESS_EDGE = 11;
   localparam int BIST_EN_FALL_EDGE      = 10259;
+
+  // Edges at which every macro samples all its enables at 0, around the
+  // BIST_EN rise and fall
+  localparam int BIST_HOLD_ENTRY_FIRST = 3;
+  localparam int BIST_HOLD_ENTRY_LAST  = 7;
+  localparam int BIST_HOLD_EXIT_FIRST  = 10257;
+  localparam int BIST_HOLD_EXIT_LAST   = 10261;
   localparam int BIST_MACROS            = 10;
 
   // BIST_RESULT fail bits by macro type

@@ -671,10 +671,13 @@ module navelwort_tb;
       end
 
       u_tap.request_bist(1'b0);
+      request_edge = update_dr_edge;
+      request_edge_time = update_dr_edge_time;
       read_register(REG_BIST_RESULT, value);
       if (!value[BIST_RUNNING]) begin
         fail($sformatf("BIST sweep step %0d: request after recovery not running, BIST_RESULT %04h", step, value));
       end
+      check_entry_hold($sformatf("BIST sweep step %0d, run after recovery", step));
       pulse_reset();
     end
     note($sformatf("BIST sweep: %0d aborted, %0d refused, %0d with nothing set", aborted_results,
@@ -753,12 +756,15 @@ module navelwort_tb;
     // BIST_DONE and LOST, each with irq only while enabled
     u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
     u_tap.request_bist(1'b1);
+    request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     check_register(REG_STATUS, 16'h001F, 16'h0010, "STATUS during BIST");
     u_source.send_part(2, 0, 40, 1'b1, 0, 1'b0);
     check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_LOST, "IRQ_STATUS after a ch_sof during BIST");
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd1, "LOST_FRAMES after a ch_sof during BIST");
     check_irq(1'b0, "LOST set but not enabled");
     wait_bist_done(15000);
+    check_macro_pins("BIST run with a ch_sof during it");
     check_irq(1'b1, "BIST_DONE enabled");
     check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0014, "IRQ_STATUS after BIST");
     u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
@@ -981,6 +987,8 @@ module navelwort_tb;
 
     // trst_n during a run, and channel input dropped whatever ENABLE holds
     u_tap.request_bist(1'b1);
+    request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     u_tap.trst_pulse();
     u_tap.access_after_trst("IDCODE after trst_n during BIST");
     check_register(REG_STATUS, 16'h0010, 16'h0010, "STATUS after trst_n during BIST");
@@ -990,6 +998,7 @@ module navelwort_tb;
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd2, "LOST_FRAMES after two ch_sof during BIST");
     check_register(REG_IRQ_STATUS, 16'h0001 << IRQ_LOST, 16'h0001 << IRQ_LOST, "IRQ_STATUS.LOST during BIST");
     wait_bist_done(15000);
+    check_macro_pins("BIST run with trst_n during it");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after trst_n during the run");
     u_tap.read_bist_status(1'b1, value);
     if (value !== 16'h0001 << BIST_DONE) begin
@@ -1041,7 +1050,10 @@ module navelwort_tb;
 
     // A new request runs to the end
     u_tap.request_bist(1'b0);
+    request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
     wait_bist_done(15000);
+    check_macro_pins("BIST run after the aborted requests");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_DONE, "BIST_RESULT after the run that follows an abort");
 
     // Starts refused in each phase of traffic. done stays 1 from the last
@@ -1163,6 +1175,19 @@ module navelwort_tb;
     return $rtoi((sample_time - request_edge_time) / clk_period_ns + 0.5) - BIST_ACCEPT_EDGE;
   endfunction
 
+  // A synchronizer that resolves late moves the whole run by its slack.
+  function automatic int run_shift();
+    int first;
+
+    if (sram_pins_pkg::macros.size() > 0) begin
+      first = run_edge(sram_pins_pkg::macros[0].first_access) - BIST_FIRST_ACCESS_EDGE;
+      if (first > 0 && first <= sync_slack) begin
+        return first;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic check_macro_pins(input string what);
     sram_pins_pkg::macro_record_t record;
     int shift;
@@ -1174,15 +1199,7 @@ module navelwort_tb;
     if (sram_pins_pkg::macros.size() != BIST_MACROS) begin
       fail($sformatf("%s: %0d SRAM models found, expected %0d", what, sram_pins_pkg::macros.size(), BIST_MACROS));
     end
-
-    // A synchronizer that resolves late moves the whole run by its slack.
-    shift = 0;
-    if (sram_pins_pkg::macros.size() > 0) begin
-      first = run_edge(sram_pins_pkg::macros[0].first_access) - BIST_FIRST_ACCESS_EDGE;
-      if (first > 0 && first <= sync_slack) begin
-        shift = first;
-      end
-    end
+    shift = run_shift();
 
     foreach (sram_pins_pkg::macros[index]) begin
       record = sram_pins_pkg::macros[index];
@@ -1216,6 +1233,74 @@ module navelwort_tb;
         fail($sformatf("%s: %s: MEN high at %0d clock edges with BIST_EN high", what, record.name,
                        record.functional_accesses));
       end
+      check_hold(what, index, 1'b1, shift);
+      if (record.enable_fall >= record.enable_rise) begin
+        check_hold(what, index, 1'b0, shift);
+      end
+    end
+  endtask
+
+  // ENABLE HOLD AT THE MACROS
+  // Around each BIST_EN change the collar holds every enable of its macro at
+  // 0: functional MEN, REN and WEN and their BIST counterparts, on each port.
+  // The models keep the pins that each macro sampled at the edges around its
+  // last BIST_EN rise and fall, and every edge of the window, counted from
+  // the accepting edge, must have been kept with all of them at 0.
+  task automatic check_hold(input string what, input int index, input bit entry, input int shift);
+    string                        name;
+    string                        window;
+    string                        high;
+    int                           first_edge;
+    int                           last_edge;
+    int                           kept;
+    int                           found;
+    realtime                      edge_time;
+    sram_pins_pkg::enable_pins_t  pins;
+
+    name       = sram_pins_pkg::macros[index].name;
+    window     = entry ? "entry" : "exit";
+    first_edge = entry ? BIST_HOLD_ENTRY_FIRST : BIST_HOLD_EXIT_FIRST;
+    last_edge  = entry ? BIST_HOLD_ENTRY_LAST : BIST_HOLD_EXIT_LAST;
+    kept       = entry ? sram_pins_pkg::rise_kept[index] : sram_pins_pkg::fall_kept[index];
+
+    for (int wanted = first_edge; wanted <= last_edge; wanted++) begin
+      found = -1;
+      for (int slot = 0; slot < kept; slot++) begin
+        edge_time = entry ? sram_pins_pkg::rise_edges[index][slot] : sram_pins_pkg::fall_edges[index][slot];
+        if (run_edge(edge_time) - shift == wanted) begin
+          found = slot;
+          pins = entry ? sram_pins_pkg::rise_pins[index][slot] : sram_pins_pkg::fall_pins[index][slot];
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: %s: clk edge %0d of the run (%s hold) not seen at the macro around BIST_EN",
+                       what, name, wanted, window));
+        continue;
+      end
+      if (pins !== '0) begin
+        high = "";
+        for (int pin = 0; pin < sram_pins_pkg::ENABLE_PINS; pin++) begin
+          if (pins[pin] !== 1'b0) begin
+            high = {high, high == "" ? "" : ", ", sram_pins_pkg::ENABLE_NAMES[pin], $sformatf("=%b", pins[pin])};
+          end
+        end
+        fail($sformatf("%s: %s: %s at clk edge %0d of the run, inside the %s hold (edges %0d to %0d) where every enable must be 0",
+                       what, name, high, wanted, window, first_edge, last_edge));
+      end
+    end
+  endtask
+
+  // The entry hold alone, for a run that a reset cuts short
+  task automatic check_entry_hold(input string what);
+    int shift;
+
+    shift = run_shift();
+    foreach (sram_pins_pkg::macros[index]) begin
+      if (sram_pins_pkg::macros[index].enable_rise < request_edge_time) begin
+        fail($sformatf("%s: %s saw no BIST_EN rise in the run", what, sram_pins_pkg::macros[index].name));
+        continue;
+      end
+      check_hold(what, index, 1'b1, shift);
     end
   endtask
 

@@ -54,11 +54,19 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   ) u_monitor (
     .clk        (A_CLK),
     .a_men      (A_MEN),
+    .a_ren      (A_REN),
+    .a_wen      (A_WEN),
     .a_bist_en  (A_BIST_EN),
     .a_bist_men (A_BIST_MEN),
+    .a_bist_ren (A_BIST_REN),
+    .a_bist_wen (A_BIST_WEN),
     .b_men      (1'b0),
+    .b_ren      (1'b0),
+    .b_wen      (1'b0),
     .b_bist_en  (1'b0),
-    .b_bist_men (1'b0)
+    .b_bist_men (1'b0),
+    .b_bist_ren (1'b0),
+    .b_bist_wen (1'b0)
   );
 
   // FAULT SELECTION

@@ -89,11 +89,19 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   ) u_monitor (
     .clk        (A_CLK),
     .a_men      (A_MEN),
+    .a_ren      (A_REN),
+    .a_wen      (A_WEN),
     .a_bist_en  (A_BIST_EN),
     .a_bist_men (A_BIST_MEN),
+    .a_bist_ren (A_BIST_REN),
+    .a_bist_wen (A_BIST_WEN),
     .b_men      (B_MEN),
+    .b_ren      (B_REN),
+    .b_wen      (B_WEN),
     .b_bist_en  (B_BIST_EN),
-    .b_bist_men (B_BIST_MEN)
+    .b_bist_men (B_BIST_MEN),
+    .b_bist_ren (B_BIST_REN),
+    .b_bist_wen (B_BIST_WEN)
   );
 
   // FAULT SELECTION
