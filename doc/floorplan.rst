@@ -327,7 +327,7 @@ settings. It fails, with one line for each violation, when:
 Spare cells
 -----------
 
-Release 1.0 has no spare cells. From Release 1.1 on, the routed database
+Release 1.0 has no spare cells. From release 1.1 on, the routed database
 carries groups of unused gates spread over the logic of every unit, so that
 a later logic fix can be made by changing metal and vias alone. The groups
 are inserted by ``flow/eco_spares.py`` after the functional ECO and before
@@ -417,9 +417,9 @@ hole beside it.
      - ``u_tap``, ``u_mbist``, ``u_spi``, ``u_csr``
      - 4
 
-On run 1.0's repaired database this gives 113 groups, 1,356 cells and
-11,071.5 um2, which is 1.27% of the 874,101.7 um2 of standard cells without
-fill. Groups span about 19 um (median), and the largest 45 um. The engines
+On release 1.0's repaired database (run 008, rebuilt exactly in run 009)
+this gives 113 groups, 1,356 cells and 11,071.5 um2, which is 1.27% of the
+874,101.7 um2 of standard cells without fill. Groups span about 19 um (median), and the largest 45 um. The engines
 are spread over 27 to 37 tiles each, partly into the spine, so they hold 91
 of the groups.
 
@@ -456,8 +456,8 @@ Check
 region and fails on a spare in the keep-out box or a pin channel, on a spare
 flop or latch, on a gate spare that drives a net, on a spare input left open
 and on a name it cannot parse. With ``--spares`` it also fails when a region
-has no group, which is how the Release 1.1 database is checked. Without it
-the Release 1.0 database, which has no spares, passes as before.
+has no group, which is how the release 1.1 database is checked. Without it
+the release 1.0 database, which has no spares, passes as before.
 
 Note that a spare taken into use by a fix drives a net, so the check fails
 on it until the instance is renamed without the ``spare_`` prefix. The name

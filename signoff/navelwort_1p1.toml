@@ -168,7 +168,7 @@ needs = ["build/navelwort_1p1/6_final.v"]
 [[fault]]
 name = "tck_refusal_reverted"
 build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/tck_refusal_reverted.patch"
-fails = "bench:test=bist_busy"
+fails = "bench:run/test=bist_busy"
 
 # FROZEN LAYOUT
 # Release 1.1 starts from release 1.0's routed and repaired database before

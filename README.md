@@ -23,6 +23,11 @@ levels and record have nothing to judge. Every one of the project's own
 checks passes too, and the pending list is empty. The release run with the
 release bars passes as well, so run 008 is release 1.0 (section below).
 
+Release 1.1 (run 009) is a functional ECO on release 1.0's layout: a BIST
+start during a run is refused at once on the `tck` side, and 113 groups of
+spare gates make a later fix metal-only. `make signoff` now rebuilds release
+1.0's routed database, applies the ECO and signs off 1.1 (section below).
+
 RTL freeze: the RTL was frozen at commit b0133ca. It changed once since, in
 commit 351432a, for two review findings (R13, the BIST status crossing, and
 R14, the TAP update edge).
@@ -69,10 +74,24 @@ Figures are from run 008 (RTL 351432a, flow f963835), recorded in
   the pad cells as black boxes, so that join is not checked here.
 - The SPEF views scale nominal extraction by 1.12 and 0.88. The timing
   models' arc from `spi_cs_n` to `spi_miso` is pessimistic by up to 0.05 ns.
-- A refused start during a BIST run shows in BIST_STATUS only when the run
-  ends. The SPI MISO enable follows `spi_cs_n` combinationally.
-- The functional-enable hold around a BIST run's entry and exit is stated
-  but not checked by the bench.
+- Release 1.0 only: a refused start during a BIST run shows in BIST_STATUS
+  only when the run ends. Release 1.1 refuses it on the `tck` side and shows
+  it at the next capture.
+- Release 1.1: a start in the two or three TCK edges after a run ends is
+  refused although the controller is idle (*Interface*, BIST status in the
+  TAP), and after a start refused during a run BIST_STATUS reads done with
+  `refused` (0x0C00) while BIST_RESULT reads 0x0400. A program that polls
+  bit 13 before its next start never meets the first case.
+- The SPI MISO enable follows `spi_cs_n` combinationally.
+- The bench checks the enable hold around a BIST run's entry and exit only
+  for enables that leak. No functional request comes near those edges in
+  any run, so it cannot show that the collar gates one.
+- The `bist_busy` run starts its second BIST only with the decoder idle and
+  disabled, not during traffic or with `CTRL.ENABLE` at 1.
+- The spare groups are thin over the small units (output formatter 2,
+  TAP cluster 4, capture 5 groups). A spare that a fix takes into use must
+  be renamed without its `spare_` prefix, or the floorplan check fails on
+  its connected output.
 
 ## Release 1.0
 
@@ -88,6 +107,11 @@ and add the SDC read-back to `make check-views`.
 Both runs give the figures of the table above. Nothing stays listed: the
 pending list is empty. The known weaknesses above are not sign-off items
 and stay as stated.
+
+Release 1.0 is built by `make signoff-1.0` (`RELEASE=1.0`, the default of
+every other target): the flow into `build/navelwort` and the sign-off of
+`signoff/navelwort.toml`. Its RTL, constraints and flow scripts have not
+changed since, and run 009 rebuilt its routed database byte for byte.
 
 The hand-off views are built by `make views` into `build/navelwort/views`
 and read back by `make check-views`, which `make signoff` runs:
