@@ -387,3 +387,33 @@ of run 008, with no flow run.
      - the floorplan check on the ECO database, which counts the groups by
        region and fails on a spare in a pin channel or the keep-out; its
        test feeds it a spare in each
+
+Results on run 009:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Finding
+     - Run
+     - Result
+   * - R19
+     - sign-off of release 1.1 and every own check on its final database
+     - the groups hold ten gates and two tie cells each, no flop; the clocks,
+       constrained and structure checks pass, and the chain check finds
+       7,555 scan flops on eight chains, as in release 1.0
+   * - R20
+     - testbench ``bist_busy`` run, on the patched RTL and both netlists
+     - passes; on release 1.0's RTL it fails (``BIST_STATUS 2000 at the
+       Capture-DR after a start during the run, expected 2800``), and the
+       sign-off fault that takes the change back is caught by it
+   * - R21
+     - frozen check of the release 1.1 sign-off, from release 1.0's
+       ``6_5_hold.odb``
+     - outline, pins, pin order, placement and clock tree unchanged; 1,357
+       cells added, 1 removed, 0 moved, 612 nets rerouted, fill not counted
+   * - R22
+     - floorplan check on the final database of release 1.1, and its test
+     - 113 groups in eight regions, none in a pin channel or the keep-out;
+       the test's spares in a kept pin-channel row and in the keep-out
+       margin fail it

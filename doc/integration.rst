@@ -13,7 +13,8 @@ Run 008 was built from synthesis to sign-off by ``make signoff`` in a clean
 checkout. Its sign-off run passed all 30 of its checks, and every one of the
 project's own checks passed, the clock-tree check included. The sign-off run
 with the release bars passed on the same build, and run 008 is release 1.0.
-The known weaknesses that remain are at the end of this note.
+Release 1.1 (run 009) is an ECO on that layout, described at the end of this
+note. The known weaknesses that remain are listed before it.
 
 Supplies and pads
 -----------------
@@ -479,3 +480,55 @@ register mean.
        leaves only the pins free; the SPEF views scale nominal extraction by
        1.12 and 0.88
      - a package or system flow that reads the views must allow for them
+
+Release 1.1
+-----------
+
+Release 1.1 is built by ``make signoff`` as an ECO on the routed database of
+release 1.0, before fill. For the board it differs from release 1.0 in one
+behaviour of the TAP and in its netlist.
+
+- A BIST start during a run is refused on the ``tck`` side. ``BIST_STATUS``
+  reads 0x2800 at the next capture, the run goes on, and ``BIST_RESULT`` is
+  not touched. A start in the two or three TCK edges after a run ends is
+  refused too. A test program that waits for bit 13 of ``BIST_STATUS`` to
+  read 0 before its next start sees neither case, and the BIST procedure of
+  *Test description* polls on bit 13 alone. *Interface* (BIST request)
+  gives both releases' behaviour.
+- One ``nor2_1`` of the BIST request is replaced by a ``nor3_1``, and 113
+  groups of spare gates (1,356 cells, 1.27% of the cell area) stand in free
+  sites over every unit, so that a later logic fix can be made in metal
+  alone. *Floorplan* (Spare cells) gives their make-up and how to find them.
+- Pins, pads, pad order, clocks, the clock trees, the scan chains and their
+  shift order, and the die are those of release 1.0. No start cell moved.
+
+.. list-table:: Release 1.1 against release 1.0 (runs 009 and 008)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup, slow corner, ``func`` and ``bist``
+     - +0.884 ns
+     - +0.878 ns
+   * - Setup, slow corner, ``shift`` and ``capture``
+     - +0.982 ns
+     - +0.982 ns
+   * - Hold, fast and slow corner
+     - +0.049 ns, +0.094 ns
+     - +0.049 ns, +0.095 ns
+   * - Power, decoding window (sign-off)
+     - 148.0 mW
+     - 148.0 mW
+   * - Static drop at 1.25 times decoding, VDD and VSS
+     - 1.024%, 0.557%
+     - 1.024%, 0.557%
+   * - Utilization
+     - 50.2%
+     - 50.5%
+   * - ``clk`` registers at the slow corner
+     - 3.668 to 4.138 ns
+     - 3.668 to 4.140 ns
+
+The hand-off views of release 1.1 are built the same way into
+``build/navelwort_1p1/views``.

@@ -724,3 +724,52 @@ twice the longest chain plus 64 cycles, then compares every bit that left
 each chain with the bit shifted in one chain length earlier. The SRAMs are
 empty modules there, since in shift their outputs reach only functional
 inputs that ``scan_en`` deselects.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (run 009) is an ECO on run 008's layout. Its chains, lockup
+latches, shift order and test pins are those of release 1.0: the shift order
+that ``flow/scan_order.py`` writes from run 009's final database equals run
+008's, row for row. The BIST procedure above serves both releases. What
+differs is the refusal of a start during a run, in the table of refused
+starts above, and the bench run that covers it. The bench runs on release
+1.1's patched RTL and on its synthesized and final netlists (``signoff run
+signoff/navelwort_1p1.toml``).
+
+.. list-table:: Release 1.1 runs (run 009)
+   :header-rows: 1
+
+   * - What
+     - Command
+     - Result
+   * - Start during a BIST run, and starts swept across its end
+     - testbench run ``+test=bist_busy``, on the RTL and in ``--only
+       gatesim``
+     - pass on the RTL and on both netlists. ``BIST_STATUS`` reads 0x2800
+       after a second start during the run, ``BIST_RESULT.refused`` is 0 in
+       eight reads, the first run ends with ``BIST_RESULT`` 0x0400, ``irq``
+       at the 10,266th ``clk`` edge and ``BIST_STATUS`` 0x0C00. Then 50
+       starts at TCK positions -11, -10 and -3 to 4 around ``done``, in
+       five TCK phases (0.001, 2.171, 4.341, 6.511 and 49.999 ns after a
+       ``clk`` edge): positions up to 1 are refused on the ``tck`` side and
+       2 to 4 start a run. On release 1.0's RTL the run fails (``BIST_STATUS
+       2000 at the Capture-DR after a start during the run, expected
+       2800``).
+   * - Enable hold around BIST entry and exit, at every macro
+     - in every testbench run that completes a BIST run (``bist``, ``spi``,
+       ``bist_fault``, ``bist_end``, ``bist_busy``) and, at entry only, in
+       ``resets``
+     - pass on both releases. MEN, REN and WEN and their BIST counterparts
+       of each port are 0 at ``clk`` edges 3 to 7 and 10,257 to 10,261 of
+       every run. A collar changed to raise B_WEN at edge 10,260 failed it
+       at all eight two-port macros.
+   * - Scan shift through every chain
+     - ``python3 checks/scan_shift/run.py build/navelwort_1p1/6_final.v``
+     - pass, as on release 1.0
+   * - Four-state outputs after reset
+     - ``python3 checks/xcheck/run.py build/navelwort_1p1/6_final.v``
+     - pass, no control output unknown from 200 ns to 4,200 ns
+
+The gate simulation passed all 20 items of run 009, the ten testbench runs
+on each of the two netlists.

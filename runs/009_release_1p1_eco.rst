@@ -149,3 +149,83 @@ Timing before and after
 
 The worst setup path is run 008's (``u_ctrl.pass_outer`` to engine 1's
 ``branch_q[6]``), 6 ps slower. Every figure stays within 20 ps of run 008.
+
+Sign-off
+--------
+
+The first ``make signoff`` ended with **SIGNOFF FAIL** for ``navelwort_1p1``
+on one item: 29 checks passed, faults failed, and lock (no locked copy
+beside the clone), rebuilt, levels and record (written, not compared) were
+not applicable. The fault that takes the change back was caught by the
+``bist_busy`` run, but the configuration named the item ``bench:test=
+bist_busy`` where sign-off names it ``bench:run/test=bist_busy``::
+
+    FAIL  faults       5 of 6 items passed, 342 s
+          fail tck_refusal_reverted: no item of bench:test=bist_busy went
+          from pass to fail (fail run/test=bist_busy: BENCH FAIL (25
+          errors), after: ERROR at 9983.700 ns: BIST busy: BIST_STATUS 2000
+          at the Capture-DR after a start during the run, expected 2800
+          (running and refused); ...)
+
+Commit 560268a corrects the name and records the run's figures in
+``runs/signoff.csv``. DRC took 54 minutes of the 59-minute sign-off run, and
+the own checks 17 minutes more.
+
+The second ``make signoff`` ran at 560268a in a second clone, on a copy of
+the first clone's build folder. Make restreamed the GDS from the same DEF,
+because the fresh checkout's ``flow/gds.py`` was newer than it, and rebuilt
+nothing else. It ended with **SIGNOFF PASS** for ``navelwort_1p1``: 30
+checks pass, and lock, rebuilt, levels and record are not applicable. Every
+own check passed again.
+
+``signoff run signoff/navelwort_1p1.toml --release`` ran from the project's
+root at 560268a on the first clone's build folder and ended with **SIGNOFF
+PASS**: 32 checks pass, lock and record (22 of 22 figures within 2% of
+``runs/signoff.csv``) among them, and rebuilt and levels are not
+applicable. It took 34 minutes.
+
+Own checks
+----------
+
+Every own check of release 1.0 passed on the 1.1 database in the first
+``make signoff``, run by make on ``build/navelwort_1p1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 009
+   * - Floorplan, with the spare groups
+     - 0 failures; utilization 50.5%; 113 groups in eight regions, none in a
+       pin channel or the keep-out
+   * - Chains, lockup latches, scan wire
+     - 8 chains of 944 to 945 flops, the same 4 lockup latches; scan wire
+       3.35% (89.34 of 2,663.36 mm); the shift order equals run 008's row
+       for row
+   * - Scan shift simulation, X check
+     - pass on the final netlist
+   * - Clock tree
+     - ``clk`` 3.668 to 4.140 ns at the slow corner, spread 0.471 ns, SRAMs
+       0.801 ns ahead; pass
+   * - Hold buffers
+     - 2,061, 1.69% of cell area
+   * - Current density
+     - every layer under 70%, worst 47.5% (TopVia2)
+   * - IR drop at 1.25 times decoding, power windows
+     - VDD 1.024%, VSS 0.557%; decoding 148.5 mW, BIST 46.3 mW
+   * - TopMetal2 spacing, keep-out
+     - pass
+   * - Views read back
+     - LEF, GDS, Liberty, SPEF and SDC pass, and fail on their broken copies
+   * - Bad-input tests of the own checks
+     - pass, the spare floorplan test included
+
+Not checked
+-----------
+
+- The bench covers a second start only with the decoder idle and disabled.
+- The ECO's own timing reads the ECO's extraction; the figures of the
+  tables above are sign-off's.
+- Release 1.0's own sign-off (``make signoff-1.0``) was not run again.
+  Its routed database was rebuilt byte for byte, which is all that release
+  1.1 reads from it.

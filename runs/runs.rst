@@ -99,3 +99,13 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
      - 0.874
+   * - 009 release 1.1: release 1.0 rebuilt, functional ECO and spare
+       groups, whole sign-off of 1.1 and every own check
+     - patched 351432a / 560268a
+     - GDS, whole sign-off run of ``navelwort_1p1``, own checks pass
+     - +0.878 (func)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
+     - 0.885

@@ -125,25 +125,86 @@ and read back by `make check-views`, which `make signoff` runs:
 | SPEF per corner (`navelwort_chip_CORNER.spef`) | OpenSTA in the port check, and the clock-tree check |
 | SDC per mode (`navelwort_chip_MODE.sdc`) | OpenSTA (`checks/views/sdc.py`): loads on the view netlist with no missing object, and gives the same clocks, worst slacks and twenty worst endpoints a path type as the mode's constraints; added after run 008's `make signoff`, and passed by `make check-views` on run 008's views at commit 97edb2e |
 
+## Release 1.1
+
+Release 1.1 of `navelwort` is built by run 009 (`runs/009_release_1p1_eco.rst`)
+as an ECO on release 1.0's layout, with the sign-off configuration
+`signoff/navelwort_1p1.toml`. It includes the same locked limits, and adds a
+`[frozen]` table that starts from release 1.0's routed database before fill
+and its own targets as `[[goal]]` entries. Its design, patch, flow and
+sign-off files are those of commit 560268a. Later commits change documents
+only.
+
+What changed:
+
+- RTL, bench and *Interface*, as the patch `eco/release_1p1.patch`, which
+  make applies to a copy under `build/navelwort_1p1/source`. A BIST start
+  during a run is refused on the `tck` side and reads 0x2800 at the next
+  capture, where release 1.0 showed the refusal only when the run ended. The
+  bench run `bist_busy` checks it, and fails on release 1.0's RTL.
+- Layout, by `flow/eco_release_1p1.py` on release 1.0's `6_5_hold.odb`: one
+  `nor2_1` of the BIST request becomes a `nor3_1` with the synchronized
+  running flag on its third input, 113 spare groups of ten gates and two tie
+  cells go into free sites over every unit (`flow/eco_spares.py`), the 230
+  nets whose pins changed are routed again incrementally, and fill, GDS and
+  views follow with release 1.0's scripts.
+
+`make picture-eco RELEASE=1.1` draws the spare groups by region and the
+changed cell (`doc/images/navelwort_eco.png`, from run 009's final DEF).
+
+| Figure | Target | Run 009 |
+|---|---|---|
+| Cells added, removed, resized, moved (without fill) | 1,357 to 1,367; 1; 0; 0 | 1,357; 1; 0; 0 |
+| Nets rerouted | 230 to 1,000 | 612 |
+| Outline, pins, pin order, placement, clock tree | unchanged from release 1.0 | unchanged (frozen check) |
+| Setup, slow corner | within 20 ps of run 008 | func and bist +0.878 ns (run 008 +0.884), shift and capture +0.982 ns |
+| Hold | within 20 ps of run 008 | +0.049 ns fast, +0.095 ns slow |
+| Spare cells | about 1% of cell area, none in a pin channel or the keep-out | 1.27% (11,071 um2); floorplan check passes |
+| ECO run time | | 4 min 48 s, and 8 min from release 1.0's database to the views |
+
+Every other figure of the targets table above is unchanged or moved within
+its rounding: utilization 50.5%, scan wire 3.35%, hold buffers 1.69%, `clk`
+registers 3.668 to 4.140 ns, IR drop 1.024% and 0.557% at 1.25 times
+decoding, chains and lockup latches as in release 1.0.
+
+| Step | Commit | Verdict |
+|---|---|---|
+| `make eco THREADS=8` on a fresh clone with an empty build folder (release 1.0 up to its routed database) | f601525 | `6_5_hold.odb` byte for byte equal to run 008's, 45 minutes |
+| `make RELEASE=1.1 views THREADS=8` in the same clone (patched copy, ECO, fill, GDS, views) | 06afe92 | built in 8 minutes |
+| `make signoff THREADS=8` in the same clone | d7bba7b | SIGNOFF FAIL on faults alone: the revert fault was caught by `bist_busy`, but the configuration named the item wrongly; 29 checks pass; every own check passes; 76 minutes |
+| `make signoff THREADS=8` in a second clone on a copy of that build folder (make restreamed the GDS from the same DEF and rebuilt nothing else) | 560268a (the item name corrected, `runs/signoff.csv` of run 009) | SIGNOFF PASS, 30 checks pass, lock (no locked copy beside the clone), rebuilt, levels and record not applicable; every own check passes; make ended without an error after 78 minutes |
+| `signoff run signoff/navelwort_1p1.toml --release` on the first clone's build | 560268a | SIGNOFF PASS, 32 checks pass (lock, and record: 22 of 22 figures within 2% of `runs/signoff.csv`), rebuilt and levels not applicable; 34 minutes |
+
+Nothing stays listed for release 1.1: the pending list is empty. The known
+weaknesses above stay as stated.
+
+Release 1.1 is built by `make signoff` (`RELEASE=1.1`): it brings release
+1.0's routed database up to date with its own make, then applies the patch
+and the ECO into `build/navelwort_1p1`, and runs the sign-off of
+`signoff/navelwort_1p1.toml` and every own check on the 1.1 database.
+`make RELEASE=1.1 TARGET` builds any later stage of 1.1 (`gds`, `views`,
+`check-views`, the own checks, `picture-eco`).
+
 ## Use
 
 The tools come with the machine image: Yosys (with read_slang), OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. The
 project's sign-off is the installed command `signoff`, which the repository
-needs and does not contain; its configuration is `signoff/navelwort.toml`,
-which includes the specification's locked limits in
-`signoff/navelwort.limits.toml`.
+needs and does not contain; its configurations are `signoff/navelwort.toml`
+(release 1.0) and `signoff/navelwort_1p1.toml` (release 1.1), which both
+include the specification's locked limits in `signoff/navelwort.limits.toml`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs `signoff lock`, the sign-off checks lock, design, bench, coverage and
-mutants, the flow through detailed placement with scan stitching, `signoff
-run --early` on the global placement, the floorplan check, the bad-input
-tests of the project's own checks, and the unit benches (`make unit`). It
-took 9 minutes 47 seconds on four threads from a clean clone with an empty
-HOME (commit 8fe201a).
+mutants, the patched copy of release 1.1 with the checks lock, design and
+bench of `signoff/navelwort_1p1.toml`, the flow through detailed placement
+with scan stitching, `signoff run --early` on the global placement, the
+floorplan check, the bad-input tests of the project's own checks, and the
+unit benches (`make unit`). It took 13 minutes 51 seconds on four threads
+from a clean clone with an empty HOME (commit d7bba7b).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
@@ -169,7 +230,10 @@ Other targets:
 | `make check-clock-tree` | insertion, spread and SRAM offset of every clock at every corner and mode |
 | `make scan-order` | the shift order of every chain, for the test house |
 | `make unit` | the unit benches |
-| `make signoff` | the GDS and views, the whole sign-off run with `--record` (`runs/signoff.csv`), and every own check |
+| `make signoff` | release 1.1: release 1.0's routed database, the ECO, the GDS and views, the whole sign-off run of `signoff/navelwort_1p1.toml` with `--record` (`runs/signoff.csv`), and every own check |
+| `make signoff-1.0` | the same for release 1.0 with `signoff/navelwort.toml` |
+| `make eco-source` | the patched copy of the sources for release 1.1 and its `design.json` |
+| `make picture-eco RELEASE=1.1` | the spare groups and the changed cell of release 1.1 |
 | `make check-power` | both power windows on the final netlist, and the drop at 1.25 times the heavier |
 | `make picture`, `make picture-units` | the layout pictures from the final DEF |
 | `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
