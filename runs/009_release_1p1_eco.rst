@@ -157,8 +157,9 @@ The first ``make signoff`` ended with **SIGNOFF FAIL** for ``navelwort_1p1``
 on one item: 29 checks passed, faults failed, and lock (no locked copy
 beside the clone), rebuilt, levels and record (written, not compared) were
 not applicable. The fault that takes the change back was caught by the
-``bist_busy`` run, but the configuration named the item ``bench:test=
-bist_busy`` where sign-off names it ``bench:run/test=bist_busy``::
+``bist_busy`` run, but the configuration named the item
+``bench:test=bist_busy`` where sign-off names it
+``bench:run/test=bist_busy``::
 
     FAIL  faults       5 of 6 items passed, 342 s
           fail tck_refusal_reverted: no item of bench:test=bist_busy went

@@ -203,8 +203,8 @@ mutants, the patched copy of release 1.1 with the checks lock, design and
 bench of `signoff/navelwort_1p1.toml`, the flow through detailed placement
 with scan stitching, `signoff run --early` on the global placement, the
 floorplan check, the bad-input tests of the project's own checks, and the
-unit benches (`make unit`). It took 13 minutes 51 seconds on four threads
-from a clean clone with an empty HOME (commit d7bba7b).
+unit benches (`make unit`). It took 15 minutes 46 seconds on four threads
+from a clean clone with an empty HOME (commit cecdccc).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
