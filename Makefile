@@ -7,11 +7,15 @@ DEPTH ?=
 # Release 1.0 is the flow below, built into build/navelwort. Release 1.1 is
 # an ECO on 1.0's routed database before fill: RELEASE=1.1 builds it into
 # build/navelwort_1p1 from a copy of the sources with eco/release_1p1.patch
-# applied, and the stages from fill on run there as in 1.0. 'make signoff'
-# signs off 1.1, and 'make signoff-1.0' release 1.0.
+# applied, and the stages from fill on run there as in 1.0. Release 1.2 is a
+# metal-only revision of 1.1's final database: RELEASE=1.2 builds it into
+# build/navelwort_1p2, with eco/release_1p2.patch applied after 1.1's.
+# 'make signoff' signs off 1.2, and 'make signoff-1.1' and 'make signoff-1.0'
+# the earlier releases.
 RELEASE ?= 1.0
 BASE_BUILD := build/navelwort
 ECO_BUILD := build/navelwort_1p1
+REV_BUILD := build/navelwort_1p2
 DESIGN_JSON := design.json
 CONFIG := signoff/navelwort.toml
 SIGNOFF_DIR ?= build/signoff/navelwort
@@ -20,9 +24,15 @@ ifeq ($(RELEASE),1.1)
   DESIGN_JSON := $(ECO_BUILD)/design.json
   CONFIG := signoff/navelwort_1p1.toml
   SIGNOFF_DIR := build/signoff/navelwort_1p1
+else ifeq ($(RELEASE),1.2)
+  BUILD := $(REV_BUILD)
+  DESIGN_JSON := $(REV_BUILD)/design.json
+  CONFIG := signoff/navelwort_1p2.toml
+  SIGNOFF_DIR := build/signoff/navelwort_1p2
 else ifneq ($(RELEASE),1.0)
-  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
+PATCHED := $(filter 1.1 1.2,$(RELEASE))
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -49,7 +59,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # INPUTS
 # The patch adds no file, so the patched copy holds the same RTL files.
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifeq ($(RELEASE),1.1)
+ifneq ($(PATCHED),)
   RTL := $(addprefix $(BUILD)/source/,$(RTL))
 endif
 KIT_SETUP := flow/settings.tcl flow/load_kit.tcl flow/free_modes.tcl
@@ -83,7 +93,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: picture-eco eco-source signoff-1.0 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: picture-eco picture-revision check-masks eco-source signoff-1.0 signoff-1.1 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -95,7 +105,7 @@ DESIGN_SYNTH := $(shell python3 -c 'import json; design = json.load(open("design
 # The stitch reads only the clock ports.
 DESIGN_CLOCKS := $(shell python3 -c 'import json; print(json.dumps(json.load(open("design.json"))["clocks"]))' | sha256sum | cut -c1-64)
 
-$(STAMPS)/synth.sha: $(if $(filter 1.1,$(RELEASE)),$(BUILD)/design.json) FORCE
+$(STAMPS)/synth.sha: $(if $(PATCHED),$(BUILD)/design.json) FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH) design=$(DESIGN_SYNTH))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -225,14 +235,23 @@ $(BUILD)/6_5_hold.odb: $(STAMPS)/eco_hold.sha
 eco: $(BUILD)/6_5_hold.odb
 
 # 9 RELEASE 1.1: ECO ON 1.0'S ROUTED DATABASE
-# The patched copy of the sources, with a design.json that points into it.
-ECO_SOURCE_INPUTS := eco/release_1p1.patch eco/make_source.py design.json $(shell find rtl tb doc model -type f | sort)
+# The patched copies of the sources, each with a design.json that points
+# into it. Release 1.2's copy takes both patches in turn.
+SOURCE_INPUTS := eco/make_source.py design.json $(shell find rtl tb doc model -type f | sort)
 
-$(ECO_BUILD)/design.json: $(ECO_SOURCE_INPUTS)
-	@mkdir -p $(@D)
+$(ECO_BUILD)/stamps/source.sha: FORCE
+	$(call stamp,$(SOURCE_INPUTS) eco/release_1p1.patch)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/source.sha
 	python3 eco/make_source.py --patch eco/release_1p1.patch --source $(ECO_BUILD)/source --design $@
 
-eco-source: $(ECO_BUILD)/design.json
+$(REV_BUILD)/stamps/source.sha: FORCE
+	$(call stamp,$(SOURCE_INPUTS) eco/release_1p1.patch eco/release_1p2.patch)
+
+$(REV_BUILD)/design.json: $(REV_BUILD)/stamps/source.sha
+	python3 eco/make_source.py --patch eco/release_1p1.patch --patch eco/release_1p2.patch --source $(REV_BUILD)/source --design $@
+
+eco-source: $(ECO_BUILD)/design.json $(REV_BUILD)/design.json
 
 ifeq ($(RELEASE),1.1)
 
@@ -262,14 +281,59 @@ else
   PREFILL := $(BUILD)/6_5_hold.odb
 endif
 
-# 10 FILL, FINAL DATABASE AND GDS
+# 9 RELEASE 1.2: METAL-ONLY REVISION OF 1.1'S FINAL DATABASE
+# The rebuilt 1.1 GDS must match the committed digest of its masks before
+# the revision starts. The revision rewires spares and existing cells and
+# routes only the new branches on Metal1 to Metal3, so it writes the final
+# database itself, fill cells and all.
+MASKS_1P1 := eco/release_1p1_masks.txt
+ECO_LAYERS := 8/0 8/22 19/0 10/0 10/22 29/0 30/0 30/22
+
+ifeq ($(RELEASE),1.2)
+
+$(ECO_BUILD)/6_final.gds: FORCE
+	$(MAKE) RELEASE=1.1 gds
+
+$(STAMPS)/masks_1p1.sha: $(ECO_BUILD)/6_final.gds FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.gds $(MASKS_1P1) checks/gds_masks.py)
+
+$(STAMPS)/masks_1p1.done: $(STAMPS)/masks_1p1.sha
+	$${PYTHON_EXE:-python3} checks/gds_masks.py check $(ECO_BUILD)/6_final.gds --digest $(MASKS_1P1)
+	@touch $@
+
+$(STAMPS)/revision.sha: $(ECO_BUILD)/6_final.gds $(STAMPS)/masks_1p1.done FORCE
+	$(call stamp,$(ECO_BUILD)/6_final.odb $(KIT_SETUP) $(CONSTRAINTS) flow/eco_release_1p2.py flow/eco_branches.py flow/eco_wires.py flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/revision.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "6_final: flow/eco_release_1p2.py"
+	@START_DB=$(ECO_BUILD)/6_final.odb openroad -python -exit -no_splash -threads $(THREADS) flow/eco_release_1p2.py > $(LOGS)/6_final.log 2>&1 || { tail -n 30 $(LOGS)/6_final.log >&2; echo "6_final failed, see $(LOGS)/6_final.log" >&2; exit 1; }
+	$(call check_log,$(LOGS)/6_final.log)
+	@ECO_EXTRACT=eco_1p2 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_final_extract.log 2>&1 || { tail -n 30 $(LOGS)/6_final_extract.log >&2; exit 1; }
+	@ECO_REPORT=eco_1p2 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_final_timing.log 2>&1 || { tail -n 30 $(LOGS)/6_final_timing.log >&2; exit 1; }
+	@grep -E '^after: ' $(LOGS)/6_final_timing.log
+
+# Every layer and datatype of the revision's GDS but the five ECO layers
+# and their fill must equal 1.1's.
+check-masks: $(BUILD)/6_final.gds $(STAMPS)/masks_1p1.done
+	$${PYTHON_EXE:-python3} checks/gds_masks.py compare $(ECO_BUILD)/6_final.gds $(BUILD)/6_final.gds --may-change $(ECO_LAYERS)
+
+else
+
+# 10 FILL AND FINAL DATABASE
 $(STAMPS)/final.sha: $(PREFILL) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 	$(call openroad_stage,flow/finish.tcl,6_final,IN_DB=$(PREFILL))
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py flow/settings.tcl
+endif
+
+# 10 GDS
+$(STAMPS)/gds.sha: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def flow/gds.py flow/settings.tcl)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 	@echo "6_gds: flow/gds.py"
 	@klayout -n sg13g2 -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 30 $(LOGS)/6_gds.log >&2; echo "6_gds failed, see $(LOGS)/6_gds.log" >&2; exit 1; }
 
@@ -336,9 +400,12 @@ check-views: views
 # The own checks run whatever the verdict, and either failure fails the
 # target.
 OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
-  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
+  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests $(if $(filter 1.2,$(RELEASE)),check-masks)
 
 signoff:
+	$(MAKE) RELEASE=1.2 release-signoff
+
+signoff-1.1:
 	$(MAKE) RELEASE=1.1 release-signoff
 
 signoff-1.0:
@@ -369,7 +436,7 @@ check-keepout: $(BUILD)/6_final.gds
 	$${PYTHON_EXE:-python3} checks/keepout_gds.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
 
 check-floorplan-final: $(BUILD)/6_final.odb
-	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb $(if $(filter 1.1,$(RELEASE)),--spares)
+	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb $(if $(PATCHED),--spares) $(if $(filter 1.2,$(RELEASE)),--used-spares $(REPORTS)/spares_used.txt)
 
 # The chain trace and the shift simulation are separate targets, so that
 # a miss of the first (such as scan wire) does not skip the second.
@@ -410,6 +477,7 @@ check-own-tests:
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BASE_BUILD)/5_2_dplace.odb
+	$${PYTHON_EXE:-python3} tests/checks/test_gds_masks.py $(BUILD)/check_tests
 
 picture: $(BUILD)/6_final.odb
 	klayout -zz -r flow/picture.py
@@ -449,6 +517,7 @@ ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-source
 	signoff run signoff/navelwort_1p1.toml --only lock,design,bench
+	signoff run signoff/navelwort_1p2.toml --only lock,design,bench
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-own-tests

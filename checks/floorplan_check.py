@@ -24,6 +24,7 @@ def words(name):
 parser = argparse.ArgumentParser()
 parser.add_argument("database", nargs="?", type=Path, default=Path(setting("build_dir")) / "5_2_dplace.odb")
 parser.add_argument("--spares", action="store_true", help="every unit region must hold a spare group")
+parser.add_argument("--used-spares", type=Path, help="list of spares that a metal revision has used")
 arguments = parser.parse_args()
 database = arguments.database
 if not database.exists():
@@ -374,6 +375,15 @@ sequential = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 margin = round(float(setting("keepout_margin")) * dbu)
 cell_free = (keepout[0], keepout[1], keepout[2] + margin, keepout[3] + margin)
 groups = {region: set() for region in regions}
+used_spares = set()
+if arguments.used_spares:
+    if not arguments.used_spares.exists():
+        fail(f"no list of used spares {arguments.used_spares}")
+    else:
+        used_spares = {line.strip() for line in arguments.used_spares.read_text().splitlines() if line.strip()}
+        if not used_spares:
+            fail(f"{arguments.used_spares} lists no spare")
+found_used = set()
 spare_cells = collections.Counter()
 spare_area = collections.Counter()
 for inst in block.getInsts():
@@ -402,11 +412,22 @@ for inst in block.getInsts():
     tie = kind == "tie" and re.match(r"sg13g2_tie(lo|hi)$", master.getName())
     if kind == "tie" and not tie:
         fail(f"spare {name} is named a tie but is {master.getName()}")
+    # A used spare keeps its name and must drive a net. Every other one is
+    # judged as before.
+    if name in used_spares:
+        found_used.add(name)
+        if tie or not any(pin.isOutputSignal() and pin.getNet() is not None for pin in inst.getITerms()):
+            fail(f"spare {name} is listed as used but drives no net")
+        continue
     for pin in inst.getITerms():
         if pin.isOutputSignal() and pin.getNet() is not None and not tie:
             fail(f"spare {name} drives net {pin.getNet().getName()} from {pin.getMTerm().getName()}")
         if pin.isInputSignal() and pin.getNet() is None:
             fail(f"spare {name} has input {pin.getMTerm().getName()} open")
+for name in sorted(used_spares - found_used):
+    fail(f"used spare {name} is not a spare of the database")
+if used_spares:
+    print(f"spares: {len(found_used)} used ({', '.join(sorted(found_used))})")
 total_groups = sum(len(numbers) for numbers in groups.values())
 if total_groups:
     print("spares: region    groups  cells  area (um2)")

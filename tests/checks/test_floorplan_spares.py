@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -116,10 +117,30 @@ for net in [net for net in block.getNets() if net.getName().startswith("spare_ou
 bad["region"] = ("region output", "no spare group")
 odb.write_db(database, str(work / "spares_region.odb"))
 
+# USED SPARE
+# A revision's spare drives a net and is listed. Unlisted, or listed while
+# it drives nothing, or listed under a name that is no spare, it fails.
+database, block = read(good)
+used = spare(block, r"spare_.*_nor2_a$")
+used.findITerm("Y").connect(odb.dbNet_create(block, "eco_revision_probe"))
+odb.write_db(database, str(work / "spares_used.odb"))
+(work / "spares_used.txt").write_text(used.getName() + "\n")
+idle = spare(block, r"spare_.*_nor2_b$")
+(work / "spares_idle.txt").write_text(f"{used.getName()}\n{idle.getName()}\n")
+(work / "spares_unknown.txt").write_text(f"{used.getName()}\nspare_tap_g99_nor2_a\n")
+shutil.copy(work / "spares_used.odb", work / "spares_unlisted.odb")
+shutil.copy(work / "spares_used.odb", work / "spares_idle.odb")
+shutil.copy(work / "spares_used.odb", work / "spares_unknown.odb")
+bad["unlisted"] = (used.getName(), "drives net eco_revision_probe")
+bad["idle"] = (idle.getName(), "listed as used but drives no net")
+bad["unknown"] = ("spare_tap_g99_nor2_a", "is not a spare of the database")
+
 # RUNS
 misses = []
 for case, (name, words) in bad.items():
     options = ["--spares"] if case == "region" else []
+    if case in ("idle", "unknown"):
+        options = ["--used-spares", str(work / f"spares_{case}.txt")]
     code, output = run_check(work / f"spares_{case}.odb", *options)
     named = any(line.startswith("FAIL:") and name in line and words in line for line in output.splitlines())
     if code != 1 or not named:
@@ -133,6 +154,9 @@ if code != 1:
 code, _ = run_check(good, "--spares")
 if code != 0:
     misses.append(f"good database: exit {code}")
+code, _ = run_check(work / "spares_used.odb", "--spares", "--used-spares", str(work / "spares_used.txt"))
+if code != 0:
+    misses.append(f"listed used spare: exit {code}, expected a pass")
 for miss in misses:
     print(f"test_floorplan_spares: MISS {miss}")
 print(f"test_floorplan_spares: {'FAIL' if misses else 'PASS'}")
