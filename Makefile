@@ -491,6 +491,10 @@ picture-units: $(BUILD)/6_final.odb
 picture-eco: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_eco.py
 
+# Release 1.2: the used spares and the new branches.
+picture-revision: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_revision.py
+
 # CHECKS
 early: $(BUILD)/5_1_gplace.odb
 	signoff run $(CONFIG) --early $(BUILD)/5_1_gplace.odb
