@@ -411,7 +411,9 @@ signoff-1.1:
 signoff-1.0:
 	$(MAKE) RELEASE=1.0 release-signoff
 
-release-signoff: $(BUILD)/6_final.gds views
+# A patched release also needs the synthesis of its RTL, which the
+# sign-off's equivalence check reads.
+release-signoff: $(BUILD)/6_final.gds views $(if $(PATCHED),$(BUILD)/1_synth.v)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
