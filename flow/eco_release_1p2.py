@@ -60,8 +60,9 @@ def pin_name(iterm):
 # o21ai on "capture" or bit 29, so it captures 1; bit 29's is a nand3 on
 # the enable, "not capture" and bit 30, so it captures 0. Bit 28 gets a new
 # term from spares, ~(enable & ~capture & bit 29), through an inverter of
-# the enable, a NOR2 with "capture" and a NAND2 with bit 29, and the old
-# o21ai keeps its inputs and loses its output. Bit 29 gets a spare NAND2 of
+# the enable, a NOR2 with "capture" and a NAND2 with bit 29. The old o21ai
+# keeps its inputs and its output net, which loses its load but keeps the
+# wiring that reaches Metal4. Bit 29 gets a spare NAND2 of
 # "not capture" and bit 30's inverted output on both data inputs of the
 # nand3, so it shifts bit 30 and captures 1.
 TAP = "u_core.u_tap.dr_shift"
@@ -276,7 +277,6 @@ moves = [
     (version_28.findITerm("A"), shift_28_net),
     (version_28.findITerm("B"), shift_29),
     (version_28.findITerm("Y"), version_28_net),
-    (pin(term_28, "Y"), None),
     (pin(hold_28, "B1"), version_28_net),
     (version_29.findITerm("A"), not_capture_net),
     (version_29.findITerm("B"), inverted_30),

@@ -164,7 +164,10 @@ def components(paths, pins):
 
 # CUTS
 def pin_groups(neighbours, pin_touch, active):
-    """The number of groups that the kept pins form through the active paths."""
+    """The number of groups that the kept pins and the active paths form.
+
+    A path that joins no pin counts as a group of its own, so that a cut
+    never leaves wiring floating."""
     parent = {("path", index): ("path", index) for index in active}
     parent.update({("pin", index): ("pin", index) for index in range(len(pin_touch))})
 
@@ -180,16 +183,16 @@ def pin_groups(neighbours, pin_touch, active):
     for pin, touched in enumerate(pin_touch):
         for index in touched & active:
             parent[root(("pin", pin))] = root(("path", index))
-    return len({root(("pin", pin)) for pin in range(len(pin_touch))})
+    return len({root(node) for node in parent})
 
 
 def prune(paths, cut_pins, kept_pins):
     """Drops the wiring that led only to the cut pins, on Metal1 to Metal3.
 
     The paths that touch a cut pin go first. From there a neighbouring path
-    goes too, one at a time, as long as the kept pins stay joined as before
-    and the path lies on Metal1 to Metal3. Returns the kept paths and the
-    dropped ones."""
+    goes too, one at a time, as long as the kept pins and the rest of the
+    wiring stay joined as before and the path lies on Metal1 to Metal3.
+    Returns the kept paths and the dropped ones."""
     shapes = [path_shapes(path) for path in paths]
     allowed = [all(name in ECO_METALS + ECO_CUTS for name, _ in shape) for shape in shapes]
     neighbours = [set() for _ in paths]
