@@ -61,8 +61,10 @@ def pin_name(iterm):
 # the enable, "not capture" and bit 30, so it captures 0. Bit 28 gets a new
 # term from spares, ~(enable & ~capture & bit 29), through an inverter of
 # the enable, a NOR2 with "capture" and a NAND2 with bit 29. The old o21ai
-# keeps its inputs and its output net, which loses its load but keeps the
-# wiring that reaches Metal4. Bit 29 gets a spare NAND2 of
+# keeps its output net, which loses its load but keeps the wiring that
+# reaches Metal4, and its "capture" input moves to bit 29 beside it, so that
+# the buffer of "capture" stays within the fanout limit of 8 with the NOR2
+# added. Bit 29 gets a spare NAND2 of
 # "not capture" and bit 30's inverted output on both data inputs of the
 # nand3, so it shifts bit 30 and captures 1.
 TAP = "u_core.u_tap.dr_shift"
@@ -95,8 +97,9 @@ for net, expected in [(shift_29, "dr_shift\\[29\\]"), (pin(term_29, "C").getNet(
 # address. The NAND2 after it gates that bit with the read strobe. A spare
 # NOR2 decodes 0x0B from the partial decode of addresses 0x08 to 0x0B
 # (active low) and from NAND(a0, a1), and a spare O21AI takes the NAND2's
-# place with the decode ORed in: ~((bit1 | decode) & read). The NAND2 keeps
-# its inputs and loses its output.
+# place with the decode ORed in: ~((bit1 | decode) & read). The NAND2 loses
+# its output, and its read input moves to bit 1 beside it, so that the read
+# strobe's buffer stays within the fanout limit of 8 with the O21AI added.
 SPI = "u_core.u_spi.shift_out[1]$_DFFE_PN0P__D_sg13g2_o21ai_1_Y_B1_sg13g2_nand2_1_Y_A_sg13g2_o21ai_1_Y_B1"
 read_gate = f"{SPI}_sg13g2_nand2_1_Y"
 bit_one = f"{read_gate}_A_sg13g2_nand4_1_Y"
@@ -278,6 +281,7 @@ moves = [
     (version_28.findITerm("B"), shift_29),
     (version_28.findITerm("Y"), version_28_net),
     (pin(hold_28, "B1"), version_28_net),
+    (pin(term_28, "A1"), shift_29),
     (version_29.findITerm("A"), not_capture_net),
     (version_29.findITerm("B"), inverted_30),
     (version_29.findITerm("Y"), version_29_net),
@@ -290,6 +294,7 @@ moves = [
     (read_spare.findITerm("A2"), decode_net),
     (read_spare.findITerm("B1"), read_net),
     (pin(read_gate, "Y"), None),
+    (pin(read_gate, "B"), bit_one_net),
     (read_spare.findITerm("Y"), gated_net),
 ]
 used_spares = [enable_inverter, shift_gate, version_28, version_29, decode_spare, read_spare]
