@@ -520,10 +520,10 @@ unit:
 
 ci:
 	signoff lock
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) eco-source
-	signoff run signoff/navelwort_1p1.toml --only lock,design,bench
-	signoff run signoff/navelwort_1p2.toml --only lock,design,bench
+	signoff run signoff/navelwort_1p1.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/navelwort_1p2.toml --only lock,design,bench -j $(THREADS)
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-own-tests
