@@ -49,12 +49,14 @@ def find_iterm(inst_name, term_name):
 
 # BRANCH NETS
 # A branch net keeps only its new pins. Where it has old wiring, one
-# segment of it becomes a pin of the net, and the rest is left out of this
-# session: the router leaves a net with special wiring of its own unrouted,
-# and held under another name it reports every join as a short. The joined
-# database is checked for clashes with the old wiring instead.
+# segment of it becomes a pin of the net, and the rest, but for the vias and
+# wires that touch that segment, is held under a net of its own, so that
+# every branch keeps clear of it. The router leaves a net with special
+# wiring of its own unrouted, so the old wiring cannot stay on the branch
+# net itself, and the segment's ends stay free for the branch to land.
 windows = []
 branch_nets = {}
+old_wiring = []
 for number, branch in enumerate(branches):
     net = block.findNet(branch["net"])
     if net is None:
@@ -76,6 +78,8 @@ for number, branch in enumerate(branches):
         segment = [(anchor["layer"], tuple(anchor["box"]))]
         if sum(1 for path in paths if eco_wires.path_shapes(path) == segment) != 1:
             raise RuntimeError(f"{branch['net']}: the anchor segment is not in the old wiring")
+        rest = [path for path in paths if not eco_wires.shapes_touch(eco_wires.path_shapes(path), segment)]
+        old_wiring.append((f"eco_old_wiring_{number}", net.getName(), rest))
         odb.dbWire_destroy(wire)
         terminal = odb.dbBTerm_create(net, f"eco_anchor_{number}")
         terminal.setIoType("INOUT")
@@ -135,7 +139,27 @@ for net in block.getNets():
             held += 1
         odb.dbWire_destroy(wire)
     net.setSpecial()
-print(f"branches: {len(branch_nets)} nets to route, {held} nets held around them, {time.time() - started:.0f} s")
+for name, _, paths in old_wiring:
+    holder = odb.dbNet_create(block, name)
+    holder.setSpecial()
+    hold(holder, paths)
+
+# OPEN PINS
+# A pin on no net is no obstacle to the router, which then lands vias on it.
+# Each open signal pin near a branch gets a special net of its own here.
+opened = 0
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if not any(eco_wires.touches((box.xMin(), box.yMin(), box.xMax(), box.yMax()), window) for window in windows):
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getSigType() == "SIGNAL" and iterm.getNet() is None:
+            holder = odb.dbNet_create(block, f"eco_open_pin_{opened}")
+            holder.setSpecial()
+            iterm.connect(holder)
+            opened += 1
+print(f"branches: {len(branch_nets)} nets to route, {held} nets held around them, {opened} open pins held, "
+      f"{time.time() - started:.0f} s")
 
 # ROUTE
 report_dir.mkdir(parents=True, exist_ok=True)
@@ -147,9 +171,27 @@ tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {os.environ.get('
 # RESULT
 # Every branch must join its pins on the allowed layers, inside its window,
 # and the router must leave no violation.
-violations = len(re.findall(r"violation type", drc_report.read_text(), re.I)) if drc_report.exists() else 0
+# Where a branch ends on its segment, it meets its own old wiring, held under
+# another name, and the router reports a short or a spacing there. Those are
+# left to the checks of the joined database, which see one net. Any other
+# violation stops the run.
+own = {holder: name for holder, name, _ in old_wiring}
+violations = []
+joins = 0
+if drc_report.exists():
+    for text in re.split(r"(?=violation type)", drc_report.read_text()):
+        if not text.strip():
+            continue
+        sources = set(re.findall(r"net:(\S+)", text))
+        if len(sources) == 2 and any(own.get(source) in sources for source in sources):
+            joins += 1
+        else:
+            violations.append(" ".join(text.split()))
+print(f"branches: {joins} reports where a branch meets its own old wiring")
+for violation in violations:
+    print(f"branches: violation {violation}")
 if violations:
-    raise RuntimeError(f"branches: {violations} routing violations, see {drc_report}")
+    raise RuntimeError(f"branches: {len(violations)} routing violations, see {drc_report}")
 routes = {}
 for name, (net, pins, anchor) in branch_nets.items():
     wire = net.getWire()

@@ -58,27 +58,34 @@ def pin_name(iterm):
 # bit's hold gate (o21ai on its own inverted output and the enable) takes a
 # term that is 0 while the bit captures or shifts. Bit 28's term is an
 # o21ai on "capture" or bit 29, so it captures 1; bit 29's is a nand3 on
-# the enable, "not capture" and bit 30, so it captures 0. Bit 28 gets a new
-# term from spares, ~(enable & ~capture & bit 29), through an inverter of
-# the enable, a NOR2 with "capture" and a NAND2 with bit 29. The old o21ai
-# keeps its output net, which loses its load but keeps the wiring that
-# reaches Metal4, and its "capture" input moves to bit 29 beside it, so that
-# the buffer of "capture" stays within the fanout limit of 8 with the NOR2
-# added. Bit 29 gets a spare NAND2 of
-# "not capture" and bit 30's inverted output on both data inputs of the
-# nand3, so it shifts bit 30 and captures 1.
+# the enable, "not capture" and bit 30, so it captures 0. Each bit gets a
+# new term from spares at its hold gate, and the old term gates keep their
+# inputs and their output nets, which lose their loads. Bit 28: an INV of
+# the enable, a NOR2 of that and "capture", and a NAND2 of that and bit 29,
+# so it shifts bit 29 and captures 0. Bit 29: an O21AI of "capture" or bit
+# 30, and the enable, so it shifts bit 30 and captures 1. "Capture" and the
+# enable are taken ahead of their buffers where those already drive eight
+# loads, the fanout limit.
 TAP = "u_core.u_tap.dr_shift"
 hold_28 = f"{TAP}[28]$_SDFFCE_PP1P__D_sg13g2_o21ai_1_Y"
 hold_29 = f"{TAP}[29]$_SDFFCE_PP0P__D_sg13g2_o21ai_1_Y"
-hold_30 = f"{TAP}[30]$_SDFFCE_PP0P__D_sg13g2_o21ai_1_Y"
 term_28 = f"{hold_28}_B1_sg13g2_o21ai_1_Y"
 term_29 = f"{hold_29}_B1_sg13g2_nand3_1_Y"
 
 capture_net = pin(term_28, "A1").getNet()
 enable_net = pin(term_28, "B1").getNet()
-not_capture_net = pin(term_29, "B").getNet()
+
+
+def ahead_of_buffer(net):
+    driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+    if not driver.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+        raise RuntimeError(f"eco: {net.getName()} is not driven by a buffer")
+    return next(iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()).getNet()
+
+
+capture_source = ahead_of_buffer(capture_net)
+enable_source = ahead_of_buffer(enable_net)
 shift_29 = pin(term_28, "A2").getNet()
-inverted_30 = pin(hold_30, "A1").getNet()
 checks = [
     (pin(hold_28, "B1").getNet(), pin(term_28, "Y").getNet()),
     (pin(hold_29, "B1").getNet(), pin(term_29, "Y").getNet()),
@@ -97,9 +104,9 @@ for net, expected in [(shift_29, "dr_shift\\[29\\]"), (pin(term_29, "C").getNet(
 # address. The NAND2 after it gates that bit with the read strobe. A spare
 # NOR2 decodes 0x0B from the partial decode of addresses 0x08 to 0x0B
 # (active low) and from NAND(a0, a1), and a spare O21AI takes the NAND2's
-# place with the decode ORed in: ~((bit1 | decode) & read). The NAND2 loses
-# its output, and its read input moves to bit 1 beside it, so that the read
-# strobe's buffer stays within the fanout limit of 8 with the O21AI added.
+# place with the decode ORed in: ~((bit1 | decode) & read). The NAND2 keeps
+# its inputs and loses its output. The O21AI takes the read strobe ahead of
+# its buffer, which already drives eight loads.
 SPI = "u_core.u_spi.shift_out[1]$_DFFE_PN0P__D_sg13g2_o21ai_1_Y_B1_sg13g2_nand2_1_Y_A_sg13g2_o21ai_1_Y_B1"
 read_gate = f"{SPI}_sg13g2_nand2_1_Y"
 bit_one = f"{read_gate}_A_sg13g2_nand4_1_Y"
@@ -259,7 +266,7 @@ enable_inverter, shift_gate, version_28 = choose([
     ("nand2", [("Y", pin(hold_28, "B1")), ("B", pin(term_28, "A2"))]),
 ])
 version_29, = choose([
-    ("nand2", [("Y", pin(term_29, "B")), ("A", pin(term_29, "B")), ("B", pin(hold_30, "A1"))]),
+    ("o21ai", [("Y", pin(hold_29, "B1")), ("A1", pin(term_28, "A1")), ("A2", pin(term_29, "C")), ("B1", pin(hold_29, "A2"))]),
 ])
 decode_spare, read_spare = choose([
     ("nor2", [("A", pin(upper_decode, "Y")), ("B", pin(low_pair, "Y"))]),
@@ -275,26 +282,24 @@ moves = [
     (enable_inverter.findITerm("A"), enable_net),
     (enable_inverter.findITerm("Y"), enable_low_net),
     (shift_gate.findITerm("A"), enable_low_net),
-    (shift_gate.findITerm("B"), capture_net),
+    (shift_gate.findITerm("B"), capture_source),
     (shift_gate.findITerm("Y"), shift_28_net),
     (version_28.findITerm("A"), shift_28_net),
     (version_28.findITerm("B"), shift_29),
     (version_28.findITerm("Y"), version_28_net),
     (pin(hold_28, "B1"), version_28_net),
-    (pin(term_28, "A1"), shift_29),
-    (version_29.findITerm("A"), not_capture_net),
-    (version_29.findITerm("B"), inverted_30),
+    (version_29.findITerm("A1"), capture_source),
+    (version_29.findITerm("A2"), pin(term_29, "C").getNet()),
+    (version_29.findITerm("B1"), enable_source),
     (version_29.findITerm("Y"), version_29_net),
-    (pin(term_29, "B"), version_29_net),
-    (pin(term_29, "C"), version_29_net),
+    (pin(hold_29, "B1"), version_29_net),
     (decode_spare.findITerm("A"), upper_net),
     (decode_spare.findITerm("B"), pair_net),
     (decode_spare.findITerm("Y"), decode_net),
     (read_spare.findITerm("A1"), bit_one_net),
     (read_spare.findITerm("A2"), decode_net),
-    (read_spare.findITerm("B1"), read_net),
+    (read_spare.findITerm("B1"), ahead_of_buffer(read_net)),
     (pin(read_gate, "Y"), None),
-    (pin(read_gate, "B"), bit_one_net),
     (read_spare.findITerm("Y"), gated_net),
 ]
 used_spares = [enable_inverter, shift_gate, version_28, version_29, decode_spare, read_spare]
@@ -329,6 +334,30 @@ summary["spares_used"] = sorted(spare.getName() for spare in used_spares)
 
 # CUTS
 # Wiring that led only to a removed pin goes, on Metal1 to Metal3 only.
+# Where that leaves a Via3 with nothing else on Metal3, its Metal3 pad gets a
+# patch up to the layer's minimum area, along the layer's direction.
+metal3 = block.getDb().getTech().findLayer("Metal3")
+pad_length = -(-int(metal3.getArea() * 1e6 / metal3.getWidth()) // 10) * 10
+
+
+def pads_for_upper_vias(paths):
+    patches = []
+    for path in paths:
+        if eco_wires.path_layers(path) <= set(eco_wires.ECO_METALS + eco_wires.ECO_CUTS):
+            continue
+        pads = [box for name, box in eco_wires.path_shapes(path) if name == "Metal3"]
+        others = [box for other in paths if other is not path
+                  for name, box in eco_wires.path_shapes(other) if name == "Metal3"]
+        if not pads or any(eco_wires.touches(pad, box) for pad in pads for box in others):
+            continue
+        x, y = next((op[1], op[2]) for op in path if op[0] in ("point", "point_ext"))
+        half = metal3.getWidth() // 2
+        patches.append([("path", metal3, "ROUTED"), ("point", x, y),
+                        ("rect", -pad_length // 2, -half, pad_length // 2, half)])
+        print(f"eco: Metal3 pad patch of {pad_length / 1000:.2f} um at ({x / 1000:.3f}, {y / 1000:.3f})")
+    return patches
+
+
 cuts = {}
 for name, pins in changed.items():
     if not pins["removed"]:
@@ -341,6 +370,7 @@ for name, pins in changed.items():
     kept_shapes = [eco_wires.pin_shapes(iterm) for iterm in net.getITerms()]
     paths = eco_wires.read_paths(wire)
     kept, removed = eco_wires.prune(paths, cut_shapes, kept_shapes)
+    kept += pads_for_upper_vias(kept)
     eco_wires.write_paths(wire, kept)
     if len(net.getITerms()) > 1 and len(eco_wires.components(kept, kept_shapes)) > len(pins["added"]) + 1:
         raise RuntimeError(f"eco: the cut split {name}")
@@ -351,10 +381,11 @@ summary["cuts"] = cuts
 
 # BRANCHES
 # Each added pin is joined to the old wiring at its nearest Metal2 or Metal3
-# segment of 1 um or more, which the router sees as a pin of the net. The
-# rest of the old wiring is held as another net's, so that the branch keeps
-# its spacing from it. A new net is routed whole.
-ANCHOR_LENGTH = 1000
+# segment of 2 um or more (its longest, where none is that long), which the
+# router sees as a pin of the net. The rest of the old wiring is held as
+# another net's, so that the branch keeps its spacing from it. A new net is
+# routed whole.
+ANCHOR_LENGTH = 2000
 
 
 def anchor_for(net, added):
@@ -368,14 +399,14 @@ def anchor_for(net, added):
         if layer not in ("Metal2", "Metal3"):
             continue
         (_, box), = eco_wires.path_shapes(path)
-        if max(box[2] - box[0], box[3] - box[1]) < ANCHOR_LENGTH:
-            continue
+        length = max(box[2] - box[0], box[3] - box[1])
         reach = sum(max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3]) for x, y in centers)
-        if best is None or (reach, index) < best[:2]:
-            best = (reach, index, layer, box)
+        key = (length < ANCHOR_LENGTH, reach if length >= ANCHOR_LENGTH else -length, index)
+        if best is None or key < best[0]:
+            best = (key, index, layer, box, reach)
     if best is None:
         raise RuntimeError(f"eco: {net.getName()} has no Metal2 or Metal3 segment to join")
-    return {"path": best[1], "layer": best[2], "box": list(best[3]), "reach": best[0]}
+    return {"path": best[1], "layer": best[2], "box": list(best[3]), "reach": best[4]}
 
 
 branches = []
@@ -491,6 +522,31 @@ for clash in clashes:
     print(f"eco: clash {clash}")
 if clashes:
     raise RuntimeError(f"eco: {len(clashes)} clashes between branches and old wiring")
+
+# DESIGN RULES
+# The router's own checker runs over the wiring of every changed net, with
+# 5 um around it, and any marker stops the run.
+markers = 0
+drc_dir = work_dir / "drc"
+drc_dir.mkdir(exist_ok=True)
+for number, name in enumerate(sorted(changed)):
+    wire = block.findNet(name).getWire()
+    shapes = [shape for path in eco_wires.read_paths(wire) for shape in eco_wires.path_shapes(path)] if wire else []
+    boxes = [box for _, box in shapes] + [eco_wires.pin_shapes(iterm)[0][1] for iterm in block.findNet(name).getITerms()]
+    if not boxes:
+        continue
+    area = (min(box[0] for box in boxes) - 5000, min(box[1] for box in boxes) - 5000,
+            max(box[2] for box in boxes) + 5000, max(box[3] for box in boxes) + 5000)
+    report = drc_dir / f"net_{number}.rpt"
+    count = int(tcl(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {report} -marker_name eco_{number}\n"
+                    f"[[ord::get_db_block] findMarkerCategory eco_{number}] getMarkerCount"))
+    if count:
+        print(f"eco: {count} markers around {name}, see {report}")
+    markers += count
+summary["drc_markers"] = markers
+if markers:
+    raise RuntimeError(f"eco: {markers} design-rule markers around the changed nets")
+print("eco: no design-rule marker around the changed nets")
 
 # CONNECTIVITY
 # Every changed net must join all of its pins through its wiring.

@@ -191,8 +191,9 @@ def prune(paths, cut_pins, kept_pins):
 
     The paths that touch a cut pin go first. From there a neighbouring path
     goes too, one at a time, as long as the kept pins and the rest of the
-    wiring stay joined as before and the path lies on Metal1 to Metal3.
-    Returns the kept paths and the dropped ones."""
+    wiring stay joined as before and the path lies on Metal1 to Metal3. A
+    patch stays while a via that it touches stays, so that no via pad is left
+    under its minimum area. Returns the kept paths and the dropped ones."""
     shapes = [path_shapes(path) for path in paths]
     allowed = [all(name in ECO_METALS + ECO_CUTS for name, _ in shape) for shape in shapes]
     neighbours = [set() for _ in paths]
@@ -215,14 +216,21 @@ def prune(paths, cut_pins, kept_pins):
         raise RuntimeError("no wiring reaches the cut pin")
     everything = set(range(len(paths)))
     joined = pin_groups(neighbours, pin_touch, everything - dropped)
+    patches = {index for index, path in enumerate(paths) if any(op[0] == "rect" for op in path)}
+    vias = {index for index, path in enumerate(paths) if any(op[0] in ("tech_via", "via") for op in path)}
     changed = True
     while changed:
         changed = False
         for index in range(len(paths)):
             if index in dropped or not allowed[index] or not neighbours[index] & dropped:
                 continue
-            if pin_groups(neighbours, pin_touch, everything - dropped - {index}) == joined:
-                dropped.add(index)
+            if index in patches and (neighbours[index] & vias) - dropped:
+                continue
+            # A via goes with the patches that serve it alone.
+            group = {index} | {other for other in neighbours[index] & patches - dropped
+                               if not (neighbours[other] & vias) - dropped - {index}}
+            if pin_groups(neighbours, pin_touch, everything - dropped - group) == joined:
+                dropped |= group
                 changed = True
     kept = [path for index, path in enumerate(paths) if index not in dropped]
     removed = [path for index, path in enumerate(paths) if index in dropped]
