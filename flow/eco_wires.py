@@ -43,6 +43,11 @@ def read_paths(wire):
 
 
 def write_paths(wire, paths):
+    # The encoder leaves a wire as it was when it is given nothing, so an
+    # empty wire is destroyed instead.
+    if not paths:
+        odb.dbWire_destroy(wire)
+        return
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     for path in paths:
