@@ -417,3 +417,91 @@ Results on run 009:
      - 113 groups in eight regions, none in a pin channel or the keep-out;
        the test's spares in a kept pin-channel row and in the keep-out
        margin fail it
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan's section on release 1.2 (a metal-only revision on the masks of
+release 1.1) was read with the released project of run 009 and the help of
+the sign-off command, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23. The routing method of release 1.1 takes the whole wire off every
+       touched net and runs the detailed router on the whole database. In
+       run 009 that rewired 382 neighbours beside the 230 changed nets and
+       moved clock trunks. The nets that the revision taps can run on
+       Metal4 or Metal5, so rerouting them or their neighbours changes masks
+       that the revision keeps.
+     - high
+     - A touched net keeps its wiring on every layer. A cut removes only
+       wiring on Metal1 to Metal3 that no kept pin needs, and only the new
+       branches are routed, in a session of their own with every other
+       shape held, and joined to the old wiring on Metal2 or Metal3.
+     - the frozen check of the release 1.2 sign-off, with Via3 and every
+       layer above it held, and ``nets_rerouted`` against its exact goal
+   * - R24. Nothing compared release 1.2 with the masks of release 1.1,
+       and the fill on the base layers is in no check. The frozen check
+       reads the databases only, while the Activ and GatPoly fill and the
+       fill of Metal4 and above are drawn in the GDS alone, at every stream.
+       In run 009 make restreamed the GDS because of a file date. A changed
+       fill script or tool would alter base-layer masks with every check
+       passing.
+     - high
+     - A digest of every layer and datatype of the 1.1 GDS is committed with
+       its generator. The rebuilt 1.1 GDS is checked against it before the
+       revision starts, and the 1.2 GDS is compared with 1.1's on every
+       layer and datatype but Metal1 to Metal3, Via1, Via2 and their fill.
+       Stages are redone on content, not dates.
+     - ``checks/gds_masks.py`` in ``make signoff``, and its test, which
+       moves one fill shape by 1 nm and fails
+   * - R25. A new ``passed`` bit in ``BIST_RESULT`` would make a passing run
+       read 0x4400 where releases 1.0 and 1.1 read 0x0400, so host software
+       and the bench's ``bist`` and ``bist_busy`` checks of the whole word
+       fail, and one bench run cannot hold a passing and a failing BIST run.
+     - medium
+     - The revision's function is a new read-only register ``REVISION`` at
+       the unused address 0x0B and the IDCODE version step. No existing
+       register changes its value.
+     - testbench ``spi`` and ``tap`` runs of release 1.2; both fail on
+       release 1.1's RTL
+
+Results on run 010:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Finding
+     - Run
+     - Result
+   * - R23
+     - frozen check of the release 1.2 sign-off from release 1.1's
+       ``6_final.odb``, with Via3 to TopMetal2 held, and the goal
+       ``nets_rerouted`` of exactly 21
+     - outline, pins, pin order, placement, base layers and clock tree
+       unchanged, nothing changed on Via3 and above; 0 cells added,
+       removed, resized or moved; 21 nets rerouted, the nets whose pins
+       change
+   * - R24
+     - ``checks/gds_masks.py`` in ``make signoff``: the rebuilt 1.1 GDS
+       against the committed digest, then the 1.2 GDS against 1.1's; its
+       test in CI
+     - the rebuilt 1.1 GDS equals the digest on all 57 layers and
+       datatypes; the 1.2 GDS equals 1.1's on the 49 layers and datatypes
+       outside Metal1 to Metal3, Via1, Via2 and their fill; the test's
+       copies with one fill shape moved by 1 to 5 nm on Activ or Metal4
+       fill fail both checks
+   * - R25
+     - testbench ``tap`` and ``spi`` runs on the twice-patched RTL and both
+       netlists, and on release 1.1's RTL
+     - pass on release 1.2; on release 1.1's RTL ``tap`` fails (``IDCODE
+       after trst_n: IDCODE 15ccc001, expected 25ccc001``) and ``spi``
+       fails (``reset value: register 0b reads 0000, expected 0002``); the
+       sign-off faults that take the change back fail each run

@@ -459,6 +459,9 @@ and on a name it cannot parse. With ``--spares`` it also fails when a region
 has no group, which is how the release 1.1 database is checked. Without it
 the release 1.0 database, which has no spares, passes as before.
 
-Note that a spare taken into use by a fix drives a net, so the check fails
-on it until the instance is renamed without the ``spare_`` prefix. The name
-is in no mask, so renaming costs nothing.
+A spare that a revision takes into use keeps its name, since the frozen
+comparison matches cells by name. The revision writes the list of the spares
+that it used (``reports/spares_used.txt`` of its build), and ``--used-spares``
+reads it: a listed spare must drive a net, a listed name must be a spare of
+the database, and every other spare is judged as above. Release 1.2 is
+checked with ``--spares --used-spares``.

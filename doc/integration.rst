@@ -13,8 +13,9 @@ Run 008 was built from synthesis to sign-off by ``make signoff`` in a clean
 checkout. Its sign-off run passed all 30 of its checks, and every one of the
 project's own checks passed, the clock-tree check included. The sign-off run
 with the release bars passed on the same build, and run 008 is release 1.0.
-Release 1.1 (run 009) is an ECO on that layout, described at the end of this
-note. The known weaknesses that remain are listed before it.
+Release 1.1 (run 009) is an ECO on that layout, and release 1.2 (run 010) a
+metal-only revision of release 1.1. Both are described at the end of this
+note. The known weaknesses that remain are listed before them.
 
 Supplies and pads
 -----------------
@@ -532,3 +533,52 @@ behaviour of the TAP and in its netlist.
 
 The hand-off views of release 1.1 are built the same way into
 ``build/navelwort_1p1/views``.
+
+Release 1.2
+-----------
+
+Release 1.2 is built by ``make signoff`` as a revision of release 1.1's final
+layout that changes only Metal1, Via1, Metal2, Via2 and Metal3. Every other
+mask, the base layers and their fill included, is release 1.1's, so a wafer
+start of release 1.2 needs these five new masks and no other.
+
+Host software tells the revisions apart by reading the SPI register
+``REVISION`` at address 0x0B. It reads 0x0002 on release 1.2. Releases 1.0
+and 1.1 have no register there and read 0, which software takes as revision
+1. No other register changes its value, so software written for release 1.1
+runs unchanged on release 1.2. A tester reads the same step in the version
+field of ``IDCODE``, which is 0x25CCC001 on release 1.2 and 0x15CCC001 on the
+earlier releases (*Interface*, Registers and Test access port).
+
+- Six spare gates of release 1.1 are taken into use, and 21 nets change
+  their pins. No cell is added, removed, resized or moved.
+- Pins, pads, pad order, clocks, the clock trees, the scan chains and their
+  shift order are those of release 1.1.
+
+.. list-table:: Release 1.2 against release 1.1 (runs 010 and 009)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup, slow corner, ``func`` and ``bist``
+     - +0.878 ns
+     - +0.878 ns
+   * - Setup, slow corner, ``shift`` and ``capture``
+     - +0.982 ns
+     - +0.982 ns
+   * - Hold, fast and slow corner
+     - +0.049 ns, +0.095 ns
+     - +0.049 ns, +0.095 ns
+   * - Power, decoding window (sign-off)
+     - 148.0 mW
+     - 148.0 mW
+   * - ``IDCODE``
+     - 0x15CCC001
+     - 0x25CCC001
+   * - ``REVISION`` (SPI 0x0B)
+     - 0x0000 (unused address)
+     - 0x0002
+
+The hand-off views of release 1.2 are built the same way into
+``build/navelwort_1p2/views``.

@@ -109,3 +109,14 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
      - 0.885
+   * - 010 release 1.2: releases 1.0 and 1.1 rebuilt from an empty build
+       folder, metal-only revision on the 1.1 masks, whole sign-off of 1.2
+       and every own check
+     - twice patched 351432a / 0b1957b
+     - GDS, whole sign-off run of ``navelwort_1p2``, mask comparison
+     - +0.878 (func)
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
+     - 0.885

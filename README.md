@@ -25,8 +25,12 @@ release bars passes as well, so run 008 is release 1.0 (section below).
 
 Release 1.1 (run 009) is a functional ECO on release 1.0's layout: a BIST
 start during a run is refused at once on the `tck` side, and 113 groups of
-spare gates make a later fix metal-only. `make signoff` now rebuilds release
-1.0's routed database, applies the ECO and signs off 1.1 (section below).
+spare gates make a later fix metal-only. Release 1.2 (run 010) is a
+metal-only revision on the masks of release 1.1: IDCODE reads version 2 and
+a new SPI register `REVISION` reads 2, made with six spare gates and new
+wiring on Metal1 to Metal3 alone. `make signoff` now rebuilds release 1.0's
+routed database and release 1.1's final database and GDS, applies the
+revision and signs off 1.2 (sections below).
 
 RTL freeze: the RTL was frozen at commit b0133ca. It changed once since, in
 commit 351432a, for two review findings (R13, the BIST status crossing, and
@@ -89,9 +93,30 @@ Figures are from run 008 (RTL 351432a, flow f963835), recorded in
 - The `bist_busy` run starts its second BIST only with the decoder idle and
   disabled, not during traffic or with `CTRL.ENABLE` at 1.
 - The spare groups are thin over the small units (output formatter 2,
-  TAP cluster 4, capture 5 groups). A spare that a fix takes into use must
-  be renamed without its `spare_` prefix, or the floorplan check fails on
-  its connected output.
+  TAP cluster 4, capture 5 groups), and many spares are hard to reach: the
+  outputs were never routed, so neighbours' Metal2 runs over them, and a tie
+  net often runs on past a spare to the next one. Of the 1,130 gate spares,
+  597 pass the revision's reach test (run 010), and 17 of the 40 in the TAP
+  cluster. Release 1.2 found no
+  reachable NOR2 and O21AI pair beside the SPI read multiplexer and took
+  one 100 um away, so three of its branches run about 100 um on Metal3.
+- The reach test (a free Via1 place on a Metal2 track on each pin) is
+  looser than the router's pin access: it passed the O21AI beside the read
+  multiplexer, which the router reached only across a neighbour's Metal2 in
+  a trial, and that spare is listed as unreachable by name.
+- Release 1.2 leaves three old gates in place without their loads: the
+  IDCODE bit 28 term (`o21ai_1`, its output net keeps a stub up to Metal4),
+  the bit 29 term (`nand3_1`) and the SPI read gate (`nand2_1`, output
+  open). Their inputs still load their nets.
+- The bit 29 term of release 1.2 is an O21AI from an engine 0 group, the
+  nearest reachable one, and its inputs run up to 90 um on Metal3 from the
+  TAP.
+- The bench checks that `REVISION` reads 0x0002 after writes to it, but not
+  that such a write leaves every other register alone.
+- The mask digest does not merge polygons, so the same area drawn as other
+  polygons counts as a change. A new KLayout or kit release that redraws
+  fill the same way but in another polygon split fails the check of the
+  rebuilt 1.1 GDS.
 
 ## Release 1.0
 
@@ -178,12 +203,76 @@ decoding, chains and lockup latches as in release 1.0.
 Nothing stays listed for release 1.1: the pending list is empty. The known
 weaknesses above stay as stated.
 
-Release 1.1 is built by `make signoff` (`RELEASE=1.1`): it brings release
-1.0's routed database up to date with its own make, then applies the patch
-and the ECO into `build/navelwort_1p1`, and runs the sign-off of
-`signoff/navelwort_1p1.toml` and every own check on the 1.1 database.
+Release 1.1 is built by `make signoff-1.1` (`RELEASE=1.1`): it brings
+release 1.0's routed database up to date with its own make, then applies the
+patch and the ECO into `build/navelwort_1p1`, and runs the sign-off of
+`signoff/navelwort_1p1.toml` and every own check on the 1.1 database. Run 009
+ran it under its earlier name, `make signoff`, which now builds release 1.2.
 `make RELEASE=1.1 TARGET` builds any later stage of 1.1 (`gds`, `views`,
 `check-views`, the own checks, `picture-eco`).
+
+## Release 1.2
+
+Release 1.2 of `navelwort` is built by run 010
+(`runs/010_release_1p2_revision.rst`) as a metal-only revision of release
+1.1's final layout, with the sign-off configuration
+`signoff/navelwort_1p2.toml`. It includes the same locked limits, and adds a
+`[frozen]` table that starts from release 1.1's final database, fill cells
+included, keeps outline, pins, pin order, placement, base layers and clock
+tree, and holds every layer from Via3 up. Its own targets are `[[goal]]`
+entries written before the run.
+
+What changed:
+
+- RTL, bench, *Interface* and *Test description*, as the second patch
+  `eco/release_1p2.patch`, which make applies after 1.1's to a copy under
+  `build/navelwort_1p2/source`. IDCODE reads 0x25CCC001 (version 2), and a
+  read-only SPI register `REVISION` at 0x0B reads 0x0002. Releases 1.0 and
+  1.1 read 0 there. The bench's `tap` and `spi` runs check both and fail on
+  release 1.1's RTL.
+- Layout, by `flow/eco_release_1p2.py` on release 1.1's `6_final.odb`: six
+  spare gates take the new terms (bit 28 and bit 29 of IDCODE's data
+  register, and address 0x0B into read bit 1), 21 nets change their pins,
+  cuts remove old wiring on Metal1 to Metal3 only, and the new branches are
+  routed in a scratch session with every other shape held
+  (`flow/eco_branches.py`) and joined to the old wiring. No cell is added,
+  removed, resized or moved. The used spares keep their names and are
+  listed in `reports/spares_used.txt`, which the floorplan check reads.
+- Masks: the revision needs five new masks, Metal1, Via1, Metal2, Via2 and
+  Metal3. `checks/gds_masks.py` checks the rebuilt 1.1 GDS against the
+  committed digest of run 009's masks (`eco/release_1p1_masks.txt`) before
+  the revision starts, and compares the 1.2 GDS with 1.1's on every other
+  layer and datatype, base-layer fill included.
+
+`make picture-revision RELEASE=1.2` draws the used spares and the new
+branches (`doc/images/navelwort_revision.png`, from run 010's final DEF).
+
+| Figure | Target | Run 010 |
+|---|---|---|
+| Cells added, removed, resized, moved (fill included) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted | exactly the 21 nets whose pins change | 21 |
+| Outline, pins, pin order, placement, base layers, clock tree | unchanged from release 1.1 | unchanged (frozen check) |
+| Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | unchanged | unchanged (frozen check); Metal4 479,279.5 um and Metal5 262,312.7 um of wire, as in run 009 |
+| Masks outside Metal1 to Metal3, Via1, Via2 and their fill | equal to release 1.1's GDS | 49 of 49 layers and datatypes equal (`check-masks`) |
+| New wiring | Metal1 to Metal3 only | +244.6 um Metal2, +786.7 um Metal3, +43 vias (sign-off's wire figures against run 009) |
+| Setup and hold, every mode and corner | within 20 ps of run 009 | within 0.04 ps: setup func and bist +0.878 ns, shift and capture +0.982 ns; hold +0.049 ns fast, +0.095 ns slow |
+| Paths through the rewired gates (func, slow corner setup, fast corner hold) | slack reported | `dr_shift[28]` +19.414 and +0.246 ns, `dr_shift[29]` +19.732 and +0.262 ns, `shift_out[1]` +4.416 and +0.252 ns |
+| Antenna | wiring alone, no diode | sign-off's check passes; worst changed net at 22% of its ratio |
+| Power, decoding window | | 148.0 mW, as run 009 |
+
+| Step | Commit | Verdict |
+|---|---|---|
+| `make RELEASE=1.1 gds THREADS=8`, then `make signoff THREADS=8`, in a first fresh clone with an empty build folder | fd12450, then b12367b to 8655e00 | 1.0's `6_5_hold.odb` byte for byte equal to run 009's; the 1.1 GDS equal to the committed digest; the revision script failed or sign-off found faults three times (the 1.2 synthesis not built, a net left without pins, two buffers at nine loads), each fixed in the next commit |
+| `make signoff THREADS=8` in a second clone on a copy of that build folder | 2e252d9 | make rebuilt nothing of 1.0 and 1.1, the GDS included, although the checkout was newer than the build; sign-off failed `routing` and `lvs` on shorts of the new branches with other changed nets' old wiring; stopped by hand |
+| `make signoff THREADS=8` in a third fresh clone with an empty build folder | 2e252d9, moved to 0b1957b while make built 1.0's routed database (the later commits change only the revision scripts and `make ci`) | SIGNOFF PASS for `navelwort_1p2`, 30 checks pass, lock, rebuilt, levels and record not applicable; the own checks that had ended by this commit all passed (the power comparison, the own-check tests and the mask comparison were still running) |
+| `signoff run signoff/navelwort_1p2.toml --release` on that build | 0b1957b with its `runs/signoff.csv` | started after the sign-off run of the row above; not ended when this was committed |
+
+Release 1.2 is built by `make signoff` (`RELEASE=1.2`): it brings release
+1.0's routed database and release 1.1's final database and GDS up to date
+with their own make, checks the 1.1 masks, applies the second patch and the
+revision into `build/navelwort_1p2`, and runs the sign-off of
+`signoff/navelwort_1p2.toml` and every own check, the mask comparison
+included. `make RELEASE=1.2 TARGET` builds any later stage of 1.2.
 
 ## Use
 
@@ -191,20 +280,25 @@ The tools come with the machine image: Yosys (with read_slang), OpenROAD,
 Verilator, Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. The
 project's sign-off is the installed command `signoff`, which the repository
 needs and does not contain; its configurations are `signoff/navelwort.toml`
-(release 1.0) and `signoff/navelwort_1p1.toml` (release 1.1), which both
-include the specification's locked limits in `signoff/navelwort.limits.toml`.
+(release 1.0), `signoff/navelwort_1p1.toml` (release 1.1) and
+`signoff/navelwort_1p2.toml` (release 1.2), which all include the
+specification's locked limits in `signoff/navelwort.limits.toml`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs `signoff lock`, the sign-off checks lock, design, bench, coverage and
-mutants, the patched copy of release 1.1 with the checks lock, design and
-bench of `signoff/navelwort_1p1.toml`, the flow through detailed placement
-with scan stitching, `signoff run --early` on the global placement, the
-floorplan check, the bad-input tests of the project's own checks, and the
-unit benches (`make unit`). It took 15 minutes 46 seconds on four threads
-from a clean clone with an empty HOME (commit cecdccc).
+mutants, the patched copies of releases 1.1 and 1.2 with the checks lock,
+design and bench of `signoff/navelwort_1p1.toml` and
+`signoff/navelwort_1p2.toml`, the flow through detailed placement with scan
+stitching, `signoff run --early` on the global placement, the floorplan
+check, the bad-input tests of the project's own checks (the mask comparison's
+among them), and the unit benches (`make unit`). From a clean clone with an empty HOME it passed
+in 24 minutes 11 seconds at commit 8655e00 and in 37 minutes 45 seconds at
+18c9aea, both on four threads while two sign-off runs and a flow build
+shared the machine. It took 15 minutes 46 seconds on an idle machine before
+release 1.2 added its bench (commit cecdccc).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
@@ -212,8 +306,9 @@ The project's own checks stand beside the sign-off, for targets that
 the four-state simulation (`checks/xcheck`), utilization
 (`checks/floorplan_check.py`), the keep-out (`checks/keepout_gds.py`), hold
 buffers, grid current density, TopMetal2 spacing, the clock trees
-(`checks/clock_tree`), the hand-off views (`checks/views`), and the
-comparison of the two power workloads (`checks/power_compare`). The SDC sets no clock slew
+(`checks/clock_tree`), the hand-off views (`checks/views`), the
+comparison of the two power workloads (`checks/power_compare`), and the
+masks of a metal revision against release 1.1's (`checks/gds_masks.py`). The SDC sets no clock slew
 limit of its own (`set_max_transition -clock_path`), so no own clock slew
 check is needed beside sign-off's 150 ps at the typical corner.
 
@@ -230,10 +325,12 @@ Other targets:
 | `make check-clock-tree` | insertion, spread and SRAM offset of every clock at every corner and mode |
 | `make scan-order` | the shift order of every chain, for the test house |
 | `make unit` | the unit benches |
-| `make signoff` | release 1.1: release 1.0's routed database, the ECO, the GDS and views, the whole sign-off run of `signoff/navelwort_1p1.toml` with `--record` (`runs/signoff.csv`), and every own check |
-| `make signoff-1.0` | the same for release 1.0 with `signoff/navelwort.toml` |
-| `make eco-source` | the patched copy of the sources for release 1.1 and its `design.json` |
+| `make signoff` | release 1.2: release 1.0's routed database, release 1.1's final database and GDS, the mask check of that GDS, the revision, its GDS and views, the whole sign-off run of `signoff/navelwort_1p2.toml` with `--record` (`runs/signoff.csv`), and every own check with the mask comparison |
+| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 with `signoff/navelwort_1p1.toml`, and for release 1.0 with `signoff/navelwort.toml` |
+| `make eco-source` | the patched copies of the sources for releases 1.1 and 1.2 and their `design.json` |
 | `make picture-eco RELEASE=1.1` | the spare groups and the changed cell of release 1.1 |
+| `make picture-revision RELEASE=1.2` | the used spares and the new branches of release 1.2 |
+| `make check-masks RELEASE=1.2` | the 1.2 GDS against release 1.1's on every layer and datatype but the five revision layers and their fill |
 | `make check-power` | both power windows on the final netlist, and the drop at 1.25 times the heavier |
 | `make picture`, `make picture-units` | the layout pictures from the final DEF |
 | `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
