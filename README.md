@@ -293,12 +293,13 @@ mutants, the patched copies of releases 1.1 and 1.2 with the checks lock,
 design and bench of `signoff/navelwort_1p1.toml` and
 `signoff/navelwort_1p2.toml`, the flow through detailed placement with scan
 stitching, `signoff run --early` on the global placement, the floorplan
-check, the bad-input tests of the project's own checks (the mask comparison's
-among them), and the unit benches (`make unit`). From a clean clone with an empty HOME it passed
-in 24 minutes 11 seconds at commit 8655e00 and in 37 minutes 45 seconds at
-18c9aea, both on four threads while two sign-off runs and a flow build
-shared the machine. It took 15 minutes 46 seconds on an idle machine before
-release 1.2 added its bench (commit cecdccc).
+check, the bad-input tests of the project's own checks (the mask
+comparison's among them), and the unit benches (`make unit`). From a clean
+clone with an empty HOME it passed in 24 minutes 11 seconds at commit
+8655e00 and in 37 minutes 45 seconds at 18c9aea, both on four threads while
+two sign-off runs and a flow build shared the machine. It took 15 minutes 46
+seconds on an idle machine before release 1.2 added its bench (commit
+cecdccc).
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
