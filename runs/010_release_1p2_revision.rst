@@ -70,7 +70,7 @@ The run that gives the figures of this record:
      - release 1.0's ``6_5_hold.odb`` and release 1.1's GDS rebuilt, the
        1.1 masks equal to the digest; the revision with no violation;
        SIGNOFF PASS for ``navelwort_1p2``, 30 checks pass, lock, rebuilt,
-       levels and record not applicable; the own checks that had ended by this commit all passed (the power comparison, the own-check tests and the mask comparison were still running)
+       levels and record not applicable; every own check passes, the mask comparison included; make ended without an error after 3 hours 3 minutes (releases 1.0 and 1.1 rebuilt, 1 hour 26 minutes of it the sign-off run and the own checks)
    * - ``signoff run signoff/navelwort_1p2.toml --release`` on that build,
        with the ``runs/signoff.csv`` that the run above recorded
      - 0b1957b and that file
@@ -573,4 +573,4 @@ Every own check of release 1.1 ran on the 1.2 database in the same
    * - current density
      - pass, every segment and via under 70% of the DC limit
    * - power comparison, own-check tests, mask comparison
-     - still running when this record was committed
+     - pass; decoding window 148.5 mW, static drop 1.024% (VDD) and 0.557% (VSS) at 1.25 times it; every own check fails on its bad inputs; the 1.2 GDS equals 1.1's on 49 of 49 compared layers and datatypes
