@@ -70,7 +70,7 @@ The run that gives the figures of this record:
      - release 1.0's ``6_5_hold.odb`` and release 1.1's GDS rebuilt, the
        1.1 masks equal to the digest; the revision with no violation;
        SIGNOFF PASS for ``navelwort_1p2``, 30 checks pass, lock, rebuilt,
-       levels and record not applicable; every own check passes, the mask comparison included; make ended without an error after 3 hours 3 minutes (releases 1.0 and 1.1 rebuilt, 1 hour 26 minutes of it the sign-off run and the own checks)
+       levels and record not applicable; every own check passes, the mask comparison included; make ended without an error 3 hours 3 minutes after it started, releases 1.0 and 1.1 rebuilt
    * - ``signoff run signoff/navelwort_1p2.toml --release`` on that build,
        with the ``runs/signoff.csv`` that the run above recorded
      - 0b1957b and that file
