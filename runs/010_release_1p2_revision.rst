@@ -74,7 +74,7 @@ The run that gives the figures of this record:
    * - ``signoff run signoff/navelwort_1p2.toml --release`` on that build,
        with the ``runs/signoff.csv`` that the run above recorded
      - 0b1957b and that file
-     - started after the sign-off run of the row above; not ended when this was committed
+     - no verdict: stopped by hand after 30 minutes, with 23 checks passed and none failed (record, DRC, power, IR, gatesim, mutants and faults not yet reached), to leave the machine to CI before the landing
 
 The change
 ----------

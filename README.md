@@ -265,7 +265,7 @@ branches (`doc/images/navelwort_revision.png`, from run 010's final DEF).
 | `make RELEASE=1.1 gds THREADS=8`, then `make signoff THREADS=8`, in a first fresh clone with an empty build folder | fd12450, then b12367b to 8655e00 | 1.0's `6_5_hold.odb` byte for byte equal to run 009's; the 1.1 GDS equal to the committed digest; the revision script failed or sign-off found faults three times (the 1.2 synthesis not built, a net left without pins, two buffers at nine loads), each fixed in the next commit |
 | `make signoff THREADS=8` in a second clone on a copy of that build folder | 2e252d9 | make rebuilt nothing of 1.0 and 1.1, the GDS included, although the checkout was newer than the build; sign-off failed `routing` and `lvs` on shorts of the new branches with other changed nets' old wiring; stopped by hand |
 | `make signoff THREADS=8` in a third fresh clone with an empty build folder | 2e252d9, moved to 0b1957b while make built 1.0's routed database (the later commits change only the revision scripts and `make ci`) | SIGNOFF PASS for `navelwort_1p2`, 30 checks pass, lock, rebuilt, levels and record not applicable; every own check passes, the mask comparison included; make ended without an error 3 hours 3 minutes after it started, releases 1.0 and 1.1 rebuilt |
-| `signoff run signoff/navelwort_1p2.toml --release` on that build | 0b1957b with its `runs/signoff.csv` | started after the sign-off run of the row above; not ended when this was committed |
+| `signoff run signoff/navelwort_1p2.toml --release` on that build | 0b1957b with its `runs/signoff.csv` | no verdict: stopped by hand after 30 minutes, with 23 checks passed and none failed (record, DRC, power, IR, gatesim, mutants and faults not yet reached), to leave the machine to CI before the landing |
 
 Release 1.2 is built by `make signoff` (`RELEASE=1.2`): it brings release
 1.0's routed database and release 1.1's final database and GDS up to date
