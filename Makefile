@@ -93,7 +93,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: picture-eco picture-revision check-masks eco-source signoff-1.0 signoff-1.1 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: ci-release ci-revisions ci-flow picture-eco picture-revision check-masks eco-source signoff-1.0 signoff-1.1 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -518,16 +518,34 @@ check-x: $(BUILD)/5_2_dplace.odb
 unit:
 	BUILD=$(abspath $(BUILD))/unit tb/unit/run.sh $(THREADS)
 
+# The test command. Three lanes with no file in common run side by side,
+# each on $(THREADS) threads: release 1.0's sign-off checks, the patched
+# releases 1.1 and 1.2, and the flow to detailed placement with the own
+# checks' tests and the unit benches. Each lane's output is printed whole
+# when it ends; make stops with an error if any lane fails.
 ci:
 	signoff lock
+	$(MAKE) -j 3 --output-sync=recurse ci-release ci-revisions ci-flow
+
+ci-release:
+	@echo "ci-release started $$(date -u +%T)"
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	@echo "ci-release ended $$(date -u +%T)"
+
+ci-revisions:
+	@echo "ci-revisions started $$(date -u +%T)"
 	$(MAKE) eco-source
 	signoff run signoff/navelwort_1p1.toml --only lock,design,bench -j $(THREADS)
 	signoff run signoff/navelwort_1p2.toml --only lock,design,bench -j $(THREADS)
+	@echo "ci-revisions ended $$(date -u +%T)"
+
+ci-flow:
+	@echo "ci-flow started $$(date -u +%T)"
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-own-tests
 	$(MAKE) unit
+	@echo "ci-flow ended $$(date -u +%T)"
 
 clean:
 	rm -rf $(BUILD)
