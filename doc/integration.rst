@@ -541,6 +541,8 @@ Release 1.2 is built by ``make signoff`` as a revision of release 1.1's final
 layout that changes only Metal1, Via1, Metal2, Via2 and Metal3. Every other
 mask, the base layers and their fill included, is release 1.1's, so a wafer
 start of release 1.2 needs these five new masks and no other.
+Its sign-off run of run 010 passed all 30 of its checks, every own check
+passed, and the sign-off run with the release bars passed on the same build.
 
 Host software tells the revisions apart by reading the SPI register
 ``REVISION`` at address 0x0B. It reads 0x0002 on release 1.2. Releases 1.0

@@ -75,6 +75,13 @@ The run that gives the figures of this record:
        with the ``runs/signoff.csv`` that the run above recorded
      - 0b1957b and that file
      - no verdict: stopped by hand after 30 minutes, with 23 checks passed and none failed (record, DRC, power, IR, gatesim, mutants and faults not yet reached), to leave the machine to CI before the landing
+   * - ``signoff run signoff/navelwort_1p2.toml --release -j 8`` again on
+       that build, from the project's checkout
+     - e20f697 (design, flow and sign-off files of 0b1957b, and the
+       ``runs/signoff.csv`` of the run above)
+     - SIGNOFF PASS, 32 checks pass (lock, and record: 22 of 22 figures
+       within 2% of ``runs/signoff.csv``), rebuilt and levels not
+       applicable; 42 minutes
 
 The change
 ----------

@@ -30,7 +30,8 @@ metal-only revision on the masks of release 1.1: IDCODE reads version 2 and
 a new SPI register `REVISION` reads 2, made with six spare gates and new
 wiring on Metal1 to Metal3 alone. `make signoff` now rebuilds release 1.0's
 routed database and release 1.1's final database and GDS, applies the
-revision and signs off 1.2 (sections below).
+revision and signs off 1.2, and its release run with the release bars
+passes as well (sections below).
 
 RTL freeze: the RTL was frozen at commit b0133ca. It changed once since, in
 commit 351432a, for two review findings (R13, the BIST status crossing, and
@@ -266,6 +267,7 @@ branches (`doc/images/navelwort_revision.png`, from run 010's final DEF).
 | `make signoff THREADS=8` in a second clone on a copy of that build folder | 2e252d9 | make rebuilt nothing of 1.0 and 1.1, the GDS included, although the checkout was newer than the build; sign-off failed `routing` and `lvs` on shorts of the new branches with other changed nets' old wiring; stopped by hand |
 | `make signoff THREADS=8` in a third fresh clone with an empty build folder | 2e252d9, moved to 0b1957b while make built 1.0's routed database (the later commits change only the revision scripts and `make ci`) | SIGNOFF PASS for `navelwort_1p2`, 30 checks pass, lock, rebuilt, levels and record not applicable; every own check passes, the mask comparison included; make ended without an error 3 hours 3 minutes after it started, releases 1.0 and 1.1 rebuilt |
 | `signoff run signoff/navelwort_1p2.toml --release` on that build | 0b1957b with its `runs/signoff.csv` | no verdict: stopped by hand after 30 minutes, with 23 checks passed and none failed (record, DRC, power, IR, gatesim, mutants and faults not yet reached), to leave the machine to CI before the landing |
+| `signoff run signoff/navelwort_1p2.toml --release -j 8` again on that build, from the project's checkout | e20f697 (design, flow and sign-off files of 0b1957b; `runs/signoff.csv` of run 010) | SIGNOFF PASS, 32 checks pass (lock, and record: 22 of 22 figures within 2% of `runs/signoff.csv`), rebuilt and levels not applicable; 42 minutes |
 
 Release 1.2 is built by `make signoff` (`RELEASE=1.2`): it brings release
 1.0's routed database and release 1.1's final database and GDS up to date
@@ -288,17 +290,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff lock`, the sign-off checks lock, design, bench, coverage and
-mutants, the patched copies of releases 1.1 and 1.2 with the checks lock,
-design and bench of `signoff/navelwort_1p1.toml` and
-`signoff/navelwort_1p2.toml`, the flow through detailed placement with scan
-stitching, `signoff run --early` on the global placement, the floorplan
-check, the bad-input tests of the project's own checks (the mask
-comparison's among them), and the unit benches (`make unit`). From a clean
-clone with an empty HOME it passed in 24 minutes 11 seconds at commit
-8655e00 and in 37 minutes 45 seconds at 18c9aea, both on four threads while
-two sign-off runs and a flow build shared the machine. It took 15 minutes 46
-seconds on an idle machine before release 1.2 added its bench (commit
+It runs `signoff lock`, then three lanes side by side, each on the threads
+that `THREADS` gives (four in `.ci/run`): the sign-off checks lock, design,
+bench, coverage and mutants of `signoff/navelwort.toml`; the patched copies
+of releases 1.1 and 1.2 with the checks lock, design and bench of
+`signoff/navelwort_1p1.toml` and `signoff/navelwort_1p2.toml`; and the flow
+through detailed placement with scan stitching, `signoff run --early` on the
+global placement, the floorplan check, the bad-input tests of the project's
+own checks (the mask comparison's among them) and the unit benches
+(`make unit`). Each lane's output is printed whole when the lane ends, with
+its start and end times. From a clean clone with an empty HOME on an
+otherwise idle machine it passed in 15 minutes 7 seconds at commit a02abcb
+(lanes: 15 min 6 s, 11 min 41 s and 9 min 21 s). With the three parts one
+after another it had taken 36 minutes 47 seconds at e20f697, 35 minutes 2
+seconds at 024b455 on a machine shared with a sign-off run, and 15 minutes
+46 seconds on an idle machine before release 1.2 added its bench (commit
 cecdccc).
 
 The project's own checks stand beside the sign-off, for targets that
