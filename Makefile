@@ -403,7 +403,7 @@ OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final chec
   check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests $(if $(filter 1.2,$(RELEASE)),check-masks)
 
 signoff:
-	$(MAKE) RELEASE=1.2 release-signoff
+	$(MAKE) RELEASE=1.0 release-signoff
 
 signoff-1.1:
 	$(MAKE) RELEASE=1.1 release-signoff

@@ -55,7 +55,8 @@
       "+test=bist_fault +sram_fault_2p_256x32=port_a_bit5 +sram_fault_2p_512x32=port_b_bit17",
       "+test=bist_end +sram_fault_1p_512x64=port_a_bit40",
       "+test=badinput",
-      "+test=iterations"
+      "+test=iterations",
+      "+test=bist_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,8 +183,8 @@ dropped, and a write takes no effect. Bits after the 24th are ignored.
 Registers
 ---------
 
-Registers are 16 bits. Unused addresses read 0 and ignore writes, and so do
-unused bits.
+Registers are 16 bits. Unused addresses (0x0C to 0x7F) read 0 and ignore
+writes, and so do unused bits.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +256,17 @@ unused bits.
      - [9:0] fail per macro (``u_sv0`` to ``u_sv3``, ``u_ex0`` to ``u_ex3``,
        ``u_ch0``, ``u_ch1``); [10] done; [11] refused; [12] aborted;
        [13] running
+   * - 0x0B
+     - ``REVISION``
+     - R
+     - 0x0002
+     - metal revision of the chip
+
+``REVISION`` reads 0x0002 in release 1.2, and a write to it changes nothing.
+Releases 1.0 and 1.1 have no register at 0x0B and read 0 there, which host
+software takes as revision 1. No other register differs from release 1.1, so
+host software written for release 1.1 runs unchanged. Every later metal
+revision steps ``REVISION`` and the version field of ``IDCODE`` together.
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. An event and a clearing write to the same ``IRQ_STATUS`` bit in
@@ -289,7 +300,7 @@ next Capture-DR.
      - Data register
    * - 0b0001
      - ``IDCODE`` (after reset)
-     - 32 bits, 0x15CCC001: version 1, part 0x5CCC, manufacturer 0x000
+     - 32 bits, 0x25CCC001: version 2, part 0x5CCC, manufacturer 0x000
    * - 0b1000
      - ``BIST_START``
      - 1 bit, captures 0; Update-DR with 1 requests a BIST run
@@ -300,6 +311,8 @@ next Capture-DR.
      - ``BYPASS``
      - 1 bit, captures 0
 
+Releases 1.0 and 1.1 read ``IDCODE`` as 0x15CCC001 (version 1).
+
 BIST request
 ~~~~~~~~~~~~
 
@@ -308,12 +321,28 @@ Update-DR. The request crosses to ``clk`` by a four-phase request and
 acknowledge. The ``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and
 capture, decoding and output are idle (``STATUS`` bits [3:0] all 0, no
 partial frame). Otherwise it sets ``BIST_RESULT.refused``, leaves the other
-result bits as they are, and runs nothing. A request made while ``rst_n`` is
-low, or while the ``clk`` side has not yet acknowledged an earlier request, is
-refused on the ``tck`` side, which sets ``refused`` in the captured status. A
-request found already high when the ``clk`` side leaves reset is acknowledged
-with ``aborted`` and runs nothing. A request that arrives while a run is in
-progress is acknowledged with ``refused`` and the run goes on.
+result bits as they are, and runs nothing. A start made while ``rst_n`` is
+low, while an earlier request has not finished its handshake, or while the
+synchronized ``running`` of the ``tck`` copy (see below) is 1, is refused on
+the ``tck`` side. The request is then not raised, and ``refused`` is set in
+the captured status. A request found already high when the ``clk`` side
+leaves reset is acknowledged with ``aborted`` and runs nothing.
+
+A new 1 must be shifted into ``BIST_START`` for every start, so the next
+Update-DR comes at least five TCK periods after the last one, by which time
+the synchronized ``running`` of an accepted run is 1. Every start from the
+acceptance of a run until the synchronized ``running`` falls at its end is
+therefore refused on the ``tck`` side. It never reaches the ``clk`` side,
+leaves ``BIST_RESULT`` as it is, and the run goes on. ``BIST_STATUS`` reads
+0x2800 (running and refused) at the next Capture-DR, and after the run the
+final word with ``refused`` (0x0C00 after a passing run), while
+``BIST_RESULT`` reads the run's own result (0x0400). The ``tck`` side's flag
+is cleared by ``trst_n`` and by the next start that is not refused.
+
+Release 1.0 differs here. Its ``tck`` side does not look at ``running``, so a
+start during a run raises the request, the ``clk`` side acknowledges it with
+``BIST_RESULT.refused``, and ``BIST_STATUS`` shows that refusal only with the
+run's result.
 
 The ``clk`` side accepts a request at the third rising edge of ``clk`` after
 the request rises (the fourth if the synchronizer needs one more edge), which
@@ -474,9 +503,21 @@ A refusal by the ``clk`` side reaches the copy once the handshake of that
 request has ended on the ``tck`` side, by the ninth rising edge of TCK after
 the falling edge in Update-DR at 20 MHz, so before any capture can follow. An
 abort reaches the copy in the same way once the ``clk`` side has left reset
-and answered the request. A refusal of a start during a run reaches the copy
-with the result of that run, since the copy shows ``running`` alone until
-then. ``BIST_RESULT`` shows it at once.
+and answered the request. A refusal on the ``tck`` side shows at the next
+Capture-DR, since the flag is set at the falling edge in Update-DR.
+
+Around the end of a run, count the rising edges of TCK after the ``clk`` edge
+at which ``done`` rises, as above. A start whose falling edge in Update-DR
+comes before the second edge still finds the synchronized ``running`` at 1
+and is refused on the ``tck`` side, although the controller is already idle.
+The first capture that can follow it comes at least twelve rising edges after
+Update-DR, so it reads the run's final word with ``refused`` (0x0C00 after a
+passing run). A start at a later falling edge is raised and accepted like any
+start from idle. A synchronizer that needs one
+more edge moves the boundary by one edge. A test program that waits for bit 13
+of ``BIST_STATUS`` to read 0 before the next start never meets this window,
+so the BIST procedure polls on bit 13 alone. In release 1.0 every start in
+this window is accepted.
 
 With no run in progress and no request in flight, the copy equals
 ``BIST_RESULT`` from the third rising edge of TCK after ``BIST_RESULT`` last

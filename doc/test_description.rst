@@ -354,7 +354,8 @@ is specified in *Interface* (Test access port, Resets). For the tester:
    * - 0b0001
      - ``IDCODE``
      - 32 bits
-     - 0x15CCC001 (version 1, part 0x5CCC, manufacturer 0x000)
+     - 0x25CCC001 (version 2, part 0x5CCC, manufacturer 0x000);
+       0x15CCC001 (version 1) in releases 1.0 and 1.1
      - nothing
    * - 0b1000
      - ``BIST_START``
@@ -773,3 +774,54 @@ signoff/navelwort_1p1.toml``).
 
 The gate simulation passed all 20 items of run 009, the ten testbench runs
 on each of the two netlists.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a metal revision of release 1.1 that changes only what the
+chip reports about itself. ``IDCODE`` reads 0x25CCC001 and the new
+``REVISION`` register reads 0x0002, as *Interface* (Registers, Test access
+port) states. The test pins and the BIST procedure are those of release 1.1.
+No layout of release 1.2 exists yet, so the gate simulation, the
+scan shift and the four-state check have not run on it, and every figure
+above still comes from runs 008 and 009.
+
+The testbench and the unit benches were run on release 1.2's RTL, and again
+with release 1.1's ``csr`` and ``jtag_tap`` put back in their place to show
+that the checks see the change.
+
+.. list-table:: Release 1.2 runs on the RTL
+   :header-rows: 1
+
+   * - What
+     - Run
+     - Result
+   * - ``IDCODE`` at every read: after ``trst_n``, through Pause-DR, after a
+       TMS reset and after ``trst_n`` in Shift-IR
+     - testbench ``tap``
+     - pass. With release 1.1's RTL it fails at each of the four reads,
+       first with ``IDCODE after trst_n: IDCODE 15ccc001, expected
+       25ccc001``.
+   * - ``REVISION`` at reset, after a write of 0xFFFF and after a write of
+       its complement, then writes of 0xFFFF to 0x0C to 0x7F during capture
+       and reads of 0 from them during output
+     - testbench ``spi``
+     - pass. With release 1.1's RTL it fails twice (``reset value: register
+       0b reads 0000, expected 0002 under mask ffff``, and the same after
+       the write of 0xFFFF).
+   * - ``IDCODE`` read after ``trst_n`` in the middle of other work
+     - testbench ``resets`` and ``bist``
+     - pass. With release 1.1's RTL ``resets`` fails at four reads and
+       ``bist`` at one, each with the same ``IDCODE`` mismatch.
+   * - Every other testbench run (``workload``, ``bist_fault``,
+       ``bist_end``, ``badinput``, ``iterations``, ``bist_busy``)
+     - testbench
+     - pass on both
+   * - ``IDCODE`` in the TAP and BIST unit benches, ``REVISION`` in the
+       register model of the SPI unit bench
+     - ``tb/unit/test/run.sh`` and the ``spi_csr`` peripheral bench
+     - all 20 pass. With release 1.1's RTL 18 of them fail, and only the two
+       SRAM wrapper runs pass.
+
+The decoder unit benches and the other peripheral benches were not run for
+release 1.2, since their RTL is unchanged from release 1.1.

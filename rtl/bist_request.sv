@@ -47,8 +47,10 @@ module bist_request (
 
   // REQUEST
   // The request is the update stage of BIST_START and moves on the falling
-  // edge of TCK in Update-DR. A start is refused while the core is in reset
-  // or the previous request has not finished its four phases.
+  // edge of TCK in Update-DR. A start is refused while the core is in reset,
+  // while the previous request has not finished its four phases, or while
+  // the synchronized running flag is high, so that a start during a run is
+  // reported at the next Capture-DR and not when the run ends.
 
   assign busy = bist_req || ack;
 
@@ -57,7 +59,7 @@ module bist_request (
       bist_req <= 1'b0;
     end else if (ack) begin
       bist_req <= 1'b0;
-    end else if (start && core_ready && !busy) begin
+    end else if (start && core_ready && !busy && !running) begin
       bist_req <= 1'b1;
     end
   end
@@ -66,7 +68,7 @@ module bist_request (
     if (!trst_n) begin
       refused <= 1'b0;
     end else if (start) begin
-      refused <= busy || !core_ready;
+      refused <= busy || running || !core_ready;
     end
   end
 

@@ -41,8 +41,10 @@ module csr (
   localparam logic [6:0] ADDR_DECODE_CYCLES  = 7'h08;
   localparam logic [6:0] ADDR_LATENCY_CYCLES = 7'h09;
   localparam logic [6:0] ADDR_BIST_RESULT    = 7'h0A;
+  localparam logic [6:0] ADDR_REVISION       = 7'h0B;
 
   localparam logic [15:0] PRODUCT_CODE = 16'h5CCC;
+  localparam logic [15:0] REVISION     = 16'h0003;  // steps with every silicon revision
 
   localparam int BIST_DONE_BIT = 10;
 
@@ -154,6 +156,7 @@ module csr (
       ADDR_DECODE_CYCLES:  reg_rdata = decode_cycles_held;
       ADDR_LATENCY_CYCLES: reg_rdata = latency_cycles_held;
       ADDR_BIST_RESULT:    reg_rdata = {2'd0, bist_result};
+      ADDR_REVISION:       reg_rdata = REVISION;
       default:             reg_rdata = '0;
     endcase
   end

@@ -19,7 +19,7 @@ module jtag_tap (
   localparam logic [3:0]  IDCODE      = 4'b0001;
   localparam logic [3:0]  BIST_START  = 4'b1000;
   localparam logic [3:0]  BIST_STATUS = 4'b1001;
-  localparam logic [31:0] ID_VALUE    = 32'h15CC_C001;
+  localparam logic [31:0] ID_VALUE    = 32'h35CC_C001;
 
   // Controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'hF;

@@ -161,3 +161,20 @@ build = "python3 tests/faults/drop_lockup.py build/navelwort/6_final.v build/nav
 command = "python3 checks/scan_chains.py build/navelwort/6_final.v"
 says = "with 0 latches"
 needs = ["build/navelwort/6_final.v"]
+
+# The changes of releases 1.1 and 1.2 and silicon revision 3, each taken
+# back on the tree, once for each bench run that must see it.
+[[fault]]
+name = "tck_refusal_reverted"
+patch = "tests/faults/tck_refusal_reverted.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
+name = "revision_reverted_tap"
+patch = "tests/faults/revision_reverted.patch"
+fails = "bench:run/test=tap"
+
+[[fault]]
+name = "revision_reverted_spi"
+patch = "tests/faults/revision_reverted.patch"
+fails = "bench:run/test=spi"

@@ -16,9 +16,11 @@ package bench_pkg;
   localparam logic [6:0] REG_DECODE_CYCLES  = 7'h08;
   localparam logic [6:0] REG_LATENCY_CYCLES = 7'h09;
   localparam logic [6:0] REG_BIST_RESULT    = 7'h0A;
-  localparam int         REGISTER_COUNT     = 11;
+  localparam logic [6:0] REG_REVISION       = 7'h0B;
+  localparam int         REGISTER_COUNT     = 12;
 
   localparam logic [15:0] PRODUCT_CODE = 16'h5CCC;
+  localparam logic [15:0] REVISION     = 16'h0003;
   localparam logic [15:0] CTRL_RESET   = 16'h000C;
 
   // CTRL values: ENABLE in bit 0, ITERATIONS in bits 3:1
@@ -76,7 +78,7 @@ package bench_pkg;
   localparam logic [3:0]  IR_BIST_START  = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h15CCC001;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h35CCC001;
   localparam int          STATUS_READ_PERIODS = 20;    // TCK periods of one chained BIST_STATUS read
 
   // FRAMES

@@ -189,6 +189,7 @@ module navelwort_tb;
       "bist_end":   watchdog_us = 12000.0;
       "badinput":   watchdog_us = 4000.0;
       "iterations": watchdog_us = 4000.0;
+      "bist_busy":  watchdog_us = 7000.0;
       default: begin
         fail($sformatf("unknown run +test=%s", test_name));
         watchdog_us = 1.0;
@@ -205,6 +206,7 @@ module navelwort_tb;
       "bist_end":   test_bist_end();
       "badinput":   test_badinput();
       "iterations": test_iterations();
+      "bist_busy":  test_bist_busy();
       default: ;
     endcase
     finish_bench("");
@@ -717,7 +719,7 @@ module navelwort_tb;
 
     // Reset values
     expected_values = '{PRODUCT_CODE, CTRL_RESET, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
-                        16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+                        16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, REVISION};
     for (int address = 0; address < REGISTER_COUNT; address++) begin
       check_register(7'(address), 16'hFFFF, expected_values[address], "reset value");
     end
@@ -1117,6 +1119,17 @@ module navelwort_tb;
     update_dr_edge = clk_edges;
     update_dr_edge_time = clk_edge_time;
   end
+
+  // The rising edge of TCK at which a BIST_START with 1 entered Update-DR,
+  // kept from its request_bist.
+  real request_rise_time;
+
+  task automatic start_bist();
+    u_tap.request_bist(1'b0);
+    request_rise_time = u_tap.update_dr_time;
+    request_edge = update_dr_edge;
+    request_edge_time = update_dr_edge_time;
+  endtask
 
   always @(posedge irq) begin
     irq_rise_time = $realtime;
@@ -1530,6 +1543,243 @@ module navelwort_tb;
       if (missed > 0) begin
         fail($sformatf("BIST end, phase %0d: the sweep missed %0d TCK edges around done", phase, missed));
       end
+    end
+  endtask
+
+  // BIST START DURING A RUN (release 1.1)
+  // The TCK side refuses a start while its synchronized running is 1: the
+  // request is not raised, BIST_RESULT is left alone, and BIST_STATUS shows
+  // running and refused (0x2800) at the next Capture-DR. The run started
+  // first goes on to its full length and passing result.
+  //
+  // Then the falling edge of TCK in Update-DR of a start is swept across
+  // the end of a run. Positions count the rising edges of TCK after the clk
+  // edge at which done rises, as the interface document does: position j
+  // puts the falling edge between rising edges j and j + 1. Up to position
+  // 1 the start is refused on the TCK side, and from position 2 it starts a
+  // new run (a late synchronizer may move that by sync_slack). TCK is set
+  // before each run's end so that its first rising edge after done comes
+  // BUSY_PHASE_NS after that clk edge.
+  localparam int BUSY_PHASES = 5;
+  localparam int BUSY_POSITIONS = 10;
+  localparam real BUSY_PHASE_NS [BUSY_PHASES] = '{0.001, 2.171, 4.341, 6.511, 49.999};
+  localparam int BUSY_POSITION [BUSY_POSITIONS] = '{-11, -10, -3, -2, -1, 0, 1, 2, 3, 4};
+  localparam int BUSY_LAST_REFUSED = 1;
+  localparam int BUSY_READS = 2;      // chained BIST_STATUS reads after each start
+  localparam int BUSY_POLLS = 6;      // BIST_RESULT reads during the first run
+
+  localparam logic [15:0] BUSY_RUNNING  = 16'h0001 << BIST_RUNNING;
+  localparam logic [15:0] BUSY_REFUSED  = (16'h0001 << BIST_RUNNING) | (16'h0001 << BIST_REFUSED);
+  localparam logic [15:0] BUSY_PASSED   = 16'h0001 << BIST_DONE;
+  localparam logic [15:0] BUSY_FINAL    = (16'h0001 << BIST_DONE) | (16'h0001 << BIST_REFUSED);
+
+  // TCK rising edges at edge_ns and whole TCK periods from it. The low phase
+  // of TCK is stretched once, from the next falling edge.
+  task automatic align_tck_at(input real edge_ns);
+    real    fall_ns;
+    real    clk_ns;
+    longint delay_ps;
+
+    @(posedge tck);
+    fall_ns = $realtime + tck_period_ns / 2.0;
+    clk_ns = clk_edge_time;
+    while (clk_ns <= fall_ns) begin
+      clk_ns += clk_period_ns;
+    end
+    delay_ps = longint'((edge_ns - clk_ns - tck_period_ns / 2.0) * 1000.0);
+    delay_ps = delay_ps % longint'(tck_period_ns * 1000.0);
+    if (delay_ps < 0) begin
+      delay_ps += longint'(tck_period_ns * 1000.0);
+    end
+    align_tck(real'(delay_ps) / 1000.0);
+  endtask
+
+  // The clk edge at which done of the run started last rises
+  function automatic real predicted_done_ns();
+    return request_edge_time + real'(BIST_ACCEPT_EDGE + BIST_RUN_CYCLES) * clk_period_ns;
+  endfunction
+
+  function automatic int edge_after_done(input real rise_ns, input real done_ns);
+    return $rtoi($ceil((rise_ns - done_ns) / tck_period_ns));
+  endfunction
+
+  task automatic check_busy_run(input string what);
+    check_bist_length(what);
+    check_macro_pins(what);
+  endtask
+
+  task automatic test_bist_busy();
+    logic [15:0] value;
+    logic [15:0] wanted;
+    logic [15:0] values [BUSY_READS];
+    real         captures [BUSY_READS];
+    real         done_ns;
+    real         start_rise;
+    real         target_rise;
+    real         first_rise;
+    real         new_edge_time;
+    longint      new_edge;
+    int          position;
+    int          capture_edge;
+    real         edge_delay;
+    string       outcomes;
+    bit          refused;
+    bit          run_going;
+    string       what;
+
+    power_up();
+    u_spi.write(REG_IRQ_ENABLE, 16'h0001 << IRQ_BIST_DONE);
+
+    // A run, and a second start once the first handshake has ended
+    u_tap.load_ir(IR_BIST_START);
+    start_bist();
+    first_rise = request_rise_time;
+    u_tap.load_ir(IR_BIST_STATUS);
+    u_tap.read_bist_status(1'b0, value);
+    if (value !== BUSY_RUNNING) begin
+      fail($sformatf("BIST busy: BIST_STATUS %04h after the first start, expected %04h", value, BUSY_RUNNING));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_RUNNING, "BIST busy: BIST_RESULT after the first start");
+    u_tap.load_ir(IR_BIST_START);
+    u_tap.request_bist(1'b0);
+    note($sformatf("BIST busy: second start at %0d TCK periods after the first", tck_periods(u_tap.update_dr_time - first_rise)));
+    u_tap.load_ir(IR_BIST_STATUS);
+    u_tap.read_bist_status(1'b0, value);
+    if (value !== BUSY_REFUSED) begin
+      fail($sformatf("BIST busy: BIST_STATUS %04h at the Capture-DR after a start during the run, expected %04h (running and refused)",
+                     value, BUSY_REFUSED));
+    end
+
+    // BIST_RESULT through the run: running alone, never refused
+    for (int poll = 0; poll < BUSY_POLLS; poll++) begin
+      #(cycles_ns(real'(BIST_RUN_CYCLES) / real'(BUSY_POLLS + 1)));
+      read_register(REG_BIST_RESULT, value);
+      if (value[BIST_REFUSED]) begin
+        fail($sformatf("BIST busy: BIST_RESULT %04h during the run shows refused", value));
+      end else if (!value[BIST_DONE] && value !== BUSY_RUNNING) begin
+        fail($sformatf("BIST busy: BIST_RESULT %04h during the run, expected %04h", value, BUSY_RUNNING));
+      end
+    end
+    `BENCH_WAIT(irq === 1'b1 && irq_rise_time > first_rise, cycles_ns(2000), "BIST busy: no irq at the end of the first run")
+    check_busy_run("BIST busy, first run");
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT after the run with a refused start");
+    u_tap.read_bist_status(1'b0, value);
+    if (value !== BUSY_FINAL) begin
+      fail($sformatf("BIST busy: BIST_STATUS %04h after the run with a refused start, expected %04h (done, and the TCK side's refusal)",
+                     value, BUSY_FINAL));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT after reading BIST_STATUS");
+    u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+
+    // Starts swept across the end of a run
+    u_tap.load_ir(IR_BIST_START);
+    run_going = 1'b0;
+    for (int phase = 0; phase < BUSY_PHASES; phase++) begin
+      outcomes = "";
+      for (int index = 0; index < BUSY_POSITIONS; index++) begin
+        position = BUSY_POSITION[index];
+        what = $sformatf("BIST busy, phase %0d (TCK %0.3f ns after done), position %0d", phase,
+                         BUSY_PHASE_NS[phase], position);
+        if (!run_going) begin
+          start_bist();
+        end
+        start_rise = request_rise_time;
+        done_ns = predicted_done_ns();
+        align_tck_at(done_ns + BUSY_PHASE_NS[phase]);
+
+        // Update-DR falls five TCK periods and a half after the rising edge
+        // from which request_bist starts.
+        target_rise = done_ns + BUSY_PHASE_NS[phase] + real'(position - 1) * tck_period_ns;
+        while (u_tap.rise_time + 5.0 * tck_period_ns < target_rise - 1.0) begin
+          u_tap.move(1'b0);
+        end
+
+        // The run that ends is judged once its exit has passed the macros,
+        // before a start accepted here can reach them.
+        fork
+          begin
+            u_tap.request_bist(1'b0);
+            new_edge = update_dr_edge;
+            new_edge_time = update_dr_edge_time;
+          end
+          begin
+            @(u_tap.update_dr_falling);
+            if ($realtime < done_ns + cycles_ns(9)) begin
+              #(done_ns + cycles_ns(9) - $realtime);
+            end
+            `BENCH_WAIT(irq === 1'b1 && irq_rise_time > start_rise, cycles_ns(2000),
+                        $sformatf("%s: no irq at the end of the run", what))
+            check_busy_run(what);
+          end
+        join
+        target_rise = u_tap.update_dr_time;
+        done_ns = irq_rise_time - clk_period_ns;
+        position = edge_after_done(target_rise, done_ns);
+        if (position != BUSY_POSITION[index] && sync_slack == 0) begin
+          fail($sformatf("%s: Update-DR entered at TCK edge %0d after done, planned %0d", what, position,
+                         BUSY_POSITION[index]));
+        end
+        edge_delay = target_rise - done_ns - real'(position - 1) * tck_period_ns;
+        if ((edge_delay < BUSY_PHASE_NS[phase] - 0.0015 || edge_delay > BUSY_PHASE_NS[phase] + 0.0015)
+            && sync_slack == 0) begin
+          fail($sformatf("%s: first TCK edge %0.3f ns after done, planned %0.3f ns", what, edge_delay,
+                         BUSY_PHASE_NS[phase]));
+        end
+
+        // BIST_STATUS, and BIST_RESULT after it
+        u_tap.load_ir(IR_BIST_STATUS);
+        for (int read = 0; read < BUSY_READS; read++) begin
+          u_tap.read_status_chained(read == BUSY_READS - 1, values[read], captures[read]);
+        end
+        read_register(REG_BIST_RESULT, value);
+        refused = value !== BUSY_RUNNING;
+        if (position > BUSY_LAST_REFUSED && position <= BUSY_LAST_REFUSED + sync_slack) begin
+          // either outcome
+        end else if (refused != (position <= BUSY_LAST_REFUSED)) begin
+          fail($sformatf("%s: start %s, expected %s (BIST_RESULT %04h)", what, refused ? "refused" : "accepted",
+                         position <= BUSY_LAST_REFUSED ? "refused on the TCK side" : "accepted as a new run", value));
+        end
+        wanted = refused ? BUSY_PASSED : BUSY_RUNNING;
+        if (value !== wanted) begin
+          fail($sformatf("%s: BIST_RESULT %04h after the start, expected %04h", what, value, wanted));
+        end
+        for (int read = 0; read < BUSY_READS; read++) begin
+          capture_edge = edge_after_done(captures[read], done_ns);
+          if (!refused) begin
+            wanted = BUSY_RUNNING;
+          end else if (capture_edge < BIST_DONE_TAKEN) begin
+            wanted = BUSY_REFUSED;
+          end else if (capture_edge < BIST_DONE_TAKEN + sync_slack && values[read] === BUSY_REFUSED) begin
+            wanted = BUSY_REFUSED;
+          end else begin
+            wanted = BUSY_FINAL;
+          end
+          if (values[read] !== wanted) begin
+            fail($sformatf("%s: BIST_STATUS %04h captured at TCK edge %0d after done, expected %04h", what,
+                           values[read], capture_edge, wanted));
+          end
+        end
+        outcomes = {outcomes, $sformatf(" %0d%s", position, refused ? "r" : "a")};
+        run_going = !refused;
+
+        u_spi.write(REG_IRQ_STATUS, 16'h0001 << IRQ_BIST_DONE);
+        u_tap.load_ir(IR_BIST_START);
+        if (run_going) begin
+          request_rise_time = target_rise;
+          request_edge = new_edge;
+          request_edge_time = new_edge_time;
+        end
+      end
+      note($sformatf("BIST busy, phase %0d (first TCK edge %0.3f ns after done): starts at TCK positions%s (r refused, a accepted)",
+                     phase, edge_delay, outcomes));
+    end
+
+    // The last run, if a start began one
+    if (run_going) begin
+      `BENCH_WAIT(irq === 1'b1 && irq_rise_time > request_rise_time, cycles_ns(BIST_RUN_CYCLES + 2000),
+                  "BIST busy: no irq at the end of the last run")
+      check_busy_run("BIST busy, last run");
+      check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT after the last run");
     end
   endtask
 

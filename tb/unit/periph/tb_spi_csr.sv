@@ -108,6 +108,7 @@ module tb_spi_csr;
   localparam logic [6:0] DECODE_CYCLES = 7'h08;
   localparam logic [6:0] LATENCY_CYCLES = 7'h09;
   localparam logic [6:0] BIST_RESULT = 7'h0A;
+  localparam logic [6:0] REVISION = 7'h0B;
 
   logic        model_enable;
   logic [2:0]  model_iterations;
@@ -163,6 +164,7 @@ module tb_spi_csr;
       DECODE_CYCLES:  return model_decode_cycles;
       LATENCY_CYCLES: return model_latency_cycles;
       BIST_RESULT:    return {2'd0, bist_result};
+      REVISION:       return 16'h0003;
       default:        return 16'h0000;
     endcase
   endfunction

@@ -307,7 +307,7 @@ module tb_bist;
     #100.0;
     tap_reset();
     shift_dr(64'd0, 32, data);
-    check("IDCODE", data, 64'h15CC_C001);
+    check("IDCODE", data, 64'h35CC_C001);
 
     if (test == "pass") begin
       fork
@@ -416,7 +416,7 @@ module tb_bist;
       tap_reset();
       check("run goes on through trst_n", {63'd0, bist_running}, 64'd1);
       shift_dr(64'd0, 32, data);
-      check("IDCODE after trst_n", data, 64'h15CC_C001);
+      check("IDCODE after trst_n", data, 64'h35CC_C001);
       wait_done(status, 400);
       check("result readable after trst_n", {48'd0, status}, {48'd0, DONE});
       check("one run", runs_started, 1);

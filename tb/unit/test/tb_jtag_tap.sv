@@ -49,7 +49,7 @@ module tb_jtag_tap;
   localparam logic [3:0]  BIST_START  = 4'b1000;
   localparam logic [3:0]  BIST_STATUS = 4'b1001;
   localparam logic [3:0]  BYPASS      = 4'b1111;
-  localparam logic [31:0] ID_VALUE    = 32'h15CC_C001;
+  localparam logic [31:0] ID_VALUE    = 32'h35CC_C001;
 
   task automatic check(input string what, input logic [63:0] got, input logic [63:0] want);
     if (got !== want) begin
