@@ -351,6 +351,8 @@ module navelwort_tb;
     real         max_pin_latency;
     real         pin_latency;
     real         previous_last_byte;
+    real         last_symbol_ns [4];
+    real         frame_period_ns;
 
     power_up();
     u_spi.write(REG_CTRL, CTRL_ON_SIX);
@@ -360,6 +362,7 @@ module navelwort_tb;
       begin
         for (int frame = 0; frame < 4; frame++) begin
           send_expected(frame, SIX_ITERATIONS, 0, 1'b0);
+          last_symbol_ns[frame] = u_source.last_taken_time;
         end
       end
     join_none
@@ -418,6 +421,18 @@ module navelwort_tb;
 
     $display("FIGURE decode_cycles %0d", max_decode);
     $display("FIGURE latency_cycles %0d", $rtoi(max_pin_latency + 0.5));
+
+    // FRAME PERIOD
+    // The power frame's last symbol to the next frame's, as the pins take
+    // them. Back to back, that is one frame of ch_clk periods.
+    frame_period_ns = last_symbol_ns[POWER_FRAME + 1] - last_symbol_ns[POWER_FRAME];
+    if (frame_period_ns < (FRAME_SYMBOLS - 1) * 2.0 * ch_half_ns
+        || frame_period_ns > (FRAME_SYMBOLS + 1) * 2.0 * ch_half_ns) begin
+      fail($sformatf("frames %0d and %0d: last symbols %0.3f ns apart, not %0d ch_clk periods", POWER_FRAME,
+                     POWER_FRAME + 1, frame_period_ns, FRAME_SYMBOLS));
+    end
+    $display("FIGURE frame_start_ns %0.3f", last_symbol_ns[POWER_FRAME]);
+    $display("FIGURE frame_end_ns %0.3f", last_symbol_ns[POWER_FRAME + 1]);
   endtask
 
   // DECODING WINDOW
