@@ -259,14 +259,15 @@ writes, and so do unused bits.
    * - 0x0B
      - ``REVISION``
      - R
-     - 0x0002
-     - metal revision of the chip
+     - 0x0003
+     - silicon revision of the chip
 
-``REVISION`` reads 0x0002 in release 1.2, and a write to it changes nothing.
-Releases 1.0 and 1.1 have no register at 0x0B and read 0 there, which host
-software takes as revision 1. No other register differs from release 1.1, so
-host software written for release 1.1 runs unchanged. Every later metal
-revision steps ``REVISION`` and the version field of ``IDCODE`` together.
+``REVISION`` reads 0x0003 on silicon revision 3, and a write to it changes
+nothing. Release 1.2 reads 0x0002 there. Releases 1.0 and 1.1 have no
+register at 0x0B and read 0, which host software takes as revision 1. No
+other register differs from release 1.1, so host software written for
+release 1.1 runs unchanged. Every later revision, metal-only or not, steps
+``REVISION`` and the version field of ``IDCODE`` together.
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. An event and a clearing write to the same ``IRQ_STATUS`` bit in
@@ -300,7 +301,7 @@ next Capture-DR.
      - Data register
    * - 0b0001
      - ``IDCODE`` (after reset)
-     - 32 bits, 0x25CCC001: version 2, part 0x5CCC, manufacturer 0x000
+     - 32 bits, 0x35CCC001: version 3, part 0x5CCC, manufacturer 0x000
    * - 0b1000
      - ``BIST_START``
      - 1 bit, captures 0; Update-DR with 1 requests a BIST run
@@ -311,7 +312,10 @@ next Capture-DR.
      - ``BYPASS``
      - 1 bit, captures 0
 
-Releases 1.0 and 1.1 read ``IDCODE`` as 0x15CCC001 (version 1).
+Release 1.2 reads ``IDCODE`` as 0x25CCC001 (version 2), and releases 1.0 and
+1.1 as 0x15CCC001 (version 1). A new layout orders the scan chains from its
+placement, so the test program for a chip is selected by its ``IDCODE``
+before any chain is loaded.
 
 BIST request
 ~~~~~~~~~~~~

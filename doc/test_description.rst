@@ -354,8 +354,9 @@ is specified in *Interface* (Test access port, Resets). For the tester:
    * - 0b0001
      - ``IDCODE``
      - 32 bits
-     - 0x25CCC001 (version 2, part 0x5CCC, manufacturer 0x000);
-       0x15CCC001 (version 1) in releases 1.0 and 1.1
+     - 0x35CCC001 (version 3, part 0x5CCC, manufacturer 0x000);
+       0x25CCC001 (version 2) in release 1.2 and 0x15CCC001 (version 1)
+       in releases 1.0 and 1.1
      - nothing
    * - 0b1000
      - ``BIST_START``
