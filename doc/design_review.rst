@@ -505,3 +505,92 @@ Results on run 010:
        after trst_n: IDCODE 15ccc001, expected 25ccc001``) and ``spi``
        fails (``reset value: register 0b reads 0000, expected 0002``); the
        sign-off faults that take the change back fail each run
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan's section on release 2.0 (an all-layer revision for power, with
+the mainline, silicon revision 3 and a baseline first) was read with the
+released project of runs 008 to 010, the RTL, the bench and the help of the
+sign-off command, with no flow run. Figures marked as estimates came from
+the project's power tables and the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26. The energy figure rested on the design's own counter and left
+       out the idle part of each frame. The bench set the decoding window
+       from ``DECODE_CYCLES`` and checked that register only against 24,000
+       and ``LATENCY_CYCLES``, so a count 500 cycles short would take
+       0.64 uJ off 25.84 uJ with nothing saved. The window covers 20,117 of
+       the 32,768 cycles of a frame, so the idle gap after it (about 14 mW,
+       an estimate) was never counted.
+     - high
+     - The 2.0 target is the energy of one frame period of back-to-back
+       decoding between two pin events that the workload run prints,
+       computed by the project's power check. Sign-off's power stays on the
+       decoding window for the IR drop. The bench checks ``DECODE_CYCLES``
+       against its own interval timed at the pins.
+     - testbench ``workload`` (``FIGURE frame_start_ns`` and
+       ``frame_end_ns``, and the pin-timed check of ``DECODE_CYCLES``), a
+       fault that counts 256 cycles short, and the project's power check
+       on the baseline
+   * - R27. A clock gate at the root of its subtree sees the edge about
+       1.6 ns before its registers at the slow corner (gate and buffer about
+       0.5 ns, the tree below about 1.1 ns). An engine gate whose enable is
+       decoded from the step controls would miss by about 0.7 ns on today's
+       worst path, and placed timing with ideal clocks would not show it.
+     - high
+     - Every new enable comes from a flop beside its gate, loaded a cycle
+       early. Gates nest only where the tree's insertion budget has room,
+       and the constraints before the tree give gate clock pins their early
+       arrival.
+     - power work: the gating checks in ``func`` and ``bist`` at the slow
+       corner on the first placed run with new gates, and the clock-tree
+       check on the first routed database
+   * - R28. Gating from an idle state breaks registers that reset
+       synchronously. The collars' ``bist_enable`` resets synchronously
+       since the clock runs during reset. With ``rst_n`` in the middle of a
+       BIST run the unit looks idle at once, a gate from that state closes,
+       ``bist_enable`` stays 1 and the next frame decodes wrongly. The same
+       holds for the request synchronizer, the arming flag, the FIFO pointer
+       synchronizers and the capture timestamp.
+     - high
+     - A gate stays open during its domain's reset and while any register
+       behind it differs from its idle value. Those registers stay on the
+       free-running clock.
+     - testbench: ``rst_n`` at its minimum length in the middle of a BIST
+       run, then a frame that must decode exactly, with a fault that drops
+       the collars' synchronous reset. The gate rule itself belongs to the
+       power work, with gate simulation from all ones.
+   * - R29. The last commit before the fold never signed off releases 1.0
+       and 1.1. Since the release commit of 1.0 the bench, the memory fault
+       models, three own checks and the Makefile changed, so a 1.0 target at
+       the last commit judged 1.0 with a bench that never signed it off. A
+       worktree under ``build/`` would also be copied by every fault run.
+     - medium
+     - Each release is built at the commit that signed it off, with that
+       commit's own target, in a worktree outside the build folder. Its
+       limits are that commit's copy, which equalled the locked file when
+       the release passed lock.
+     - ``make release-1.0``, ``release-1.1`` and ``release-1.2``, shown to
+       their design and bench checks
+   * - R30. A functional request at a BIST run's entry and exit cannot be
+       reached from the pins. A start is accepted only with
+       ``CTRL.ENABLE`` at 0 and capture, decoding and output idle, capture
+       drops ``ch_sof`` while BIST runs, and ``bist_running`` falls 8 cycles
+       after the collars are released, while a capture write needs at least
+       16 cycles.
+     - medium
+     - The BIST unit bench issues a read and a write in every cycle of entry
+       and exit, and *Interface* states why no port sequence reaches them.
+     - the BIST unit bench, with a fault that drops the collar's hold term
+
+R27 and the gate rule of R28 apply to the clock gates of the power work and
+are judged on its first placed and routed runs. R26, R29, R30 and the reset
+test of R28 are closed on the mainline before the bench is frozen.
