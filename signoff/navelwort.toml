@@ -178,3 +178,11 @@ fails = "bench:run/test=tap"
 name = "revision_reverted_spi"
 patch = "tests/faults/revision_reverted.patch"
 fails = "bench:run/test=spi"
+
+# The chip never presents a functional request in a run's entry or exit, so
+# only the BIST unit bench, which does, can see the collar's hold go.
+[[fault]]
+name = "collar_hold_dropped"
+patch = "tests/faults/collar_hold_dropped.patch"
+command = "env BUILD=faults_work/unit_test JOBS=2 tb/unit/test/run.sh bist"
+says = "inside the hold"

@@ -183,6 +183,163 @@ module tb_bist;
     runs_started++;
   end
 
+  // COLLAR HOLD
+  // Edges are counted from the one that accepts the request (edge 0), as in
+  // the run's timing table. The macro samples at edge N what the collar
+  // drives after edge N - 1.
+
+  localparam int HOLD_ENTRY_FIRST = 3;
+  localparam int HOLD_ENTRY_LAST  = 7;
+  localparam int HOLD_EXIT_FIRST  = 10257;
+  localparam int HOLD_EXIT_LAST   = 10261;
+  localparam int BIST_EN_HIGH     = 6;
+  localparam int BIST_EN_LOW      = 10260;
+  localparam int MARCH_FIRST      = 11;
+  localparam int MARCH_LAST       = 10250;
+  localparam int RUN_EDGES        = 10262;
+
+  int run_edge = 0;
+  bit hold_check = 1'b0;
+  int hold_requests = 0;
+  int hold_samples = 0;
+  int hold_errors = 0;
+  int march_first = 0;
+  int march_last = 0;
+  int reached [$];
+
+  always @(posedge clk) begin
+    if (bist_running) begin
+      run_edge <= run_edge + 1;
+    end else begin
+      run_edge <= 0;
+    end
+  end
+
+  logic [9:0] pin_bist_en;
+  logic [2:0] pin_a_func [10];  // MEN, REN, WEN
+  logic [2:0] pin_a_bist [10];
+  logic [2:0] pin_b_func [10];
+  logic [2:0] pin_b_bist [10];
+  logic [2:0] want_a [10];
+  logic [2:0] want_b [10];
+  string      macro_name [10] = '{"u_sv0", "u_sv1", "u_sv2", "u_sv3", "u_ex0", "u_ex1", "u_ex2", "u_ex3", "u_ch0", "u_ch1"};
+
+`define PINS_2P(I, MACRO) \
+  assign pin_bist_en[I] = MACRO.A_BIST_EN; \
+  assign pin_a_func[I] = {MACRO.A_MEN, MACRO.A_REN, MACRO.A_WEN}; \
+  assign pin_a_bist[I] = {MACRO.A_BIST_MEN, MACRO.A_BIST_REN, MACRO.A_BIST_WEN}; \
+  assign pin_b_func[I] = {MACRO.B_MEN, MACRO.B_REN, MACRO.B_WEN}; \
+  assign pin_b_bist[I] = {MACRO.B_BIST_MEN, MACRO.B_BIST_REN, MACRO.B_BIST_WEN}; \
+  assign want_a[I] = {rd_en[I], rd_en[I], 1'b0}; \
+  assign want_b[I] = {wr_en[I], 1'b0, wr_en[I]};
+
+`define PINS_1P(I, N, MACRO) \
+  assign pin_bist_en[I] = MACRO.A_BIST_EN; \
+  assign pin_a_func[I] = {MACRO.A_MEN, MACRO.A_REN, MACRO.A_WEN}; \
+  assign pin_a_bist[I] = {MACRO.A_BIST_MEN, MACRO.A_BIST_REN, MACRO.A_BIST_WEN}; \
+  assign pin_b_func[I] = 3'b000; \
+  assign pin_b_bist[I] = 3'b000; \
+  assign want_a[I] = {ch_en[N], ch_en[N] && !ch_we[N], ch_en[N] && ch_we[N]}; \
+  assign want_b[I] = 3'b000;
+
+  `PINS_2P(0, u_sv0.g_256.u_macro)
+  `PINS_2P(1, u_sv1.g_256.u_macro)
+  `PINS_2P(2, u_sv2.g_256.u_macro)
+  `PINS_2P(3, u_sv3.g_256.u_macro)
+  `PINS_2P(4, u_ex0.g_512.u_macro)
+  `PINS_2P(5, u_ex1.g_512.u_macro)
+  `PINS_2P(6, u_ex2.g_512.u_macro)
+  `PINS_2P(7, u_ex3.g_512.u_macro)
+  `PINS_1P(8, 0, u_ch0.u_macro)
+  `PINS_1P(9, 1, u_ch1.u_macro)
+
+  function automatic bit in_hold(input int sample);
+    return (sample >= HOLD_ENTRY_FIRST && sample <= HOLD_ENTRY_LAST)
+        || (sample >= HOLD_EXIT_FIRST && sample <= HOLD_EXIT_LAST);
+  endfunction
+
+  task automatic hold_error(input string message);
+    $display("ERROR %0t: %s", $time, message);
+    errors++;
+    hold_errors++;
+  endtask
+
+  task automatic check_port(input int index, input string port, input int sample,
+                            input logic [2:0] func, input logic [2:0] bist, input logic [2:0] want);
+    string where;
+    where = $sformatf("%s port %s at edge %0d", macro_name[index], port, sample);
+    if (in_hold(sample)) begin
+      if (func !== 3'b000 || bist !== 3'b000) begin
+        hold_error($sformatf("%s: MEN REN WEN %b, BIST %b inside the hold", where, func, bist));
+      end
+    end else if (func !== want) begin
+      hold_error($sformatf("%s: MEN REN WEN %b, requested %b", where, func, want));
+    end
+  endtask
+
+  // Pins as the macro samples them at this edge
+  always @(posedge clk) begin
+    int  sample;
+    bit  any_reached;
+    if (hold_check && bist_running) begin
+      sample = run_edge + 1;
+      any_reached = 1'b0;
+      hold_samples++;
+      for (int i = 0; i < 10; i++) begin
+        if (pin_bist_en[i] !== (sample >= BIST_EN_HIGH && sample < BIST_EN_LOW)) begin
+          hold_error($sformatf("%s at edge %0d: BIST_EN %b", macro_name[i], sample, pin_bist_en[i]));
+        end
+        check_port(i, "A", sample, pin_a_func[i], pin_a_bist[i], want_a[i]);
+        if (i < 8) begin
+          check_port(i, "B", sample, pin_b_func[i], pin_b_bist[i], want_b[i]);
+        end
+        if ((pin_a_func[i][2] || pin_b_func[i][2]) && !pin_bist_en[i]) begin
+          any_reached = 1'b1;
+        end
+        if (pin_a_bist[i][2] || pin_b_bist[i][2]) begin
+          if (march_first == 0) march_first = sample;
+          march_last = sample;
+        end
+      end
+      if (any_reached) begin
+        reached.push_back(sample);
+      end
+    end
+  end
+
+  // A read and a write in every cycle of entry and exit. Read and write
+  // addresses differ in bit 7, because the wrapper asserts on a read and a
+  // write of one word. The channel buffers swap read and write every cycle.
+  task automatic present_requests();
+    int sample;
+    bit active;
+    @(posedge bist_running);
+    forever begin
+      @(negedge clk);
+      sample = run_edge + 1;
+      active = bist_running && (sample < MARCH_FIRST || sample > MARCH_LAST);
+      for (int i = 0; i < 8; i++) begin
+        rd_en[i] = active;
+        rd_addr[i] = 9'(sample) & 9'h07F;
+        wr_en[i] = active;
+        wr_addr[i] = (9'(sample) & 9'h07F) | 9'h080;
+        wr_data[i] = {8'(i), 24'(sample)};
+        wr_mask[i] = {32{1'b1}};
+      end
+      for (int i = 0; i < 2; i++) begin
+        ch_en[i] = active;
+        ch_we[i] = sample[0] ^ i[0];
+        ch_addr[i] = 9'(sample);
+        ch_wdata[i] = {32'(i), 32'(sample)};
+        ch_wmask[i] = {64{1'b1}};
+      end
+      if (active) begin
+        hold_requests++;
+      end
+      if (!bist_running) break;
+    end
+  endtask
+
   // HELPERS
 
   task automatic check(input string what, input logic [63:0] got, input logic [63:0] want);
@@ -292,8 +449,9 @@ module tb_bist;
   logic [3:0]  captured;
   logic [63:0] data;
   int          stuck_index;
-  logic [15:0] expect_fail;
+  logic [15:0] expect_fail = 16'h0000;
   int          offset;
+  string       edges;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "pass";
@@ -321,6 +479,27 @@ module tb_bist;
       void'($value$plusargs("expect_fail=%h", expect_fail));
       run_and_check("March C- with a stuck bit", DONE | expect_fail);
       handshake_idle("fault");
+    end else if (test == "hold") begin
+      void'($value$plusargs("expect_fail=%h", expect_fail));
+      hold_check = 1'b1;
+      fork
+        run_and_check("March C- with functional requests in entry and exit", DONE | expect_fail);
+        present_requests();
+      join
+      hold_check = 1'b0;
+      check("clk edges checked at the macro pins", hold_samples, RUN_EDGES);
+      check("first March C- access at the macros", march_first, MARCH_FIRST);
+      check("last March C- access at the macros", march_last, MARCH_LAST);
+      check("cycles with requests", hold_requests, (MARCH_FIRST - 1) + (RUN_EDGES - MARCH_LAST));
+
+      // Edges 1, 2 and 10,262 lie outside the holds with BIST_EN at 0, so the
+      // requests reach the macros there. Seeing them shows they were driven.
+      check("edges with a functional access at the macros", reached.size(), 3);
+      edges = "";
+      foreach (reached[i]) edges = {edges, $sformatf(" %0d", reached[i])};
+      $display("collar hold: requests in %0d cycles, %0d errors, functional access with BIST_EN at 0 at edges%s",
+               hold_requests, hold_errors, edges);
+      handshake_idle("hold");
     end else if (test == "start_in_reset") begin
       // The core is held in reset, so the TAP refuses on its own side.
       rst_n = 1'b0;
