@@ -427,6 +427,23 @@ them while BIST_EN is 1. They stay at 0 through a run, since a run is
 accepted only while capture, decoding and output are idle. A functional
 access can reach a macro again from edge 10,262, at which ``done`` rises.
 
+A functional read or write that the macro would sample at edges 3 to 7 or
+10,257 to 10,261 is held at the collar and never reaches the macro. One in
+between is passed with BIST_EN at 1 and ignored. The collar sees the run
+only from edge 2, when the mode has passed the controller's broadcast
+register and its own, so a request sampled at edge 1 or 2 reaches the macro
+as an ordinary access before BIST_EN rises. March C- writes every word in
+its first element, so such a request cannot change the result.
+
+No sequence at the chip's ports brings a functional request into these
+cycles. A start is accepted only with ``CTRL.ENABLE`` at 0 and capture,
+decoding and output idle, and capture drops every ``ch_sof`` while
+``running`` is 1, so no frame starts during a run. ``running`` stays 1
+through the 8 cycles of the exit, and a frame that starts after it falls
+writes its channel buffer only once its fourth symbol has arrived. The hold
+is therefore shown in the BIST unit bench, which drives the wrappers' ports
+directly, and not at the chip level.
+
 BIST status in the TAP
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -690,6 +690,63 @@ Update-IR and in Test-Logic-Reset, and that the BIST request rises at the
 falling edge of TCK in Update-DR. On the RTL of commit 351432a all 55 unit
 benches pass.
 
+The BIST unit bench also checks the collars' hold with ``+test=hold``. It
+runs March C- while the functional ports are busy in the entry and the exit,
+in every ``clk`` cycle from the acceptance up to the first March C- access
+at edge 11 and from the last one at edge 10,250 until ``running`` falls, 22
+cycles in all. Each cycle brings a read on port A and a write on port B of
+every two-port wrapper (at addresses that differ in bit 7), and a read on
+one channel buffer with a write on the other, the two swapping every cycle.
+At every edge of the run the bench compares the pins of all ten macros with
+the timing in *Interface* (BIST run):
+
+- BIST_EN at 1 from edge 6 to edge 10,259 and at 0 otherwise,
+- every enable, functional and BIST, at 0 at edges 3 to 7 and 10,257 to
+  10,261,
+- the functional MEN, REN and WEN equal to the request at every other edge.
+
+Requests sampled at edges 1, 2 and 10,262 lie outside the holds with
+BIST_EN at 0 and reach the macros, as *Interface* (BIST run) describes. The
+bench requires exactly these three edges, which also shows that the requests
+were driven.
+
+The run must still end with ``BIST_STATUS`` 0x0400, or with the expected
+fail flag when a bit of a testbench macro is stuck. The sign-off fault
+``collar_hold_dropped`` takes the hold term off the collar's functional
+enables. The bench then reports ``inside the hold`` on all 18 functional
+ports from edge 3. In the two-state runs a wrapper assertion stops the run
+at edge 6, and the four-state run goes on to the end with 180 errors, ten
+held edges on each port, while March C- still reads 0x0400. Every other
+BIST unit run passes with the fault.
+
+.. list-table:: Hold runs of the BIST unit bench (``make unit THREADS=2``)
+   :header-rows: 1
+
+   * - Run
+     - Macros
+     - Result
+   * - ``bist_hold``
+     - testbench macros
+     - pass, 0x0400. Functional accesses reach the macros with BIST_EN at 0
+       only at edges 1, 2 and 10,262.
+   * - ``bist_hold_fault_ch0``
+     - testbench macros, ``u_ch0`` word 5 bit 40 stuck at 0
+     - pass, 0x0500
+   * - ``bist_kit_hold``
+     - the kit's behavioural macros
+     - pass, as ``bist_hold``
+   * - ``bist_kit_four_state_hold``
+     - the kit's behavioural macros, four-state
+     - pass, as ``bist_hold``
+   * - The four runs with ``collar_hold_dropped``
+     - as above
+     - fail from edge 3 at every macro
+
+With these runs all 59 unit benches pass on the release 2.0 RTL. The BIST
+benches take about a minute to build, and each hold run simulates in 0.2 s
+(2 s four-state). The chip testbench was not run for this check, since no
+port sequence reaches the cycles it covers.
+
 The project's checks for the chains are listed below. A check that cannot run
 fails.
 
