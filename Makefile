@@ -3,36 +3,9 @@ BUILD ?= build/navelwort
 THREADS ?= 4
 DEPTH ?=
 
-# RELEASES
-# Release 1.0 is the flow below, built into build/navelwort. Release 1.1 is
-# an ECO on 1.0's routed database before fill: RELEASE=1.1 builds it into
-# build/navelwort_1p1 from a copy of the sources with eco/release_1p1.patch
-# applied, and the stages from fill on run there as in 1.0. Release 1.2 is a
-# metal-only revision of 1.1's final database: RELEASE=1.2 builds it into
-# build/navelwort_1p2, with eco/release_1p2.patch applied after 1.1's.
-# 'make signoff' signs off 1.2, and 'make signoff-1.1' and 'make signoff-1.0'
-# the earlier releases.
-RELEASE ?= 1.0
-BASE_BUILD := build/navelwort
-ECO_BUILD := build/navelwort_1p1
-REV_BUILD := build/navelwort_1p2
 DESIGN_JSON := design.json
 CONFIG := signoff/navelwort.toml
 SIGNOFF_DIR ?= build/signoff/navelwort
-ifeq ($(RELEASE),1.1)
-  BUILD := $(ECO_BUILD)
-  DESIGN_JSON := $(ECO_BUILD)/design.json
-  CONFIG := signoff/navelwort_1p1.toml
-  SIGNOFF_DIR := build/signoff/navelwort_1p1
-else ifeq ($(RELEASE),1.2)
-  BUILD := $(REV_BUILD)
-  DESIGN_JSON := $(REV_BUILD)/design.json
-  CONFIG := signoff/navelwort_1p2.toml
-  SIGNOFF_DIR := build/signoff/navelwort_1p2
-else ifneq ($(RELEASE),1.0)
-  $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
-endif
-PATCHED := $(filter 1.1 1.2,$(RELEASE))
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -57,11 +30,7 @@ STAMPS := $(BUILD)/stamps
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # INPUTS
-# The patch adds no file, so the patched copy holds the same RTL files.
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ifneq ($(PATCHED),)
-  RTL := $(addprefix $(BUILD)/source/,$(RTL))
-endif
 KIT_SETUP := flow/settings.tcl flow/load_kit.tcl flow/free_modes.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 SCAN_SCRIPT := $(firstword $(wildcard flow/scan_replace.tcl flow/scan_replace.py))
@@ -93,7 +62,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: ci-release ci-revisions ci-flow picture-eco picture-revision check-masks eco-source signoff-1.0 signoff-1.1 release-signoff unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: ci-release ci-flow unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -105,7 +74,7 @@ DESIGN_SYNTH := $(shell python3 -c 'import json; design = json.load(open("design
 # The stitch reads only the clock ports.
 DESIGN_CLOCKS := $(shell python3 -c 'import json; print(json.dumps(json.load(open("design.json"))["clocks"]))' | sha256sum | cut -c1-64)
 
-$(STAMPS)/synth.sha: $(if $(PATCHED),$(BUILD)/design.json) FORCE
+$(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/synth_abc.script flow/settings.tcl,DEPTH=$(DEPTH) design=$(DESIGN_SYNTH))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
@@ -234,100 +203,12 @@ $(BUILD)/6_5_hold.odb: $(STAMPS)/eco_hold.sha
 
 eco: $(BUILD)/6_5_hold.odb
 
-# 9 RELEASE 1.1: ECO ON 1.0'S ROUTED DATABASE
-# The patched copies of the sources, each with a design.json that points
-# into it. Release 1.2's copy takes both patches in turn.
-SOURCE_INPUTS := eco/make_source.py design.json $(shell find rtl tb doc model -type f | sort)
-
-$(ECO_BUILD)/stamps/source.sha: FORCE
-	$(call stamp,$(SOURCE_INPUTS) eco/release_1p1.patch)
-
-$(ECO_BUILD)/design.json: $(ECO_BUILD)/stamps/source.sha
-	python3 eco/make_source.py --patch eco/release_1p1.patch --source $(ECO_BUILD)/source --design $@
-
-$(REV_BUILD)/stamps/source.sha: FORCE
-	$(call stamp,$(SOURCE_INPUTS) eco/release_1p1.patch eco/release_1p2.patch)
-
-$(REV_BUILD)/design.json: $(REV_BUILD)/stamps/source.sha
-	python3 eco/make_source.py --patch eco/release_1p1.patch --patch eco/release_1p2.patch --source $(REV_BUILD)/source --design $@
-
-eco-source: $(ECO_BUILD)/design.json $(REV_BUILD)/design.json
-
-ifeq ($(RELEASE),1.1)
-
-# The 1.0 database is brought up to date by its own make, then the change
-# and the spare groups go in, and the touched nets are routed again. Timing
-# after the ECO is read as the 1.0 ECO stage reads it, on its own extraction.
-$(BASE_BUILD)/6_5_hold.odb: FORCE
-	$(MAKE) RELEASE=1.0 BUILD=$(BASE_BUILD) eco
-
-$(STAMPS)/eco_1p1.sha: $(BASE_BUILD)/6_5_hold.odb $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) $(CONSTRAINTS) flow/eco_release_1p1.py flow/eco_spares.py flow/eco.tcl)
-
-$(BUILD)/6_8_eco_route.odb: $(STAMPS)/eco_1p1.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@echo "6_8_eco_route: flow/eco_release_1p1.py"
-	@BASE_DB=$(BASE_BUILD)/6_5_hold.odb openroad -python -exit -no_splash -threads $(THREADS) flow/eco_release_1p1.py > $(LOGS)/6_8_eco_route.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_route.log >&2; echo "6_8_eco_route failed, see $(LOGS)/6_8_eco_route.log" >&2; exit 1; }
-	$(call check_log,$(LOGS)/6_8_eco_route.log)
-	@ECO_EXTRACT=eco_1p1 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_8_eco_extract.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_extract.log >&2; exit 1; }
-	@ECO_REPORT=eco_1p1 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_8_eco_timing.log 2>&1 || { tail -n 30 $(LOGS)/6_8_eco_timing.log >&2; exit 1; }
-	@grep -E '^after: ' $(LOGS)/6_8_eco_timing.log
-
-endif
-
-ifeq ($(RELEASE),1.1)
-  PREFILL := $(BUILD)/6_8_eco_route.odb
-else
-  PREFILL := $(BUILD)/6_5_hold.odb
-endif
-
-# 9 RELEASE 1.2: METAL-ONLY REVISION OF 1.1'S FINAL DATABASE
-# The rebuilt 1.1 GDS must match the committed digest of its masks before
-# the revision starts. The revision rewires spares and existing cells and
-# routes only the new branches on Metal1 to Metal3, so it writes the final
-# database itself, fill cells and all.
-MASKS_1P1 := eco/release_1p1_masks.txt
-ECO_LAYERS := 8/0 8/22 19/0 10/0 10/22 29/0 30/0 30/22
-
-ifeq ($(RELEASE),1.2)
-
-$(ECO_BUILD)/6_final.gds: FORCE
-	$(MAKE) RELEASE=1.1 gds
-
-$(STAMPS)/masks_1p1.sha: $(ECO_BUILD)/6_final.gds FORCE
-	$(call stamp,$(ECO_BUILD)/6_final.gds $(MASKS_1P1) checks/gds_masks.py)
-
-$(STAMPS)/masks_1p1.done: $(STAMPS)/masks_1p1.sha
-	$${PYTHON_EXE:-python3} checks/gds_masks.py check $(ECO_BUILD)/6_final.gds --digest $(MASKS_1P1)
-	@touch $@
-
-$(STAMPS)/revision.sha: $(ECO_BUILD)/6_final.gds $(STAMPS)/masks_1p1.done FORCE
-	$(call stamp,$(ECO_BUILD)/6_final.odb $(KIT_SETUP) $(CONSTRAINTS) flow/eco_release_1p2.py flow/eco_branches.py flow/eco_wires.py flow/eco.tcl)
-
-$(BUILD)/6_final.odb: $(STAMPS)/revision.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@echo "6_final: flow/eco_release_1p2.py"
-	@START_DB=$(ECO_BUILD)/6_final.odb openroad -python -exit -no_splash -threads $(THREADS) flow/eco_release_1p2.py > $(LOGS)/6_final.log 2>&1 || { tail -n 30 $(LOGS)/6_final.log >&2; echo "6_final failed, see $(LOGS)/6_final.log" >&2; exit 1; }
-	$(call check_log,$(LOGS)/6_final.log)
-	@ECO_EXTRACT=eco_1p2 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_final_extract.log 2>&1 || { tail -n 30 $(LOGS)/6_final_extract.log >&2; exit 1; }
-	@ECO_REPORT=eco_1p2 IN_DB=$@ $(OPENROAD) flow/eco.tcl > $(LOGS)/6_final_timing.log 2>&1 || { tail -n 30 $(LOGS)/6_final_timing.log >&2; exit 1; }
-	@grep -E '^after: ' $(LOGS)/6_final_timing.log
-
-# Every layer and datatype of the revision's GDS but the five ECO layers
-# and their fill must equal 1.1's.
-check-masks: $(BUILD)/6_final.gds $(STAMPS)/masks_1p1.done
-	$${PYTHON_EXE:-python3} checks/gds_masks.py compare $(ECO_BUILD)/6_final.gds $(BUILD)/6_final.gds --may-change $(ECO_LAYERS)
-
-else
-
 # 10 FILL AND FINAL DATABASE
-$(STAMPS)/final.sha: $(PREFILL) FORCE
+$(STAMPS)/final.sha: $(BUILD)/6_5_hold.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(KIT_SETUP) flow/finish.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
-	$(call openroad_stage,flow/finish.tcl,6_final,IN_DB=$(PREFILL))
-
-endif
+	$(call openroad_stage,flow/finish.tcl,6_final)
 
 # 10 GDS
 $(STAMPS)/gds.sha: $(BUILD)/6_final.odb FORCE
@@ -400,20 +281,9 @@ check-views: views
 # The own checks run whatever the verdict, and either failure fails the
 # target.
 OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
-  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests $(if $(filter 1.2,$(RELEASE)),check-masks)
+  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
 
-signoff:
-	$(MAKE) RELEASE=1.0 release-signoff
-
-signoff-1.1:
-	$(MAKE) RELEASE=1.1 release-signoff
-
-signoff-1.0:
-	$(MAKE) RELEASE=1.0 release-signoff
-
-# A patched release also needs the synthesis of its RTL, which the
-# sign-off's equivalence check reads.
-release-signoff: $(BUILD)/6_final.gds views $(if $(PATCHED),$(BUILD)/1_synth.v)
+signoff: $(BUILD)/6_final.gds views
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
@@ -438,7 +308,7 @@ check-keepout: $(BUILD)/6_final.gds
 	$${PYTHON_EXE:-python3} checks/keepout_gds.py $(BUILD)/6_final.gds $(BUILD)/6_final.def
 
 check-floorplan-final: $(BUILD)/6_final.odb
-	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb $(if $(PATCHED),--spares) $(if $(filter 1.2,$(RELEASE)),--used-spares $(REPORTS)/spares_used.txt)
+	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/6_final.odb
 
 # The chain trace and the shift simulation are separate targets, so that
 # a miss of the first (such as scan wire) does not skip the second.
@@ -478,7 +348,7 @@ check-own-tests:
 	python3 tests/checks/test_clock_tree.py $(BUILD)/check_tests
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
-	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BASE_BUILD)/5_2_dplace.odb
+	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BUILD)/5_2_dplace.odb
 	$${PYTHON_EXE:-python3} tests/checks/test_gds_masks.py $(BUILD)/check_tests
 
 picture: $(BUILD)/6_final.odb
@@ -488,14 +358,6 @@ picture: $(BUILD)/6_final.odb
 # which needs -z with the offscreen platform.
 picture-units: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_units.py
-
-# Release 1.1: spare groups by region and the changed cell.
-picture-eco: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_eco.py
-
-# Release 1.2: the used spares and the new branches.
-picture-revision: $(BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture_revision.py
 
 # CHECKS
 early: $(BUILD)/5_1_gplace.odb
@@ -518,26 +380,19 @@ check-x: $(BUILD)/5_2_dplace.odb
 unit:
 	BUILD=$(abspath $(BUILD))/unit tb/unit/run.sh $(THREADS)
 
-# The test command. Three lanes with no file in common run side by side,
-# each on $(THREADS) threads: release 1.0's sign-off checks, the patched
-# releases 1.1 and 1.2, and the flow to detailed placement with the own
-# checks' tests and the unit benches. Each lane's output is printed whole
-# when it ends; make stops with an error if any lane fails.
+# The test command. Two lanes with no file in common run side by side,
+# each on $(THREADS) threads: the sign-off checks that need no layout, and
+# the flow to detailed placement with the own checks' tests and the unit
+# benches. Each lane's output is printed whole when it ends; make stops with
+# an error if either lane fails.
 ci:
 	signoff lock
-	$(MAKE) -j 3 --output-sync=recurse ci-release ci-revisions ci-flow
+	$(MAKE) -j 2 --output-sync=recurse ci-release ci-flow
 
 ci-release:
 	@echo "ci-release started $$(date -u +%T)"
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	@echo "ci-release ended $$(date -u +%T)"
-
-ci-revisions:
-	@echo "ci-revisions started $$(date -u +%T)"
-	$(MAKE) eco-source
-	signoff run signoff/navelwort_1p1.toml --only lock,design,bench -j $(THREADS)
-	signoff run signoff/navelwort_1p2.toml --only lock,design,bench -j $(THREADS)
-	@echo "ci-revisions ended $$(date -u +%T)"
 
 ci-flow:
 	@echo "ci-flow started $$(date -u +%T)"

@@ -163,9 +163,9 @@ print(f"branches: {len(branch_nets)} nets to route, {held} nets held around them
 
 # ROUTE
 report_dir.mkdir(parents=True, exist_ok=True)
-drc_report = report_dir / "eco_1p2_branches_drc.rpt"
+drc_report = report_dir / "eco_branches_drc.rpt"
 tcl("set_routing_layers -signal Metal2-Metal3")
-tcl(f"global_route -guide_file {report_dir}/eco_1p2_branches.guide -verbose")
+tcl(f"global_route -guide_file {report_dir}/eco_branches.guide -verbose")
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {os.environ.get('BRANCH_ITERATIONS', '64')} -verbose 1")
 
 # RESULT

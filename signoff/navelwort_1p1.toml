@@ -1,210 +1,0 @@
-include = "signoff/navelwort.limits.toml"
-design = "build/navelwort_1p1/design.json"
-
-# The final netlist is compared with the patched RTL and its synthesis.
-[files]
-synth = "build/navelwort_1p1/1_synth.v"
-odb = "build/navelwort_1p1/6_final.odb"
-gds = "build/navelwort_1p1/6_final.gds"
-
-# PAD VIEWS
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/sram_fault/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/sram_fault/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_fault/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# OUTPUT PADS
-[[timing.macro_pin]]
-name = ["u_pad_out_clk/pad", "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_out_crc_ok/pad",
-        "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tdo/pad", "u_pad_scan_out_*/pad"]
-reason = "the 10 pF board load lies above the 16 mA pad's Liberty capacitance limit (2.1 to 2.2 pF at the slow corner) and inside its delay tables, which reach 15 pF"
-
-# ASYNCHRONOUS INPUTS
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
-reason = "SPI pins sampled in clk through two-stage synchronizers"
-
-# CHANNEL INPUT
-# The pins are registered in ch_clk and cross to clk through the symbol FIFO.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_capture.u_symbol_fifo.wr_gray*", "u_core.u_capture.u_symbol_fifo.rd_gray*"]
-reason = "Gray-coded FIFO pointers, each bit through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_capture.u_symbol_fifo.storage*"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-# BIST HANDSHAKE
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_tap.u_request.bist_req*", "u_core.u_mbist.bist_ack*"]
-reason = "four-phase request and acknowledge between tck and clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_mbist.bist_running*"]
-reason = "BIST running flag, the one bit of the result synchronized into tck, which qualifies the rest of the result word"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_mbist.result*"]
-reason = "BIST result word, loaded into tck as a whole only while the synchronized running flag is low and no request is in flight; the clk side changes it only while running is high or while it answers a request"
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "core reset, asserted asynchronously and released through a synchronizer in each of clk, ch_clk and tck"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives every reset pin directly"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "TAP reset as IEEE 1149.1 has it, released while TMS is held high so that no TAP register changes at the release"
-
-# SCAN
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another; transparent while the launching clock is low"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after synthesis, and the scan ports are tied off in the RTL until then"
-
-# POWER
-# Decoding is the heavier of the two power workloads, and its window runs
-# from the start of the first inner pass to the end of the last outer pass of
-# the workload's second frame.
-[power]
-workload = "test=workload"
-from_ns = "decode_start_ns"
-to_ns = "decode_end_ns"
-
-# FAULTS
-# Those of release 1.0, planted in the patched copy of the sources, and the
-# change itself taken back.
-[[fault]]
-name = "crc_polynomial_bit"
-build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/crc_polynomial_bit.patch"
-fails = "bench"
-
-[[fault]]
-name = "collar_compare_stuck"
-build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/collar_compare_stuck.patch"
-fails = "bench"
-
-# Verilator starts the divider at 0, so the bench cannot see a lost reset.
-# The four-state X check of the RTL can.
-[[fault]]
-name = "divider_reset_dropped"
-build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/divider_reset_dropped.patch"
-command = "env DESIGN_JSON=build/navelwort_1p1/design.json python3 checks/xcheck/run.py --build faults_work/xcheck"
-says = "out_clk unknown"
-
-[[fault]]
-name = "scan_chain_cut"
-build = "python3 tests/faults/break_chain.py build/navelwort_1p1/6_final.v build/navelwort_1p1/6_final.v"
-command = "python3 checks/scan_shift/run.py build/navelwort_1p1/6_final.v --build faults_work/scan_shift"
-says = "SCAN SHIFT FAIL"
-needs = ["build/navelwort_1p1/6_final.v"]
-
-# A zero-delay shift passes without the latch, so the chain trace judges it.
-[[fault]]
-name = "lockup_latch_removed"
-build = "python3 tests/faults/drop_lockup.py build/navelwort_1p1/6_final.v build/navelwort_1p1/6_final.v"
-command = "python3 checks/scan_chains.py build/navelwort_1p1/6_final.v"
-says = "with 0 latches"
-needs = ["build/navelwort_1p1/6_final.v"]
-
-[[fault]]
-name = "tck_refusal_reverted"
-build = "patch -p1 -d build/navelwort_1p1/source < tests/faults/tck_refusal_reverted.patch"
-fails = "bench:run/test=bist_busy"
-
-# FROZEN LAYOUT
-# Release 1.1 starts from release 1.0's routed and repaired database before
-# fill, which make rebuilds exactly from 1.0's files.
-[frozen]
-start = "build/navelwort/6_5_hold.odb"
-keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_core.u_tap.u_request.refused$_DFFE_PN0P__D_sg13g2_a22oi_1_Y_B2_sg13g2_nor2_1_Y"]
-reason = "the NOR2 that forms core ready and start for the BIST request and its refusal flag is removed; a NOR3 with the synchronized running flag on its third input takes its function"
-
-# ECO TARGETS
-# Set from the patch and the spare groups before the run, counted without
-# fill. The change removes one NOR2 and adds one NOR3. The spare groups are
-# 113 of twelve cells each on the 1.0 placement (1,356 cells). Up to ten
-# antenna diodes may follow the rerouting. The nets whose pins change are
-# the four of the NOR3 and the 226 tie nets; the detailed router also
-# rewires neighbours of the new wires (382 on a trial on the same start).
-[[goal]]
-figure = "cells_added"
-min = 1357
-max = 1367
-
-[[goal]]
-figure = "cells_removed"
-min = 1
-max = 1
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 230
-max = 1000
