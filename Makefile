@@ -62,7 +62,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: ci-release ci-flow unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: ci-release ci-flow check-eco-tools mask-digest unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -281,7 +281,7 @@ check-views: views
 # The own checks run whatever the verdict, and either failure fails the
 # target.
 OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
-  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests
+  check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests check-eco-tools
 
 signoff: $(BUILD)/6_final.gds views
 	@status=0; \
@@ -350,6 +350,23 @@ check-own-tests:
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BUILD)/5_2_dplace.odb
 	$${PYTHON_EXE:-python3} tests/checks/test_gds_masks.py $(BUILD)/check_tests
+
+# A trial revision on a copy of the routed database before fill: the spare
+# groups, a spare buffer spliced into a net ahead of one of its loads, that
+# load cut off the net, and the list of used spares. The floorplan check and
+# checks/eco_wiring.py judge it, then broken copies of it. The database is
+# not a prerequisite, because the target runs inside make signoff, after the
+# flow has built it.
+ECO_START ?= $(BUILD)/6_5_hold.odb
+
+check-eco-tools:
+	openroad -python -exit -no_splash tests/checks/test_eco_tools.py $(BUILD)/check_eco_tools --start $(ECO_START) --threads $(THREADS)
+
+# The digest of every layer of the final GDS. A release keeps it, so that a
+# later metal-only revision can be held against it with checks/gds_masks.py.
+mask-digest: $(BUILD)/6_final.gds
+	@mkdir -p $(REPORTS)
+	$${PYTHON_EXE:-python3} checks/gds_masks.py digest $(BUILD)/6_final.gds --out $(REPORTS)/masks.txt --source "$(BUILD)/6_final.gds of $$(git rev-parse --short HEAD)"
 
 picture: $(BUILD)/6_final.odb
 	klayout -zz -r flow/picture.py

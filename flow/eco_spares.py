@@ -271,6 +271,15 @@ def insert_spares(design):
     return summary
 
 
+# USED SPARES
+# A revision lists the spares it used, one name a line, for the floorplan
+# check's --used-spares.
+def write_used(spares, path):
+    names = sorted(spare.getName() for spare in spares)
+    Path(path).write_text("\n".join(names) + "\n")
+    return names
+
+
 def print_summary(summary):
     print("spares: region    groups")
     for region, count in summary["groups"].items():
