@@ -419,6 +419,60 @@ ci-flow:
 	$(MAKE) unit
 	@echo "ci-flow ended $$(date -u +%T)"
 
+# EARLIER RELEASES
+# Each earlier release is built at the commit that signed it off, with that
+# commit's own make signoff, in a detached git worktree under $(RELEASES).
+#
+#   release  commit   configuration                 sources first
+#   1.0      f6c64cc  signoff/navelwort.toml        -
+#   1.1      560268a  signoff/navelwort_1p1.toml    make eco-source
+#   1.2      ed21b8a  signoff/navelwort_1p2.toml    make eco-source
+#
+# RELEASE_ONLY=design,bench runs only those groups of the release's own
+# configuration instead. The worktrees must lie outside build/, because the
+# sign-off's fault runs copy build/ whole. No locked copy lies beside a
+# worktree, so the lock group is N/A there.
+RELEASES ?= $(abspath ..)/navelwort-releases
+RELEASE_ONLY ?=
+
+RELEASE_COMMIT_1.0 := f6c64cc007d0d1554aea544a5bfc64eec077c5ef
+RELEASE_COMMIT_1.1 := 560268a8bfa279cecd973206bc134d510ad121a4
+RELEASE_COMMIT_1.2 := ed21b8ae15aefcb8e3477d06c7d72f84ef64bf36
+RELEASE_CONFIG_1.0 := signoff/navelwort.toml
+RELEASE_CONFIG_1.1 := signoff/navelwort_1p1.toml
+RELEASE_CONFIG_1.2 := signoff/navelwort_1p2.toml
+RELEASE_SOURCE_1.1 := eco-source
+RELEASE_SOURCE_1.2 := eco-source
+
+# The release's make gets a clean environment, since this make's exported
+# BUILD and command-line variables would otherwise reach it.
+RELEASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BUILD -u DESIGN_JSON -u DEPTH -u THREADS $(MAKE)
+
+.PHONY: release-1.0 release-1.1 release-1.2
+release-1.0 release-1.1 release-1.2: release-%:
+	@tree=$(RELEASES)/$*; commit=$(RELEASE_COMMIT_$*); \
+	case "$$(realpath -m $$tree)/" in "$$(realpath -m build)"/*) \
+	  echo "release-$*: $$tree lies under build/, which the fault runs copy; set RELEASES elsewhere" >&2; exit 1;; esac; \
+	git cat-file -e "$$commit^{commit}" 2> /dev/null || \
+	  { echo "release-$*: commit $${commit:0:7} is not in this clone (a shallow clone?); fetch the full history first" >&2; exit 1; }; \
+	if [ -e $$tree ]; then \
+	  [ "$$(git -C $$tree rev-parse --show-toplevel 2> /dev/null)" = "$$(realpath $$tree)" ] && \
+	  [ "$$(git -C $$tree rev-parse HEAD)" = "$$commit" ] || \
+	    { echo "release-$*: $$tree exists but is not a worktree at $${commit:0:7}; remove it or set RELEASES" >&2; exit 1; }; \
+	  echo "release-$*: reusing the worktree $$tree at $${commit:0:7}"; \
+	else \
+	  mkdir -p $(RELEASES); \
+	  git worktree add --quiet --detach $$tree $$commit; \
+	  echo "release-$*: worktree $$tree at $${commit:0:7}"; \
+	fi; \
+	cd $$tree; \
+	if [ -z "$(RELEASE_ONLY)" ]; then \
+	  $(RELEASE_MAKE) signoff THREADS=$(THREADS); \
+	else \
+	  $(if $(RELEASE_SOURCE_$*),$(RELEASE_MAKE) $(RELEASE_SOURCE_$*);) \
+	  signoff run $(RELEASE_CONFIG_$*) --only $(RELEASE_ONLY) -j $(THREADS); \
+	fi
+
 clean:
 	rm -rf $(BUILD)
 
