@@ -62,7 +62,7 @@ define openroad_stage
 	$(call check_log,$(LOGS)/$(2).log)
 endef
 
-.PHONY: ci-release ci-flow check-eco-tools mask-digest unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
+.PHONY: ci-signoff ci-flow check-eco-tools mask-digest unit synth floorplan scan pdn gplace stitch dplace place report ci early check-floorplan check-scan check-x cts route eco final gds views signoff check-current-density check-hold-buffers check-tm2-spacing check-power check-own-tests check-clock-tree check-floorplan-final check-scan-final check-scan-shift-final scan-order check-x-final check-keepout picture picture-units clean FORCE
 
 place: report
 
@@ -398,18 +398,19 @@ unit:
 	BUILD=$(abspath $(BUILD))/unit tb/unit/run.sh $(THREADS)
 
 # The test command. Two lanes with no file in common run side by side,
-# each on $(THREADS) threads: the sign-off checks that need no layout, and
-# the flow to detailed placement with the own checks' tests and the unit
-# benches. Each lane's output is printed whole when it ends; make stops with
-# an error if either lane fails.
+# each on $(THREADS) threads: the mainline's sign-off checks that need no
+# layout, and the flow to detailed placement with the own checks' tests and
+# the unit benches. Each lane's output is printed whole when it ends, and
+# make stops with an error if either lane fails. The earlier releases are
+# not built here.
 ci:
 	signoff lock
-	$(MAKE) -j 2 --output-sync=recurse ci-release ci-flow
+	$(MAKE) -j 2 --output-sync=recurse ci-signoff ci-flow
 
-ci-release:
-	@echo "ci-release started $$(date -u +%T)"
+ci-signoff:
+	@echo "ci-signoff started $$(date -u +%T)"
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
-	@echo "ci-release ended $$(date -u +%T)"
+	@echo "ci-signoff ended $$(date -u +%T)"
 
 ci-flow:
 	@echo "ci-flow started $$(date -u +%T)"
