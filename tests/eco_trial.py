@@ -44,10 +44,11 @@ summary["spare_groups"] = sum(spares["groups"].values())
 
 # SPARE AND LOAD
 # The first spare buffer by name that is free and reachable, and the
-# nearest load pin within REACH whose net can lose it: a routed signal net
-# with one driver, no port and at least two other pins, whose wiring to the
-# load lies on Metal1 to Metal3 and keeps the other pins joined once cut.
-REACH = 40000
+# nearest input of a combinational cell within REACH whose net can lose it:
+# a routed signal net with one driver, no port and at least two other pins,
+# whose wiring to the load lies on Metal1 to Metal3 and keeps the other pins
+# joined once cut.
+REACH = 40000                # dbu
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl]|s?lgcp)")
 
 
