@@ -456,8 +456,9 @@ scan-order: $(BUILD)/6_final.odb
 check-x-final: $(BUILD)/6_final.odb
 	python3 checks/xcheck/run.py $(BUILD)/6_final.v
 
-# The decoding and BIST windows on the final netlist, and the static drop at
-# 1.25 times the heavier of the two against the specification's 2%.
+# The decoding and BIST windows and one frame period on the final netlist,
+# the energy of a frame and of decoding, and the static drop at 1.25 times
+# the heavier of decoding and BIST against the specification's 2%.
 check-power: $(BUILD)/6_final.odb $(BUILD)/6_final.v
 	python3 checks/power_compare/run.py --design $(BUILD) --signoff $(SIGNOFF_DIR) --threads $(THREADS)
 

@@ -448,6 +448,27 @@ most 26.6% in the metal of VDD (a Metal1 cell pin) and 46.6% in the metal of
 VSS (the TopMetal1 supply pin of a pad filler on the east side). Among the
 vias the highest is 47.5%, in a TopVia2 array on VDD.
 
+Energy per frame
+~~~~~~~~~~~~~~~~
+
+Release 2.0 is judged by the energy of one frame in back-to-back decoding at
+the typical corner, pads included. ``make check-power`` records a third
+window for it in the workload run, from the power frame's last symbol at the
+pins to the next frame's (``frame_start_ns`` and ``frame_end_ns``). Its span
+must be 32,768 ``clk`` cycles within 16, because the testbench's ``ch_clk``
+runs 230 ppm slow (7.5 cycles a frame) and the pins place each end to within
+a symbol. For the frame period and the decoding window the check prints the
+span, the average power with the pads' part, and the energy, which is the
+average power times the span. Both go into ``summary.json``. The frame
+period is not a workload for the drop.
+
+Note that ``report_power`` takes the duty of a Liberty ``when`` condition as
+if its pins were independent. The energy of an SRAM access sits on the
+macro's clock pin under conditions on MEN, WEN and REN, which rise and fall
+together, so a window in which a macro is enabled only part of the time gets
+too little macro power. Over the frame period this can make the frame's
+energy smaller than that of the decoding window inside it.
+
 Not yet met
 -----------
 

@@ -26,6 +26,16 @@ WORKLOADS = {
     "bist": {"run": "test=bist", "from": "bist_start_ns", "to": "bist_end_ns", "mode": "bist"},
 }
 
+# One frame period of back-to-back decoding, from the power frame's last
+# symbol at the pins to the next frame's. It gives the energy per frame and
+# is no workload for the drop. The bench's ch_clk runs 230 ppm slow, which
+# adds 7.5 cycles to the 32,768 of a frame, and the pins place each end to
+# within a symbol, so the span may be off by 16 cycles.
+FRAME = {"run": "test=workload", "from": "frame_start_ns", "to": "frame_end_ns", "mode": "func",
+         "cycles": 32768, "tolerance_cycles": 16}
+WINDOWS = {**WORKLOADS, "frame": FRAME}
+ENERGY_WINDOWS = ("frame", "decoding")
+
 # The bond pads are drawn cells with no function, so an empty module stands
 # in for them.
 BONDPAD_STUB = "module bondpad_70x70 (input wire pad);\nendmodule\n"
@@ -72,24 +82,23 @@ def digest(paths, extra=""):
     return hasher.hexdigest()
 
 
+def file_sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
 # INPUTS
 
-def read_inputs(args):
-    design = Path(args.design)
+def read_design(design, config_path):
+    design = Path(design)
     netlist = need_file(design / "6_final.v", "final netlist")
     odb = need_file(design / "6_final.odb", "final database")
-    report_path = need_file(Path(args.signoff) / "report.json", "sign-off report")
-    config_path = need_file(args.config, "sign-off configuration")
+    config_path = need_file(config_path, "sign-off configuration")
     design_json = need_file(ROOT / os.environ.get("DESIGN_JSON", "design.json"), "design description")
 
     try:
         config = tomllib.loads(config_path.read_text())
     except tomllib.TOMLDecodeError as error:
         raise CheckFailed(f"{config_path}: {error}")
-    try:
-        report = json.loads(report_path.read_text())
-    except json.JSONDecodeError as error:
-        raise CheckFailed(f"{report_path}: {error}")
     bench = json.loads(design_json.read_text())["bench"]
 
     models = []
@@ -105,8 +114,18 @@ def read_inputs(args):
     for macro in config.get("macro", []):
         liberty.append(need_file(KIT / f"sg13g2_sram/lib/{macro['name']}_{CORNER}.lib", f"Liberty of {macro['name']}"))
 
-    return {"netlist": netlist, "odb": odb, "report": report, "report_path": report_path, "config": config,
-            "config_path": config_path, "bench": bench, "models": models, "liberty": liberty}
+    return {"netlist": netlist, "odb": odb, "config": config, "config_path": config_path, "bench": bench,
+            "models": models, "liberty": liberty}
+
+
+def read_inputs(args):
+    report_path = need_file(Path(args.signoff) / "report.json", "sign-off report")
+    inputs = read_design(args.design, args.config)
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        raise CheckFailed(f"{report_path}: {error}")
+    return inputs | {"report": report, "report_path": report_path}
 
 
 def bench_runs(bench):
@@ -180,28 +199,37 @@ def check_passed(text, log):
         raise CheckFailed(f"the run does not end in BENCH PASS, see {log}")
 
 
-def simulate(name, workload, program, runs, period_ns, work):
-    if workload["run"] not in runs:
-        raise CheckFailed(f"{name}: the bench has no run {workload['run']}")
-    plusargs = [*runs[workload["run"]], f"+period_ns={period_ns:g}"]
-    folder = work / name
+def run_figures(run, program, runs, period_ns, work):
+    if run not in runs:
+        raise CheckFailed(f"the bench has no run {run}")
+    folder = work / "bench"
     folder.mkdir(parents=True, exist_ok=True)
-
-    # FIRST PASS
-    # The window's FIGUREs come out only after it has passed, so a run
-    # without recording finds them first.
-    log = folder / "find_window.log"
-    text = run_logged([str(program), *plusargs], log)
+    log = folder / (re.sub(r"\W+", "_", run) + ".log")
+    text = run_logged([str(program), *runs[run], f"+period_ns={period_ns:g}"], log)
     check_passed(text, log)
-    figures = figures_of(text)
+    return figures_of(text), log
+
+
+def window_of(name, workload, figures, period_ns, log):
     for key in (workload["from"], workload["to"]):
         if key not in figures:
             raise CheckFailed(f"{name}: the run printed no FIGURE {key}, see {log}")
     start, end = figures[workload["from"]], figures[workload["to"]]
     if not 0.0 <= start < end - period_ns:
         raise CheckFailed(f"{name}: window {start} to {end} ns holds no whole clock cycle")
+    if "cycles" in workload:
+        cycles = (end - start) / period_ns
+        if abs(cycles - workload["cycles"]) > workload["tolerance_cycles"]:
+            raise CheckFailed(f"{name}: window {start} to {end} ns spans {cycles:.1f} clock cycles, not "
+                              f"{workload['cycles']} within {workload['tolerance_cycles']}")
+    return start, end
 
-    # RECORDING PASS
+
+def record(name, workload, window, program, runs, period_ns, work):
+    start, end = window
+    plusargs = [*runs[workload["run"]], f"+period_ns={period_ns:g}"]
+    folder = work / name
+    folder.mkdir(parents=True, exist_ok=True)
     saif = folder / "window.saif"
     saif.unlink(missing_ok=True)
     log = folder / "record.log"
@@ -216,6 +244,21 @@ def simulate(name, workload, program, runs, period_ns, work):
         raise CheckFailed(f"{name}: no activity recorded, see {log}")
     return {"start_ns": start, "end_ns": end, "saif": saif, "opened": int(match.group(1)),
             "closed": int(match.group(2))}
+
+
+# The window's FIGUREs come out only after it has passed, so a first run of
+# each bench run finds them, and a second run per window records it. The
+# decoding window and the frame period share the workload's first run.
+def simulate_all(program, runs, period_ns, work, pool):
+    found = {run: pool.submit(run_figures, run, program, runs, period_ns, work)
+             for run in dict.fromkeys(workload["run"] for workload in WINDOWS.values())}
+
+    def find_and_record(name, workload):
+        figures, log = found[workload["run"]].result()
+        window = window_of(name, workload, figures, period_ns, log)
+        return record(name, workload, window, program, runs, period_ns, work)
+
+    return {name: pool.submit(find_and_record, name, workload) for name, workload in WINDOWS.items()}
 
 
 # Verilator writes the time since zero as the duration and counts the time
@@ -342,16 +385,19 @@ def power_liberty(inputs, work):
             text, arcs = drop_group(library.read_text(), "rising_edge")
             if arcs == 0:
                 raise CheckFailed(f"{library}: no read-data arc")
+            # Power runs side by side read these copies, so a copy is
+            # replaced whole and only when it changes.
             library = folder / library.name
-            library.write_text(text)
+            if not library.is_file() or library.read_text() != text:
+                scratch = library.with_suffix(f".{os.getpid()}.tmp")
+                scratch.write_text(text)
+                os.replace(scratch, library)
         libraries.append(library)
     return libraries
 
 
-def power(name, workload, inputs, spef, saif, work, threads):
-    folder = work / name
-    log = folder / "power.log"
-    environment = os.environ | {
+def power_environment(workload, inputs, spef, saif, work, folder, threads):
+    return os.environ | {
         "POWER_THREADS": str(threads),
         "POWER_LIBERTY": ":".join(map(str, power_liberty(inputs, work))),
         "POWER_ODB": str(inputs["odb"]),
@@ -361,6 +407,12 @@ def power(name, workload, inputs, spef, saif, work, threads):
         "POWER_SAIF": str(saif),
         "POWER_CLOCK_PINS": str(folder / "clock_pins.tsv"),
     }
+
+
+def power(name, workload, inputs, spef, saif, work, threads):
+    folder = work / name
+    log = folder / "power.log"
+    environment = power_environment(workload, inputs, spef, saif, work, folder, threads)
     command = ["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", str(HERE / "power.tcl")]
     text = run_logged(command, log, env=environment)
     annotation = parse_annotation(text, log)
@@ -422,8 +474,9 @@ def signoff_figures(report, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Power of the decoding and BIST windows, and the static drop "
-                                                 "at 1.25 times the heavier.")
+    parser = argparse.ArgumentParser(description="Power of the decoding, BIST and frame windows, the energy "
+                                                 "of a frame and of decoding, and the static drop at 1.25 "
+                                                 "times the heavier workload.")
     parser.add_argument("--design", default=os.environ.get("BUILD", str(ROOT / "build/navelwort")),
                         help="folder with 6_final.v and 6_final.odb")
     parser.add_argument("--signoff", default=str(ROOT / "build/signoff/navelwort"), help="sign-off output folder")
@@ -441,9 +494,8 @@ def main():
         period_ns = float(json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())["clocks"][0]["period_ns"])
 
         program = build_model(inputs, work, args.threads)
-        with ThreadPoolExecutor(max_workers=2) as pool:
-            jobs = {name: pool.submit(simulate, name, workload, program, runs, period_ns, work)
-                    for name, workload in WORKLOADS.items()}
+        with ThreadPoolExecutor(max_workers=max(1, args.threads - 1)) as pool:
+            jobs = simulate_all(program, runs, period_ns, work, pool)
             spef = extract(inputs, work)
             recorded = {name: job.result() for name, job in jobs.items()}
 
@@ -452,10 +504,10 @@ def main():
             saifs[name], nets = fix_saif(record)
             print(f"{name}: window {record['start_ns']:.3f} to {record['end_ns']:.3f} ns, {nets} nets recorded")
 
-        share = max(1, args.threads // len(WORKLOADS))
-        with ThreadPoolExecutor(max_workers=len(WORKLOADS)) as pool:
+        share = max(1, args.threads // len(WINDOWS))
+        with ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
             jobs = {name: pool.submit(power, name, workload, inputs, spef, saifs[name], work, share)
-                    for name, workload in WORKLOADS.items()}
+                    for name, workload in WINDOWS.items()}
             results = {name: job.result() for name, job in jobs.items()}
     except CheckFailed as error:
         print(f"power_compare: FAIL: {error}")
@@ -465,17 +517,33 @@ def main():
     # The drop check leaves the pads' own current out, so the ratio is taken
     # on the power without the pads.
     core = {name: groups["Total"][3] - groups["Pad"][3] for name, (groups, _) in results.items()}
-    heavier = max(core, key=core.get)
+    heavier = max(WORKLOADS, key=core.get)
     signoff_core = signoff["power_mw"] - signoff["pad_power_mw"]
     ratio = MARGIN * core[heavier] / signoff_core
 
     print()
-    print(f"{'workload':<10} {'window ns':>22} {'total mW':>10} {'pads mW':>9} {'core mW':>9} {'pins':>8}")
+    print(f"{'window':<10} {'from-to ns':>22} {'total mW':>10} {'pads mW':>9} {'core mW':>9} {'pins':>8}")
     for name, (groups, annotation) in results.items():
         record = recorded[name]
         window = f"{record['start_ns']:.1f}-{record['end_ns']:.1f}"
         print(f"{name:<10} {window:>22} {groups['Total'][3]:>10.3f} {groups['Pad'][3]:>9.3f} {core[name]:>9.3f} "
               f"{annotation['pins']:>8}")
+
+    # ENERGY
+    energy = {}
+    for name in ENERGY_WINDOWS:
+        record = recorded[name]
+        groups = results[name][0]
+        span_ns = record["end_ns"] - record["start_ns"]
+        energy[name] = {"span_ns": span_ns, "cycles": span_ns / period_ns, "total_mw": groups["Total"][3],
+                        "pad_mw": groups["Pad"][3], "energy_uj": groups["Total"][3] * span_ns * 1e-6}
+
+    print()
+    print(f"{'window':<10} {'span ns':>12} {'clk cycles':>11} {'total mW':>10} {'pads mW':>9} {'energy uJ':>10}")
+    for name, figures in energy.items():
+        print(f"{name:<10} {figures['span_ns']:>12.1f} {figures['cycles']:>11.1f} {figures['total_mw']:>10.3f} "
+              f"{figures['pad_mw']:>9.3f} {figures['energy_uj']:>10.4f}")
+
     print()
     print(f"heavier workload: {heavier}")
     print(f"sign-off power: {signoff['power_mw']:.3f} mW on {signoff['run']}, {signoff_core:.3f} mW without pads")
@@ -501,9 +569,16 @@ def main():
                         f"the [power] workload {named[0]!r}")
 
     summary = {"heavier": heavier, "ratio": ratio, "signoff": signoff,
+               "design": {"netlist": str(inputs["netlist"]), "netlist_sha256": file_sha256(inputs["netlist"]),
+                          "odb": str(inputs["odb"]), "odb_sha256": file_sha256(inputs["odb"])},
+               "parasitics": {"spef": str(spef), "sha256": file_sha256(spef)},
+               "period_ns": period_ns,
                "workloads": {name: {"start_ns": recorded[name]["start_ns"], "end_ns": recorded[name]["end_ns"],
-                                    "groups_mw": groups, "core_mw": core[name], "annotation": annotation}
+                                    "mode": WINDOWS[name]["mode"], "saif": str(saifs[name]),
+                                    "saif_sha256": file_sha256(saifs[name]), "groups_mw": groups,
+                                    "core_mw": core[name], "annotation": annotation}
                              for name, (groups, annotation) in results.items()},
+               "energy": energy,
                "failures": failures}
     (work / "summary.json").write_text(json.dumps(summary, indent=1))
 

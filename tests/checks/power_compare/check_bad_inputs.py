@@ -9,11 +9,72 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 SCRIPT = ROOT / "checks/power_compare/run.py"
 
+sys.path.insert(0, str(SCRIPT.parent))
+import run as power_check  # noqa: E402
+
+PERIOD_NS = 8.68
+
 
 def run(command, log):
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     Path(log).write_text(result.stdout)
     return result.returncode, result.stdout
+
+
+def expect_failure(name, expected, action):
+    try:
+        action()
+    except power_check.CheckFailed as error:
+        if expected in str(error):
+            print(f"ok: {name} fails ({expected})")
+            return True
+        print(f"WRONG: {name} fails with '{error}', not '{expected}'")
+        return False
+    print(f"WRONG: {name} passes")
+    return False
+
+
+def expect_pass(name, action):
+    try:
+        action()
+    except power_check.CheckFailed as error:
+        print(f"WRONG: {name} fails: {error}")
+        return False
+    print(f"ok: {name} passes")
+    return True
+
+
+# WINDOW CASES
+# A stand-in for the bench program prints the workload run's FIGUREs, and
+# the check reads them as it reads the bench's.
+def bench_stand_in(build, name, figures):
+    program = build / f"{name}.sh"
+    lines = ["#!/bin/sh"] + [f"echo 'FIGURE {key} {value:.3f}'" for key, value in figures.items()]
+    program.write_text("\n".join(lines + ["echo 'BENCH PASS'", ""]))
+    program.chmod(0o755)
+    return program
+
+
+def frame_window(build, name, figures):
+    program = bench_stand_in(build, name, figures)
+    runs = {"test=workload": ["+test=workload"]}
+    found, log = power_check.run_figures("test=workload", program, runs, PERIOD_NS, build / name)
+    return power_check.window_of("frame", power_check.FRAME, found, PERIOD_NS, log)
+
+
+def window_cases(build):
+    decode = {"decode_start_ns": 300000.0, "decode_end_ns": 474615.6}
+    results = [
+        expect_failure("a workload run without frame_end_ns", "printed no FIGURE frame_end_ns",
+                       lambda: frame_window(build, "no_frame_end", decode | {"frame_start_ns": 290000.0})),
+        expect_failure("a frame period of 32,700 clk cycles", "spans 32700.0 clock cycles",
+                       lambda: frame_window(build, "short_frame", decode | {"frame_start_ns": 290000.0,
+                                                                            "frame_end_ns": 290000.0 + 32700 * PERIOD_NS})),
+        expect_pass("a frame period of 8,192 symbols of the bench's ch_clk",
+                    lambda: frame_window(build, "good_frame", decode | {"frame_start_ns": 290000.0,
+                                                                        "frame_end_ns": 290000.0 + 8192 * 34.728})),
+    ]
+    return results
 
 
 def main():
@@ -72,6 +133,9 @@ def main():
         else:
             print(f"WRONG: {name} exited {code} without '{expected}', see {build / f'case_{index}.log'}")
             failed += 1
+    for result in window_cases(build):
+        passed += result
+        failed += not result
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

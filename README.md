@@ -338,7 +338,7 @@ Other targets:
 | `make picture-eco RELEASE=1.1` | the spare groups and the changed cell of release 1.1 |
 | `make picture-revision RELEASE=1.2` | the used spares and the new branches of release 1.2 |
 | `make check-masks RELEASE=1.2` | the 1.2 GDS against release 1.1's on every layer and datatype but the five revision layers and their fill |
-| `make check-power` | both power windows on the final netlist, and the drop at 1.25 times the heavier |
+| `make check-power` | the decoding and BIST windows and one frame period on the final netlist, the energy of a frame and of decoding, and the drop at 1.25 times the heavier workload |
 | `make picture`, `make picture-units` | the layout pictures from the final DEF |
 | `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
 | `make check-floorplan` | the placed design against the floorplan targets |
