@@ -462,6 +462,13 @@ check-x-final: $(BUILD)/6_final.odb
 check-power: $(BUILD)/6_final.odb $(BUILD)/6_final.v
 	python3 checks/power_compare/run.py --design $(BUILD) --signoff $(SIGNOFF_DIR) --threads $(THREADS)
 
+# Power of the decoding window and the frame period by unit, by kind and by
+# register. It reads the activity and parasitics that check-power leaves in
+# build/power/compare, and fails if they come from another database.
+.PHONY: power-breakdown
+power-breakdown: $(BUILD)/6_final.odb $(BUILD)/6_final.v
+	python3 checks/power_compare/breakdown.py --design $(BUILD) --reports $(REPORTS)/power_breakdown --threads $(THREADS)
+
 # Current density reads the sign-off run's static IR output.
 check-current-density:
 	openroad -python -exit -no_splash checks/current_density.py $(SIGNOFF_DIR)

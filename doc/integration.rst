@@ -467,7 +467,64 @@ if its pins were independent. The energy of an SRAM access sits on the
 macro's clock pin under conditions on MEN, WEN and REN, which rise and fall
 together, so a window in which a macro is enabled only part of the time gets
 too little macro power. Over the frame period this can make the frame's
-energy smaller than that of the decoding window inside it.
+energy smaller than that of the decoding window inside it. The breakdown
+gives the size of the error.
+
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``make power-breakdown`` (``checks/power_compare/breakdown.py``) splits the
+power of the decoding window and of the frame period, with the activity and
+parasitics that ``make check-power`` left in ``build/power/compare``. It
+stops if these come from another database. A text report and CSV tables
+per window go to ``reports/power_breakdown`` in the build folder.
+
+- By unit. Instances are assigned by name, the collars with the BIST
+  controller, and each engine in four parts. Cells that synthesis named
+  after a net of the core itself count as ``core``. A cell that the flow
+  added takes the units of the pins that it drives, in equal parts, through
+  other added cells. A cell that drives only antenna diodes, and a diode
+  itself, takes the units of its input's driver. Unused spare cells with
+  their tie cells count as spares, and filler, decap and tap cells as
+  filler. Bond pads, corner cells and pad fillers have no Liberty model and
+  no power.
+- By kind. The register clock pins are the internal power of the clock pins
+  of flops, latches and clock gates. OpenSTA splits internal power by pin
+  only in its power trace (debug level 2), whose rows are rounded to three
+  digits, so each instance's internal power is divided in the proportion of
+  its rows. The clock tree cells are the buffers, inverters and gates between
+  a clock pad and those pins, with the rest of the clock gates' power, and
+  the clock wire is the switching power of the nets that they drive. The
+  clock pads count with the pads. Each macro is listed with its reads and
+  writes per cycle.
+- By register. A register loads in a cycle when any of its bits differs from
+  the cycle before. A second Verilator model of the same netlist and
+  testbench counts this at every falling edge of ``clk`` in the window, and
+  each count must lie between the SAIF's transitions of the register's
+  busiest bit and the sum over its bits. Its clock power is the internal
+  power of its flops' clock pins plus a share of every clock tree cell above
+  them. A tree cell's power, with the switching of the net that it drives,
+  is shared in equal parts by all clock pins below it. The unit table's clock
+  column follows the same rule.
+- Redundant work. In an inner pass the ACS states 2 and 3 start, step and
+  select exactly as states 0 and 1, so every register indexed by state holds
+  a copy, and the reliability pipe's registers for states 2 and 3 follow
+  them. The table counts their loads in inner-pass cycles and the cycles in
+  which a copy differs from its original. It also lists the high a priori
+  lanes and delta 2 of the survivor word, which load in the inner pass
+  without use there. The saving is an upper bound, since it counts the
+  registers' full share of the tree and no cost for a new gate.
+- SRAM clock pins. The clock pin rows of ``report_power``, computed again
+  with the states of MEN, WEN and REN that the second model counts in each
+  cycle.
+
+OpenSTA adds a pin's internal power group without a ``when`` condition to
+the groups with one. The kit's flops give their clock pin one group for each
+state in which the data does not change and one without a condition, so the
+report also estimates the register clock pins with that group taken only
+where no condition holds. Neither correction enters the tables, which must
+each add up to the ``report_power`` total within 0.5%, with every cell that
+has a Liberty model in a unit.
 
 Not yet met
 -----------

@@ -10,6 +10,7 @@ ROOT = HERE.parents[2]
 SCRIPT = ROOT / "checks/power_compare/run.py"
 
 sys.path.insert(0, str(SCRIPT.parent))
+import breakdown  # noqa: E402
 import run as power_check  # noqa: E402
 
 PERIOD_NS = 8.68
@@ -77,6 +78,63 @@ def window_cases(build):
     return results
 
 
+# BREAKDOWN CASES
+# One flop behind one clock buffer from the clk pad, in the format of the
+# breakdown's cell list. The flop loads in 10 of 100 cycles.
+def small_design(build, stray=False):
+    flop = "u_core.u_ctrl.state_q[0]$_DFF_P_"
+    lines = [
+        f"I\t{flop}\tsg13g2_sdfrbpq_1\t2e-6\t1e-6\t1e-9\t3.001e-6",
+        f"P\t{flop}\tCLK\tinput\tclk_core\t230414746.5\t0.5",
+        f"P\t{flop}\tQ\toutput\tstate\t11520737.3\t0.5",
+        "I\tclkbuf_0\tsg13g2_buf_16\t4e-6\t5e-6\t2e-9\t9.002e-6",
+        "P\tclkbuf_0\tA\tinput\tclk_pad\t230414746.5\t0.5",
+        "P\tclkbuf_0\tX\toutput\tclk_core\t230414746.5\t0.5",
+        "I\tu_pad_clk\tsg13g2_IOPadIn\t1e-5\t1e-5\t1e-8\t2.001e-5",
+        "P\tu_pad_clk\tpad\tbidirect\tclk\t230414746.5\t0.5",
+        "P\tu_pad_clk\tp2c\toutput\tclk_pad\t230414746.5\t0.5",
+    ]
+    if stray:
+        lines += ["I\tplace_1\tsg13g2_buf_1\t0\t0\t1e-9\t1e-9",
+                  "P\tplace_1\tA\tinput\tfloating\t0\t0"]
+    path = build / ("stray_cells.tsv" if stray else "cells.tsv")
+    path.write_text("\n".join(lines) + "\n")
+    return breakdown.read_cells(path)
+
+
+def small_tables(build, liberty, total_mw):
+    design = breakdown.Design(small_design(build), liberty, ["clk"])
+    units, _ = breakdown.assign_units(design)
+    flop = "u_core.u_ctrl.state_q[0]$_DFF_P_"
+    trace = {flop: {"internal": {"CLK": 1.5e-6, "Q": 0.5e-6}, "switching": {"Q": 1e-6}},
+             "clkbuf_0": {"internal": {"A": 4e-6}, "switching": {"X": 5e-6}},
+             "u_pad_clk": {"internal": {"p2c": 1e-5}, "switching": {"p2c": 1e-5}}}
+    clock_pins = breakdown.clock_pin_power(design, trace)
+    registers = {"u_core.u_ctrl.state_q": {0: flop}}
+    plan = {"flops": [flop], "slices": [], "ports": []}
+    counts = {"cycles": 100, "enabled": 0, "inner": 0, "registers": {0: (10, 0)}, "slices": {}, "ports": {}}
+    summary = {"workloads": {"decoding": {"start_ns": 0.0, "end_ns": 100 * PERIOD_NS}}}
+    groups = {group: [0.0, 0.0, 0.0, 0.0] for group in power_check.POWER_GROUPS}
+    groups["Total"][3] = total_mw
+    return breakdown.window_tables("decoding", design, units, clock_pins, design.tree_shares(), registers, plan,
+                                   counts, summary, groups)
+
+
+def breakdown_cases(build):
+    inputs = power_check.read_design(build / "design", ROOT / "signoff/navelwort.toml")
+    liberty = breakdown.liberty_cells(inputs["liberty"][:2])
+    exact_mw = 1e3 * (3.001e-6 + 9.002e-6 + 2.001e-5)
+    stray = lambda: breakdown.assign_units(breakdown.Design(small_design(build, stray=True), liberty, ["clk"]))
+    return [
+        expect_failure("a buffer on a net with no driver and no load", "in no unit", stray),
+        expect_failure("a power report 1% above the cells' sum", "the unit table adds up to",
+                       lambda: small_tables(build, liberty, 1.01 * exact_mw)),
+        expect_failure("a power trace line of an unknown form", "unparsed power trace line",
+                       lambda: breakdown.parse_trace("power: find power x\npower: duty of x is 0.5\n", "trace")),
+        expect_pass("a power report equal to the cells' sum", lambda: small_tables(build, liberty, exact_mw)),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="The power comparison must fail on each bad input.")
     parser.add_argument("--build", default=str(ROOT / "build/power/bad_inputs"), help="work folder")
@@ -133,7 +191,7 @@ def main():
         else:
             print(f"WRONG: {name} exited {code} without '{expected}', see {build / f'case_{index}.log'}")
             failed += 1
-    for result in window_cases(build):
+    for result in window_cases(build) + breakdown_cases(build):
         passed += result
         failed += not result
     print(f"{passed} passed, {failed} failed")

@@ -339,6 +339,7 @@ Other targets:
 | `make picture-revision RELEASE=1.2` | the used spares and the new branches of release 1.2 |
 | `make check-masks RELEASE=1.2` | the 1.2 GDS against release 1.1's on every layer and datatype but the five revision layers and their fill |
 | `make check-power` | the decoding and BIST windows and one frame period on the final netlist, the energy of a frame and of decoding, and the drop at 1.25 times the heavier workload |
+| `make power-breakdown` | after `make check-power`, the power of the decoding window and the frame period by unit, by kind and by register, in `reports/power_breakdown` |
 | `make picture`, `make picture-units` | the layout pictures from the final DEF |
 | `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
 | `make check-floorplan` | the placed design against the floorplan targets |
