@@ -326,10 +326,18 @@ scan-order: $(BUILD)/6_final.odb
 check-x-final: $(BUILD)/6_final.odb
 	python3 checks/xcheck/run.py $(BUILD)/6_final.v
 
-# The decoding and BIST windows on the final netlist, and the static drop at
-# 1.25 times the heavier of the two against the specification's 2%.
+# The decoding and BIST windows and one frame period on the final netlist,
+# the energy of a frame and of decoding, and the static drop at 1.25 times
+# the heavier of decoding and BIST against the specification's 2%.
 check-power: $(BUILD)/6_final.odb $(BUILD)/6_final.v
 	python3 checks/power_compare/run.py --design $(BUILD) --signoff $(SIGNOFF_DIR) --threads $(THREADS)
+
+# Power of the decoding window and the frame period by unit, by kind and by
+# register. It reads the activity and parasitics that check-power leaves in
+# build/power/compare, and fails if they come from another database.
+.PHONY: power-breakdown
+power-breakdown: $(BUILD)/6_final.odb $(BUILD)/6_final.v
+	python3 checks/power_compare/breakdown.py --design $(BUILD) --reports $(REPORTS)/power_breakdown --threads $(THREADS)
 
 # Current density reads the sign-off run's static IR output.
 check-current-density:
