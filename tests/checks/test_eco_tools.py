@@ -1,4 +1,5 @@
 import argparse
+import re
 import shutil
 import subprocess
 import sys
@@ -103,17 +104,57 @@ odb.write_db(database, str(work / "uncut.odb"))
 bad["uncut"] = ([cut_net], "design-rule markers")
 
 # ANTENNA
-# A 600 um Metal2 stub on the buffered net, toward the middle of the die,
-# breaks the cumulative area ratio of the load's gate (200).
+# A Metal1 stub from the load's pin of the buffered net, at least 600 um and
+# twice the length at which the load's gate reaches its cumulative area
+# ratio. It goes on Metal1 because the router joins the spare's output to
+# the load on Metal2 or above, and a stub on the joining layer is protected
+# there by the spare's diffusion.
 database, block = read(good)
 net = named_net(block, buffered)
 paths = eco_wires.read_paths(net.getWire())
-segment = next(path for path in paths if path[0][1].getName() == "Metal2" and len(path) == 3)
-x, y = segment[1][1], segment[1][2]
-length = 600000 if y < block.getDieArea().yCenter() else -600000
-eco_wires.write_paths(net.getWire(), paths + [[segment[0], ("point", x, y), ("point", x, y + length)]])
-odb.write_db(database, str(work / "antenna.odb"))
-bad["antenna"] = ([buffered], "breaks an antenna ratio")
+load = next(iterm for iterm in net.getITerms() if iterm.isInputSignal())
+driver = next(iterm for iterm in net.getITerms() if iterm.isOutputSignal())
+load_name = f"{load.getInst().getName()}/{load.getMTerm().getName()}"
+
+metal1 = [shape for path in paths for shape in eco_wires.path_shapes(path) if shape[0] == "Metal1"]
+gate_side = [shape for shape in eco_wires.pin_shapes(load) if shape[0] == "Metal1"]
+grown = True
+while grown:
+    grown = [shape for shape in metal1 if shape not in gate_side and eco_wires.shapes_touch([shape], gate_side)]
+    gate_side += grown
+
+layer = block.getDb().getTech().findLayer("Metal1")
+model = load.getMTerm().getDefaultAntennaModel()
+gate_area = sum(area for area, _ in model.getGateArea()) if model else 0   # um2
+length = max(600000, round(2 * layer.getDefaultAntennaRule().getCAR() * gate_area * 1e6 / layer.getWidth()))
+driver_side = [shape for shape in metal1 if shape not in gate_side] + eco_wires.pin_shapes(driver)
+stub = None
+if not gate_side or not gate_area:
+    misses.append(f"antenna: no Metal1 pin or no gate area on {load_name}, the stub was not built")
+elif eco_wires.shapes_touch(gate_side, eco_wires.pin_shapes(driver)):
+    misses.append(f"antenna: {load_name} is joined to the spare's output on Metal1, so no stub breaks a ratio")
+else:
+    # The first of four ways that stays inside the die and clear of the
+    # driver's Metal1 is taken, since touching it would tie the stub to the
+    # spare's diffusion.
+    _, box = gate_side[0]
+    x, y = (box[0] + box[2]) // 20 * 10, (box[1] + box[3]) // 20 * 10
+    die = block.getDieArea()
+    toward_x = length if x < die.xCenter() else -length
+    toward_y = length if y < die.yCenter() else -length
+    for end in ((x + toward_x, y), (x - toward_x, y), (x, y + toward_y), (x, y - toward_y)):
+        path = [("path", layer, paths[0][0][2]), ("point", x, y), ("point", *end)]
+        if die.xMin() < end[0] < die.xMax() and die.yMin() < end[1] < die.yMax() \
+                and not eco_wires.shapes_touch(eco_wires.path_shapes(path), driver_side):
+            stub = path
+            break
+    if stub is None:
+        misses.append(f"antenna: no {length / 1000:.0f} um stub from {load_name} stays in the die and clear of the spare")
+if stub:
+    eco_wires.write_paths(net.getWire(), paths + [stub])
+    odb.write_db(database, str(work / "antenna.odb"))
+    bad["antenna"] = ([buffered], "breaks an antenna ratio")
+    print(f"test_eco_tools: antenna stub of {length / 1000:.0f} um on Metal1 from {load_name} to {stub[-1][1:]}")
 
 # UNTOUCHED NET REWIRED
 # The last path of the first routed signal net by name that the revision
@@ -134,6 +175,12 @@ for case, (names, words) in bad.items():
                 for line in output.splitlines())
     if code != 1 or not named:
         misses.append(f"{case}: exit {code}, failure naming {' or '.join(names)} with '{words}' found: {named}")
+    elif case == "antenna":
+        report = next(line.split(" see ")[-1] for line in output.splitlines() if words in line)
+        ratios = re.search(rf"Pin:\s+{re.escape(load_name)} .*?Layer: Metal1\n(.*?)(?=Layer:|Pin:|Net:|\Z)",
+                           Path(report).read_text(), re.S)
+        if not ratios or "VIOLATED" not in ratios.group(1):
+            misses.append(f"antenna: {report} shows no broken Metal1 ratio on {load_name}")
 code, output = openroad(WIRING, start, work / "missing.odb", "--changed", listed, "--work", work / "missing")
 if code != 1 or "missing.odb is missing" not in output:
     misses.append(f"missing database: exit {code}")
