@@ -327,6 +327,7 @@ check-x-final: $(BUILD)/6_final.odb
 	python3 checks/xcheck/run.py $(BUILD)/6_final.v
 
 # The decoding and BIST windows and one frame period on the final netlist,
+# with the macros' clock pin power taken again from per-cycle enable states,
 # the energy of a frame and of decoding, and the static drop at 1.25 times
 # the heavier of decoding and BIST against the specification's 2%.
 check-power: $(BUILD)/6_final.odb $(BUILD)/6_final.v

@@ -11,13 +11,16 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import probe  # noqa: E402
 import run as check  # noqa: E402
-from run import CheckFailed, need_file  # noqa: E402
+from probe import CheckFailed, fail, liberty_cells, macro_accesses, parse_trace  # noqa: E402
+from run import need_file  # noqa: E402
 
 HERE = check.HERE
 ROOT = check.ROOT
 
 SUM_TOLERANCE = 0.005
+CORRECTION_TOLERANCE_MW = 0.001
 WINDOWS = ("decoding", "frame")
 
 # UNITS
@@ -48,392 +51,9 @@ UNITS = [
 UNIT_PATTERNS = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
 UNIT_ORDER = list(dict.fromkeys(unit.split("/")[0] for unit, _ in UNITS)) + ["pads", "spares", "filler"]
 
-# REDUNDANT WORK
-# In the inner pass the ACS states 2 and 3 take the same initial metrics,
-# predecessors and branch metrics as states 0 and 1, so every register
-# indexed by state holds a copy of states 0 and 1, and the reliability pipe's
-# registers for states 2 and 3 follow them. Bits are those of the flattened
-# register: the copy first, then the bits that it mirrors.
-MIRRORS = [
-    ("ACS metrics, states 2 and 3", "u_acs.metric_q", range(20, 40), range(0, 20)),
-    ("ACS differences, states 2 and 3", "u_acs.gap_q", range(20, 40), range(0, 20)),
-    ("ACS decisions, states 2 and 3", "u_acs.decisions", range(2, 4), range(0, 2)),
-    ("survivor exchange, states 2 and 3", "u_acs.survivor_q", range(64, 128), range(0, 64)),
-    ("survivor taps, states 2 and 3", "u_acs.tap_q", range(4, 8), range(0, 4)),
-    ("branch metrics of states 2 and 3", "branch_q", range(28, 56), range(0, 28)),
-    ("reliability decisions, states 2 and 3", "u_reliability.decision_q", range(2, 4), range(0, 2)),
-    ("reliability state differences, states 2 and 3", "u_reliability.state_diff_q", range(4, 8), range(0, 4)),
-    ("reliability path differences, states 2 and 3", "u_reliability.path_diff_q", range(116, 232), range(0, 116)),
-]
-REQUIRED_MIRRORS = ("u_acs.metric_q", "u_acs.survivor_q")
-
-# Registers that load in the inner pass without use there: the high a priori
-# lanes feed only the outer pass, and delta 2 of the survivor word is read
-# only for the outer pass's states 2 and 3.
-UNUSED = [
-    ("a priori lanes 2 and 3", "lanes_high_q", range(0, 12)),
-    ("survivor word, delta of state 2", "sv_wr_data", range(16, 22)),
-]
-
-INNER_PASS = ("u_core.u_ctrl.engine_enable", "u_core.u_ctrl.pass_outer")
-MACRO_PORTS = ("A", "B")
-
-
-def fail(message):
-    raise CheckFailed(message)
-
 
 def mw(watts):
     return watts * 1e3
-
-
-# LIBERTY
-
-def braced(text, opening):
-    depth = 0
-    for match in re.finditer(r"[{}]", text[opening:]):
-        depth += 1 if match.group() == "{" else -1
-        if depth == 0:
-            return text[opening:opening + match.end()]
-    fail("unbalanced Liberty group")
-
-
-def liberty_cells(paths):
-    cells = {}
-    for path in paths:
-        text = Path(path).read_text()
-        kind = "pad" if "sg13g2_io" in Path(path).name else "macro" if "RM_IHPSG13" in Path(path).name else "cell"
-        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
-            body = braced(text, match.end() - 1)
-            clock_pins = set()
-            for pin in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", body):
-                if re.search(r"\bclock\s*:\s*true\b", braced(body, pin.end() - 1)):
-                    clock_pins.add(pin.group(1))
-            # The SRAM models mark no clock pin, but name it in clocked_on.
-            clock_pins |= set(re.findall(r"\bclocked_on\s*:\s*\"?(\w+)", body))
-            gate = "clock_gating_integrated_cell" in body
-            sequential = bool(re.search(r"\b(ff|latch|ff_bank|latch_bank)\s*\(", body))
-            cells[match.group(1)] = {"kind": kind, "gate": gate, "sequential": sequential and not gate,
-                                     "clock_pins": clock_pins}
-    for name, cell in cells.items():
-        if (cell["gate"] or cell["sequential"]) and not cell["clock_pins"]:
-            fail(f"Liberty cell {name} stores state but has no clock pin")
-    return cells
-
-
-# NETLIST
-
-def verilog_name(name):
-    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
-
-
-def register_of(instance):
-    base = re.sub(r"\$_.*$", "", instance)
-    match = re.fullmatch(r"(.*)\[(\d+)\]", base)
-    return (match.group(1), int(match.group(2))) if match else (base, 0)
-
-
-def netlist_registers(netlist, cells):
-    registers = defaultdict(dict)
-    for master, name in re.findall(r"^\s*([\w$]+)\s+(\\\S+|[\w$]+)\s*\(", netlist.read_text(), re.M):
-        if master in cells and cells[master]["sequential"]:
-            instance = name.lstrip("\\")
-            register, bit = register_of(instance)
-            if bit in registers[register]:
-                fail(f"{netlist}: two flops for bit {bit} of {register}")
-            registers[register][bit] = instance
-    if not registers:
-        fail(f"{netlist}: no flops")
-    return {name: dict(sorted(bits.items())) for name, bits in sorted(registers.items())}
-
-
-# PROBE
-# Verilator counts, at each falling edge of clk in a window, the registers
-# whose value differs from the edge before, so that a register loads in a
-# cycle when any of its bits changes. The flops change on rising edges, so
-# the falling edge never races them.
-
-def probe_plan(registers, macros):
-    flops = []
-    spans = []
-    for name, bits in registers.items():
-        spans.append((len(flops), len(flops) + len(bits) - 1))
-        flops.extend(bits.values())
-    index = {instance: position for position, instance in enumerate(flops)}
-
-    def bit_index(register, bit):
-        return index.get(registers.get(register, {}).get(bit))
-
-    slices = []
-    for engine in range(4):
-        prefix = f"u_core.u_engine{engine}."
-        for label, register, copy, original in MIRRORS:
-            pairs = [(bit_index(prefix + register, c), bit_index(prefix + register, o)) for c, o in zip(copy, original)]
-            pairs = [(c, o) for c, o in pairs if c is not None and o is not None]
-            if not pairs:
-                if register in REQUIRED_MIRRORS:
-                    fail(f"no flops of {prefix + register} for states 2 and 3")
-                continue
-            slices.append({"engine": engine, "label": label, "register": prefix + register,
-                           "bits": [c for c, _ in pairs], "mirror": [o for _, o in pairs]})
-        for label, register, bits in UNUSED:
-            found = [bit_index(prefix + register, bit) for bit in bits]
-            found = [bit for bit in found if bit is not None]
-            if found:
-                slices.append({"engine": engine, "label": label, "register": prefix + register, "bits": found,
-                               "mirror": None})
-
-    conditions = []
-    for register in INNER_PASS:
-        if register not in registers or len(registers[register]) != 1:
-            fail(f"no single flop {register} for the inner pass")
-        conditions.append(index[next(iter(registers[register].values()))])
-
-    ports = []
-    for macro, master in macros:
-        for port in MACRO_PORTS:
-            if port == "B" and "_2P_" not in master:
-                continue
-            ports.append({"macro": macro, "port": port})
-    return {"flops": flops, "spans": spans, "slices": slices, "conditions": conditions, "ports": ports}
-
-
-def probe_source(plan, bench_top):
-    flops = plan["flops"]
-    lines = ["module power_probe;", "", f"  {bench_top} bench ();", "",
-             "  real         from_ns [2];",
-             "  real         to_ns [2];",
-             "  string       file;",
-             f"  logic [{len(flops) - 1}:0] q;",
-             f"  logic [{len(flops) - 1}:0] last_q;",
-             f"  logic [{len(plan['spans']) - 1}:0] loaded;",
-             "  logic        inner_q;",
-             "  logic        enabled_q;",
-             "  int unsigned cycles [2];",
-             "  int unsigned enabled_cycles [2];",
-             "  int unsigned inner_cycles [2];",
-             f"  int unsigned loads [2][{len(plan['spans'])}];",
-             f"  int unsigned inner_loads [2][{len(plan['spans'])}];",
-             f"  int unsigned slice_loads [2][{len(plan['slices'])}];",
-             f"  int unsigned slice_inner_loads [2][{len(plan['slices'])}];",
-             f"  int unsigned slice_differs [2][{len(plan['slices'])}];",
-             f"  int unsigned port_states [2][{len(plan['ports'])}][8];",
-             f"  int unsigned port_bist [2][{len(plan['ports'])}];",
-             "",
-             "  initial begin",
-             "    if (!$value$plusargs(\"probe_file=%s\", file)) file = \"\";",
-             "    for (int w = 0; w < 2; w++) begin",
-             "      from_ns[w] = 0.0;",
-             "      to_ns[w] = 0.0;",
-             "    end",
-             "    void'($value$plusargs(\"probe_from0_ns=%f\", from_ns[0]));",
-             "    void'($value$plusargs(\"probe_to0_ns=%f\", to_ns[0]));",
-             "    void'($value$plusargs(\"probe_from1_ns=%f\", from_ns[1]));",
-             "    void'($value$plusargs(\"probe_to1_ns=%f\", to_ns[1]));",
-             "    last_q = '0;",
-             "    inner_q = 1'b0;",
-             "    enabled_q = 1'b0;",
-             "  end",
-             "",
-             "  // FLOPS"]
-    for position, instance in enumerate(flops):
-        lines.append(f"  assign q[{position}] = bench.dut.{verilog_name(instance)}.Q;")
-
-    lines += ["", "  // MACRO ENABLES"]
-    for number, port in enumerate(plan["ports"]):
-        macro = f"bench.dut.{verilog_name(port['macro'])}"
-        side = port["port"]
-        lines += [f"  wire [2:0] port{number}_state = {{{macro}.{side}_MEN, {macro}.{side}_WEN, {macro}.{side}_REN}};",
-                  f"  wire       port{number}_bist = {macro}.{side}_BIST_EN;"]
-
-    lines += ["", "  // COUNTS", "  always @(negedge bench.clk) begin",
-              f"    logic [{len(flops) - 1}:0] changed;",
-              "    changed = q ^ last_q;"]
-    for register, (low, high) in enumerate(plan["spans"]):
-        lines.append(f"    loaded[{register}] = |changed[{high}:{low}];")
-    lines += ["    for (int w = 0; w < 2; w++) begin",
-              "      if ($realtime >= from_ns[w] && $realtime < to_ns[w]) begin",
-              "        cycles[w]++;",
-              "        if (enabled_q) enabled_cycles[w]++;",
-              "        if (inner_q) inner_cycles[w]++;",
-              f"        for (int r = 0; r < {len(plan['spans'])}; r++) begin",
-              "          if (loaded[r]) begin",
-              "            loads[w][r]++;",
-              "            if (inner_q) inner_loads[w][r]++;",
-              "          end",
-              "        end"]
-    for number, piece in enumerate(plan["slices"]):
-        changed = ", ".join(f"changed[{bit}]" for bit in piece["bits"])
-        lines += [f"        if (|{{{changed}}}) begin",
-                  f"          slice_loads[w][{number}]++;",
-                  f"          if (inner_q) slice_inner_loads[w][{number}]++;",
-                  "        end"]
-        if piece["mirror"]:
-            copy = ", ".join(f"q[{bit}]" for bit in piece["bits"])
-            original = ", ".join(f"q[{bit}]" for bit in piece["mirror"])
-            lines.append(f"        if (inner_q && {{{copy}}} != {{{original}}}) slice_differs[w][{number}]++;")
-    for number in range(len(plan["ports"])):
-        lines += [f"        port_states[w][{number}][port{number}_state]++;",
-                  f"        if (port{number}_bist) port_bist[w][{number}]++;"]
-    enable, outer = plan["conditions"]
-    lines += ["      end",
-              "    end",
-              "    last_q = q;",
-              f"    enabled_q = q[{enable}];",
-              f"    inner_q = q[{enable}] && !q[{outer}];",
-              "  end",
-              "",
-              "  // REPORT",
-              "  final begin",
-              "    int fd;",
-              "    if (file != \"\") begin",
-              "      fd = $fopen(file, \"w\");",
-              "      for (int w = 0; w < 2; w++) begin",
-              "        $fdisplay(fd, \"CYCLES %0d %0d %0d %0d\", w, cycles[w], enabled_cycles[w], inner_cycles[w]);",
-              f"        for (int r = 0; r < {len(plan['spans'])}; r++)",
-              "          $fdisplay(fd, \"REGISTER %0d %0d %0d %0d\", w, r, loads[w][r], inner_loads[w][r]);",
-              f"        for (int s = 0; s < {len(plan['slices'])}; s++)",
-              "          $fdisplay(fd, \"SLICE %0d %0d %0d %0d %0d\", w, s, slice_loads[w][s], slice_inner_loads[w][s],",
-              "                    slice_differs[w][s]);",
-              f"        for (int p = 0; p < {len(plan['ports'])}; p++)",
-              "          $fdisplay(fd, \"PORT %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\", w, p, port_bist[w][p],",
-              "                    port_states[w][p][0], port_states[w][p][1], port_states[w][p][2], port_states[w][p][3],",
-              "                    port_states[w][p][4], port_states[w][p][5], port_states[w][p][6], port_states[w][p][7]);",
-              "      end",
-              "      $fdisplay(fd, \"END\");",
-              "      $fclose(fd);",
-              "    end",
-              "  end",
-              "",
-              "endmodule",
-              ""]
-    return "\n".join(lines)
-
-
-def build_probe(inputs, plan, work, threads):
-    folder = work / "probe"
-    folder.mkdir(parents=True, exist_ok=True)
-    source = folder / "power_probe.sv"
-    text = probe_source(plan, inputs["bench"]["top"])
-    if not source.is_file() or source.read_text() != text:
-        source.write_text(text)
-    bench = inputs["bench"] | {"top": "power_probe", "files": [*inputs["bench"]["files"], str(source)]}
-    return check.build_model(inputs | {"bench": bench}, folder, threads)
-
-
-def run_probe(program, inputs, windows, summary, work):
-    folder = work / "probe"
-    counts = folder / "counts.txt"
-    counts.unlink(missing_ok=True)
-    run = check.WINDOWS[windows[0]]["run"]
-    runs = check.bench_runs(inputs["bench"])
-    plusargs = [*runs[run], f"+period_ns={summary['period_ns']:g}", f"+probe_file={counts}"]
-    for number, name in enumerate(windows):
-        window = summary["workloads"][name]
-        plusargs += [f"+probe_from{number}_ns={window['start_ns']}", f"+probe_to{number}_ns={window['end_ns']}"]
-    log = folder / "probe.log"
-    text = check.run_logged([str(program), *plusargs], log, timeout_s=3600)
-    check.check_passed(text, log)
-    figures = check.figures_of(text)
-    for name in windows:
-        workload = check.WINDOWS[name]
-        window = summary["workloads"][name]
-        if (figures.get(workload["from"]), figures.get(workload["to"])) != (window["start_ns"], window["end_ns"]):
-            fail(f"{name}: the probe run printed another window than the power check's, see {log}")
-    return parse_counts(need_file(counts, "probe counts"))
-
-
-def parse_counts(path):
-    counts = defaultdict(lambda: {"registers": {}, "slices": {}, "ports": {}})
-    ended = False
-    for line in path.read_text().splitlines():
-        words = line.split()
-        try:
-            if words == ["END"]:
-                ended = True
-            elif words[0] == "CYCLES" and len(words) == 5:
-                window, cycles, enabled, inner = map(int, words[1:])
-                counts[window].update(cycles=cycles, enabled=enabled, inner=inner)
-            elif words[0] == "REGISTER" and len(words) == 5:
-                window, register, loads, inner = map(int, words[1:])
-                counts[window]["registers"][register] = (loads, inner)
-            elif words[0] == "SLICE" and len(words) == 6:
-                window, piece, loads, inner, differs = map(int, words[1:])
-                counts[window]["slices"][piece] = (loads, inner, differs)
-            elif words[0] == "PORT" and len(words) == 12:
-                window, port, bist, *states = map(int, words[1:])
-                counts[window]["ports"][port] = (bist, states)
-            else:
-                raise ValueError
-        except (ValueError, IndexError):
-            fail(f"{path}: unparsed line {line!r}")
-    if not ended:
-        fail(f"{path}: the counts end early")
-    return counts
-
-
-# POWER PER PIN
-
-INTERNAL_HEAD = re.compile(r"internal (input|output) (.+)/([^/\s]+) cap \S+$")
-SWITCHING = re.compile(r"switching \S+/(\S+) activity = \S+ volt = \S+ (\S+)$")
-
-
-def row_power(body):
-    words = body.split()
-    words = words[:-2] if body.endswith(" no pg_pin") else words[:-1]
-    try:
-        return float(words[-1])
-    except (ValueError, IndexError):
-        return None
-
-
-# Each row of an internal power table in the trace ends in its power,
-# followed by the supply pin or "no pg_pin".
-def parse_trace(text, log, keep=()):
-    pins = {}
-    instance = None
-    pin = None
-    for line in text.splitlines():
-        if not line.startswith("power: "):
-            continue
-        body = line[7:]
-        if not body.strip():
-            fail(f"empty power trace line, see {log}")
-        if body.startswith("find power "):
-            instance = body[11:].strip()
-            pins[instance] = {"internal": defaultdict(float), "switching": defaultdict(float), "rows": []}
-            pin = None
-        elif instance is None:
-            fail(f"power trace line before any instance, see {log}: {line!r}")
-        elif match := INTERNAL_HEAD.match(body):
-            pin = match.group(3)
-            direction = match.group(1)
-        elif body.startswith("leakage "):
-            pin = None
-        elif match := SWITCHING.match(body):
-            pins[instance]["switching"][match.group(1)] += float(match.group(2))
-            pin = None
-        elif body.split()[0] == "when":
-            continue
-        elif pin is not None and (value := row_power(body)) is not None:
-            pins[instance]["internal"][pin] += value
-            if instance in keep and direction == "input":
-                pins[instance]["rows"].append((pin, input_row(body, log)))
-        else:
-            fail(f"unparsed power trace line, see {log}: {line!r}")
-    return pins
-
-
-# An input pin's row: the pin, its when condition if any, its transitions
-# per ns, the when's duty, the energy per transition and the power.
-def input_row(body, log):
-    words = body.split()
-    words = words[:-2] if body.endswith(" no pg_pin") else words[:-1]
-    try:
-        density, duty, energy, power = map(float, words[-4:])
-    except ValueError:
-        fail(f"unparsed input power row, see {log}: {body!r}")
-    return {"when": " ".join(words[1:-4]), "density": density, "duty": duty, "energy": energy, "power": power}
 
 
 def run_power(name, inputs, summary, work, folder, keep):
@@ -828,89 +448,6 @@ def cone_power(design, flops):
                for instance in inside - set(flops))
 
 
-# A port's state is MEN, WEN and REN as bits 2, 1 and 0, taken at each
-# falling edge, ahead of the rising edge that acts on it.
-def port_counts(counts, number):
-    bist, states = counts["ports"][number]
-    enabled = sum(states[4:])
-    return bist, enabled, states[5] + states[7], states[6] + states[7], states
-
-
-def macro_accesses(plan, counts, cycles):
-    result = defaultdict(lambda: [0.0, 0.0])
-    for number, port in enumerate(plan["ports"]):
-        _, _, reads, writes, _ = port_counts(counts, number)
-        result[port["macro"]][0] += reads / cycles
-        result[port["macro"]][1] += writes / cycles
-    return {macro: tuple(values) for macro, values in result.items()}
-
-
-def check_ports(plan, counts, design, cycles):
-    for number, port in enumerate(plan["ports"]):
-        bist, enabled, _, _, _ = port_counts(counts, number)
-        if bist:
-            fail(f"{port['macro']} port {port['port']}: BIST_EN is high in {bist} cycles of a functional window")
-        duty = design.activity.get((port["macro"], f"{port['port']}_MEN"), (0.0, 0.0))[1]
-        if abs(enabled - duty * cycles) > 2.5 + 0.001 * cycles:
-            fail(f"{port['macro']} port {port['port']}: enabled in {enabled} cycles, the SAIF has it high "
-                 f"for {duty * cycles:.1f}")
-
-
-# MACRO ENABLES
-# report_power takes the duty of a when condition as if its pins were
-# independent. The SRAM clock pin's energy depends on MEN, WEN and REN
-# together, and these rise and fall together, so the clock pin rows are
-# taken again with the states that the probe counted in each cycle.
-def when_value(when, pins):
-    expression = when
-    for symbol, word in (("!", " not "), ("*", " and "), ("&", " and "), ("+", " or "), ("|", " or ")):
-        expression = expression.replace(symbol, word)
-    names = set(re.findall(r"[A-Za-z_]\w*", expression)) - {"not", "and", "or"}
-    if not names <= set(pins) or re.search(r"[^\w\s()]", expression):
-        return None
-    return bool(eval(expression, {"__builtins__": {}}, pins))
-
-
-def macro_states(design, trace, plan, counts, cycles, recorded):
-    rows = []
-    for number, port in enumerate(plan["ports"]):
-        macro, side = port["macro"], port["port"]
-        states = port_counts(counts, number)[4]
-        duties = {}
-        for bit in ("MEN", "WEN", "REN"):
-            if (macro, f"{side}_{bit}") not in recorded:
-                fail(f"{macro}/{side}_{bit}: not in the SAIF")
-            duties[bit] = recorded[(macro, f"{side}_{bit}")][1]
-        density = design.activity.get((macro, f"{side}_CLK"), (0.0, 0.0))[0]
-        independent = 0.0
-        joint = 0.0
-        traced = 0.0
-        for pin, row in trace[macro]["rows"]:
-            if pin != f"{side}_CLK":
-                continue
-            exact = 0.0
-            alone = 0.0
-            for state in range(8):
-                values = {f"{side}_MEN": bool(state & 4), f"{side}_WEN": bool(state & 2), f"{side}_REN": bool(state & 1)}
-                value = when_value(row["when"], values) if row["when"] else True
-                if value is None:
-                    fail(f"{macro}/{pin}: when {row['when']!r} names other pins than MEN, WEN and REN")
-                if value:
-                    exact += states[state] / cycles
-                    probability = 1.0
-                    for bit in ("MEN", "WEN", "REN"):
-                        probability *= duties[bit] if values[f"{side}_{bit}"] else 1.0 - duties[bit]
-                    alone += probability
-            if abs(row["energy"] * density * alone - row["power"]) > 0.02 * row["power"] + 1e-9:
-                fail(f"{macro}/{pin} when {row['when']!r}: {row['power']:.3g} W traced, independent duties give "
-                     f"{row['energy'] * density * alone:.3g} W")
-            independent += row["energy"] * density * alone
-            joint += row["energy"] * density * exact
-            traced += row["power"]
-        rows.append([macro, side, traced * 1e3, independent * 1e3, joint * 1e3, (joint - independent) * 1e3])
-    return rows
-
-
 # OpenSTA adds a pin's internal power group that has no when condition to
 # those that have one, with a duty of 1. Where the Liberty means it as the
 # default for the states that no condition covers, the register clock pins
@@ -1008,6 +545,15 @@ def write_reports(name, tables, design, reports):
     return lines
 
 
+# The SRAM clock pin rows must give the power check's macro correction.
+def check_correction(name, rows, summary):
+    difference = sum(row[5] for row in rows)
+    expected = summary["workloads"][name]["macro_correction_mw"]
+    if abs(difference - expected) > CORRECTION_TOLERANCE_MW + 0.001 * abs(expected):
+        fail(f"{name}: the SRAM clock pins differ by {difference:+.4f} mW with per-cycle enables, the power "
+             f"check's macro correction is {expected:+.4f} mW")
+
+
 # MAIN
 
 def read_summary(work, inputs, windows):
@@ -1015,7 +561,7 @@ def read_summary(work, inputs, windows):
     try:
         summary = json.loads(path.read_text())
         design = summary["design"]
-        missing = [name for name in windows if "saif" not in summary["workloads"].get(name, {})]
+        missing = [name for name in windows if not {"saif", "macro_correction_mw"} <= set(summary["workloads"].get(name, {}))]
         spef = summary["parasitics"]["spef"]
         period_ns = float(summary["period_ns"])
     except (json.JSONDecodeError, KeyError, TypeError, ValueError) as error:
@@ -1055,21 +601,23 @@ def main():
         design_json = ROOT / os.environ.get("DESIGN_JSON", "design.json")
         clocks = [clock["port"] for clock in json.loads(design_json.read_text())["clocks"]]
 
-        registers = netlist_registers(inputs["netlist"], liberty)
-        macros = re.findall(r"^\s*(RM_IHPSG13_\w+)\s+\\(\S+)", inputs["netlist"].read_text(), re.M)
-        plan = probe_plan(registers, [(name, master) for master, name in macros])
-        program = build_probe(inputs, plan, work, args.threads)
+        registers = probe.netlist_registers(inputs["netlist"], liberty)
+        macros = probe.netlist_macros(inputs["netlist"])
+        plan = probe.probe_plan(registers, macros)
+        program = check.build_probe(inputs, plan, work, args.threads)
         print(f"breakdown: probe model {program}, {len(plan['flops'])} flops in {len(registers)} registers")
 
+        spans = {name: (summary["workloads"][name]["start_ns"], summary["workloads"][name]["end_ns"])
+                 for name in windows}
         with ThreadPoolExecutor(max_workers=max(1, min(args.threads, len(windows) + 1))) as pool:
-            counted = pool.submit(run_probe, program, inputs, windows, summary, work)
-            keep = {macro for _, macro in macros} | set(plan["flops"])
+            counted = pool.submit(check.run_probe, program, inputs, windows, spans, summary["period_ns"], work)
+            keep = {macro for macro, _ in macros} | set(plan["flops"])
             powered = {name: pool.submit(run_power, name, inputs, summary, work, work / "breakdown" / name, keep)
                        for name in windows}
             counts = counted.result()
             results = {name: job.result() for name, job in powered.items()}
 
-        for number, name in enumerate(windows):
+        for name in windows:
             groups, trace, cells = results[name]
             design = Design(cells, liberty, clocks)
             netlist_flops = set(plan["flops"])
@@ -1077,15 +625,17 @@ def main():
             if netlist_flops != sta_flops:
                 fail(f"{len(netlist_flops ^ sta_flops)} flops differ between the netlist and the database, "
                      f"such as {sorted(netlist_flops ^ sta_flops)[:3]}")
-            check_ports(plan, counts[number], design, counts[number]["cycles"])
+            recorded = check.saif_instances(Path(summary["workloads"][name]["saif"]).read_text())
+            activity = check.pin_activity(recorded, work / "breakdown" / name / "clock_pins.tsv")
+            probe.check_ports(plan, counts[name], activity, counts[name]["cycles"], True)
             units, dead = assign_units(design)
             clock_pins = clock_pin_power(design, trace)
             shares = design.tree_shares()
-            tables = window_tables(name, design, units, clock_pins, shares, registers, plan, counts[number],
+            tables = window_tables(name, design, units, clock_pins, shares, registers, plan, counts[name],
                                    summary, groups)
-            recorded = check.saif_instances(Path(summary["workloads"][name]["saif"]).read_text())
-            tables["macro_states"] = macro_states(design, trace, plan, counts[number], counts[number]["cycles"],
-                                                  recorded)
+            tables["macro_states"] = probe.macro_states(activity, trace, plan, counts[name],
+                                                        counts[name]["cycles"])
+            check_correction(name, tables["macro_states"], summary)
             tables["dead"] = dead
             tables["unmodelled"] = sorted({master for _, master in cells["unmodelled"]})
             tables["unmodelled_count"] = len(cells["unmodelled"])

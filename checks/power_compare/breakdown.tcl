@@ -1,9 +1,5 @@
 # POWER
-# OpenSTA splits an instance's internal power by pin only in the trace of its
-# power debug level 2, which is therefore kept in the log for the breakdown.
-sta::set_debug power 2
 source [file join [file dirname [info script]] power.tcl]
-sta::set_debug power 0
 
 # INSTANCES AND PINS
 set scene [sta::cmd_scene]

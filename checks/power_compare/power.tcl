@@ -46,4 +46,9 @@ close $clock_pins
 puts "ACTIVITY PINS $pins SAIF $origins(saif) CLOCK $origins(clock) UNANNOTATED $unannotated"
 
 # POWER
+# OpenSTA splits an instance's internal power by pin and by when condition
+# only in the trace of its power debug level 2, so the trace is kept in the
+# log. The macros' clock pin rows are taken from it.
+sta::set_debug power 2
 report_power -digits 6
+sta::set_debug power 0

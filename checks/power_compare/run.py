@@ -7,8 +7,12 @@ import re
 import subprocess
 import sys
 import tomllib
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+import probe
+from probe import CheckFailed, fail
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
@@ -48,10 +52,6 @@ BONDPAD_STUB = "module bondpad_70x70 (input wire pad);\nendmodule\n"
 GATE_MODEL = ROOT / "tb/unit/gating_cell_model.sv"
 
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
-
-
-class CheckFailed(Exception):
-    pass
 
 
 def need_file(path, what):
@@ -246,19 +246,81 @@ def record(name, workload, window, program, runs, period_ns, work):
             "closed": int(match.group(2))}
 
 
+# PROBE
+
+def build_probe(inputs, plan, work, threads):
+    folder = work / "probe"
+    folder.mkdir(parents=True, exist_ok=True)
+    source = folder / "power_probe.sv"
+    text = probe.probe_source(plan, inputs["bench"]["top"])
+    if not source.is_file() or source.read_text() != text:
+        source.write_text(text)
+    bench = inputs["bench"] | {"top": "power_probe", "files": [*inputs["bench"]["files"], str(source)]}
+    return build_model(inputs | {"bench": bench}, folder, threads)
+
+
+def probe_model(inputs, work, threads):
+    cells = probe.liberty_cells(inputs["liberty"])
+    registers = probe.netlist_registers(inputs["netlist"], cells)
+    plan = probe.probe_plan(registers, probe.netlist_macros(inputs["netlist"]))
+    return plan, build_probe(inputs, plan, work, threads)
+
+
+# The probe counts up to two windows of one bench run, each given by its
+# start and end in ns.
+def run_probe(program, inputs, names, windows, period_ns, work):
+    if not 1 <= len(names) <= 2 or len({WINDOWS[name]["run"] for name in names}) != 1:
+        fail(f"the probe takes one or two windows of one bench run, not {', '.join(names)}")
+    folder = work / "probe"
+    tag = "_".join(names)
+    counts = folder / f"counts_{tag}.txt"
+    counts.unlink(missing_ok=True)
+    run = WINDOWS[names[0]]["run"]
+    plusargs = [*bench_runs(inputs["bench"])[run], f"+period_ns={period_ns:g}", f"+probe_file={counts}"]
+    for number, name in enumerate(names):
+        start, end = windows[name]
+        plusargs += [f"+probe_from{number}_ns={start}", f"+probe_to{number}_ns={end}"]
+    log = folder / f"probe_{tag}.log"
+    text = run_logged([str(program), *plusargs], log, timeout_s=3600)
+    check_passed(text, log)
+    figures = figures_of(text)
+    parsed = probe.parse_counts(need_file(counts, "probe counts"))
+    result = {}
+    for number, name in enumerate(names):
+        workload = WINDOWS[name]
+        start, end = windows[name]
+        if (figures.get(workload["from"]), figures.get(workload["to"])) != (start, end):
+            fail(f"{name}: the probe run printed another window than the power check's, see {log}")
+        cycles = parsed[number].get("cycles", 0)
+        if abs(cycles - (end - start) / period_ns) > 2:
+            fail(f"{name}: the probe counted {cycles} clk cycles in a window of {(end - start) / period_ns:.1f}")
+        result[name] = parsed[number]
+    return result
+
+
 # The window's FIGUREs come out only after it has passed, so a first run of
 # each bench run finds them, and a second run per window records it. The
-# decoding window and the frame period share the workload's first run.
-def simulate_all(program, runs, period_ns, work, pool):
-    found = {run: pool.submit(run_figures, run, program, runs, period_ns, work)
-             for run in dict.fromkeys(workload["run"] for workload in WINDOWS.values())}
+# decoding window and the frame period share the workload's first run, and
+# the probe counts the windows of each bench run in one more run.
+def simulate_all(program, probe_program, inputs, runs, period_ns, work, pool):
+    by_run = defaultdict(list)
+    for name, workload in WINDOWS.items():
+        by_run[workload["run"]].append(name)
+    found = {run: pool.submit(run_figures, run, program, runs, period_ns, work) for run in by_run}
+
+    def window(name):
+        figures, log = found[WINDOWS[name]["run"]].result()
+        return window_of(name, WINDOWS[name], figures, period_ns, log)
 
     def find_and_record(name, workload):
-        figures, log = found[workload["run"]].result()
-        window = window_of(name, workload, figures, period_ns, log)
-        return record(name, workload, window, program, runs, period_ns, work)
+        return record(name, workload, window(name), program, runs, period_ns, work)
 
-    return {name: pool.submit(find_and_record, name, workload) for name, workload in WINDOWS.items()}
+    def find_and_probe(names):
+        return run_probe(probe_program, inputs, names, {name: window(name) for name in names}, period_ns, work)
+
+    recorded = {name: pool.submit(find_and_record, name, workload) for name, workload in WINDOWS.items()}
+    probed = [pool.submit(find_and_probe, names) for names in by_run.values()]
+    return recorded, probed
 
 
 # Verilator writes the time since zero as the duration and counts the time
@@ -409,23 +471,26 @@ def power_environment(workload, inputs, spef, saif, work, folder, threads):
     }
 
 
-def power(name, workload, inputs, spef, saif, work, threads):
+def power(name, workload, inputs, spef, saif, work, threads, macros):
     folder = work / name
     log = folder / "power.log"
     environment = power_environment(workload, inputs, spef, saif, work, folder, threads)
     command = ["openroad", "-threads", str(threads), "-no_init", "-no_splash", "-exit", str(HERE / "power.tcl")]
     text = run_logged(command, log, env=environment)
     annotation = parse_annotation(text, log)
-    annotation["clock_pins_checked"] = check_clock_pins(folder / "clock_pins.tsv", saif)
-    return parse_power(text, log), annotation
+    recorded = saif_instances(saif.read_text())
+    annotation["clock_pins_checked"] = check_clock_pins(folder / "clock_pins.tsv", saif, recorded)
+    activity = pin_activity(recorded, folder / "clock_pins.tsv")
+    return parse_power(text, log), annotation, probe.parse_trace(text, log, keep=macros), activity
 
 
 # OpenSTA gives the pins that it times as clock pins their clock's activity
 # and drops the SAIF's. That is right only where the clock ran unstopped
 # through the window, so each such pin's recorded transitions must match.
-def check_clock_pins(listing, saif):
+def check_clock_pins(listing, saif, recorded=None):
     need_file(listing, "clock pin list")
-    recorded = saif_instances(saif.read_text())
+    if recorded is None:
+        recorded = saif_instances(saif.read_text())
     checked = 0
     for line in listing.read_text().splitlines():
         instance, pin, density = line.split("\t")
@@ -438,6 +503,44 @@ def check_clock_pins(listing, saif):
                               f"not at its clock's {float(density):.4g}")
         checked += 1
     return checked
+
+
+# The pin activity that report_power used: the SAIF's, with the clock's
+# transitions on the pins that OpenSTA times as clock pins.
+def pin_activity(recorded, listing):
+    activity = dict(recorded)
+    for line in need_file(listing, "clock pin list").read_text().splitlines():
+        try:
+            instance, pin, density = line.split("\t")
+            key = (instance.replace("\\", ""), pin)
+            activity[key] = (float(density), recorded.get(key, (0.0, 0.5))[1])
+        except ValueError:
+            fail(f"{listing}: unparsed line {line!r}")
+    return activity
+
+
+# MACRO ENABLES
+# The macros' clock pin power is taken again with the enable states that the
+# probe counted in each cycle, and the difference to report_power's rows is
+# added to its total.
+def macro_correction(name, plan, counts, trace, activity):
+    functional = WINDOWS[name]["mode"] == "func"
+    probe.check_ports(plan, counts, activity, counts["cycles"], functional)
+    rows = probe.macro_states(activity, trace, plan, counts, counts["cycles"])
+    return sum(row[5] for row in rows), rows
+
+
+# The decoding window lies inside the frame period, so the frame period must
+# take at least the decoding window's energy.
+def check_energy(windows, energy):
+    frame_start, frame_end = windows["frame"]
+    decode_start, decode_end = windows["decoding"]
+    if not frame_start <= decode_start < decode_end <= frame_end:
+        fail(f"the decoding window {decode_start:.3f} to {decode_end:.3f} ns does not lie inside the frame "
+             f"period {frame_start:.3f} to {frame_end:.3f} ns")
+    if energy["frame"] < energy["decoding"]:
+        fail(f"the frame period takes {energy['frame']:.4f} uJ, less than the {energy['decoding']:.4f} uJ of "
+             f"the decoding window inside it")
 
 
 # SIGN-OFF
@@ -494,10 +597,13 @@ def main():
         period_ns = float(json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())["clocks"][0]["period_ns"])
 
         program = build_model(inputs, work, args.threads)
+        plan, probe_program = probe_model(inputs, work, args.threads)
+        macros = {port["macro"] for port in plan["ports"]}
         with ThreadPoolExecutor(max_workers=max(1, args.threads - 1)) as pool:
-            jobs = simulate_all(program, runs, period_ns, work, pool)
+            jobs, probed = simulate_all(program, probe_program, inputs, runs, period_ns, work, pool)
             spef = extract(inputs, work)
             recorded = {name: job.result() for name, job in jobs.items()}
+            counts = {name: found for job in probed for name, found in job.result().items()}
 
         saifs = {}
         for name, record in recorded.items():
@@ -506,56 +612,93 @@ def main():
 
         share = max(1, args.threads // len(WINDOWS))
         with ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
-            jobs = {name: pool.submit(power, name, workload, inputs, spef, saifs[name], work, share)
+            jobs = {name: pool.submit(power, name, workload, inputs, spef, saifs[name], work, share, macros)
                     for name, workload in WINDOWS.items()}
             results = {name: job.result() for name, job in jobs.items()}
+
+        corrections = {}
+        for name, (_, _, trace, activity) in results.items():
+            corrections[name] = macro_correction(name, plan, counts[name], trace, activity)
     except CheckFailed as error:
         print(f"power_compare: FAIL: {error}")
         return 1
 
-    # COMPARISON
+    # POWER PER WINDOW
+    # OpenSTA's total with the macro correction added is the corrected total.
     # The drop check leaves the pads' own current out, so the ratio is taken
     # on the power without the pads.
-    core = {name: groups["Total"][3] - groups["Pad"][3] for name, (groups, _) in results.items()}
-    heavier = max(WORKLOADS, key=core.get)
-    signoff_core = signoff["power_mw"] - signoff["pad_power_mw"]
-    ratio = MARGIN * core[heavier] / signoff_core
+    windows = {name: (record["start_ns"], record["end_ns"]) for name, record in recorded.items()}
+    power_mw = {}
+    for name, (groups, annotation, _, _) in results.items():
+        correction = corrections[name][0]
+        power_mw[name] = {"opensta_mw": groups["Total"][3], "macro_correction_mw": correction,
+                          "corrected_mw": groups["Total"][3] + correction, "pad_mw": groups["Pad"][3],
+                          "opensta_core_mw": groups["Total"][3] - groups["Pad"][3],
+                          "corrected_core_mw": groups["Total"][3] + correction - groups["Pad"][3]}
 
     print()
-    print(f"{'window':<10} {'from-to ns':>22} {'total mW':>10} {'pads mW':>9} {'core mW':>9} {'pins':>8}")
-    for name, (groups, annotation) in results.items():
-        record = recorded[name]
-        window = f"{record['start_ns']:.1f}-{record['end_ns']:.1f}"
-        print(f"{name:<10} {window:>22} {groups['Total'][3]:>10.3f} {groups['Pad'][3]:>9.3f} {core[name]:>9.3f} "
-              f"{annotation['pins']:>8}")
+    print(f"{'window':<10} {'from-to ns':>22} {'OpenSTA mW':>11} {'macro corr. mW':>15} {'corrected mW':>13} "
+          f"{'pads mW':>9} {'core mW':>9} {'pins':>8}")
+    for name, figures in power_mw.items():
+        window = f"{windows[name][0]:.1f}-{windows[name][1]:.1f}"
+        print(f"{name:<10} {window:>22} {figures['opensta_mw']:>11.3f} {figures['macro_correction_mw']:>+15.3f} "
+              f"{figures['corrected_mw']:>13.3f} {figures['pad_mw']:>9.3f} {figures['corrected_core_mw']:>9.3f} "
+              f"{results[name][1]['pins']:>8}")
 
     # ENERGY
     energy = {}
     for name in ENERGY_WINDOWS:
-        record = recorded[name]
-        groups = results[name][0]
-        span_ns = record["end_ns"] - record["start_ns"]
-        energy[name] = {"span_ns": span_ns, "cycles": span_ns / period_ns, "total_mw": groups["Total"][3],
-                        "pad_mw": groups["Pad"][3], "energy_uj": groups["Total"][3] * span_ns * 1e-6}
+        span_ns = windows[name][1] - windows[name][0]
+        figures = power_mw[name]
+        energy[name] = {"span_ns": span_ns, "cycles": span_ns / period_ns, "total_mw": figures["corrected_mw"],
+                        "opensta_total_mw": figures["opensta_mw"], "pad_mw": figures["pad_mw"],
+                        "energy_uj": figures["corrected_mw"] * span_ns * 1e-6,
+                        "opensta_energy_uj": figures["opensta_mw"] * span_ns * 1e-6}
 
     print()
-    print(f"{'window':<10} {'span ns':>12} {'clk cycles':>11} {'total mW':>10} {'pads mW':>9} {'energy uJ':>10}")
+    print(f"{'window':<10} {'span ns':>12} {'clk cycles':>11} {'corrected mW':>13} {'pads mW':>9} "
+          f"{'energy uJ':>10} {'OpenSTA mW':>11} {'OpenSTA uJ':>11}")
     for name, figures in energy.items():
-        print(f"{name:<10} {figures['span_ns']:>12.1f} {figures['cycles']:>11.1f} {figures['total_mw']:>10.3f} "
-              f"{figures['pad_mw']:>9.3f} {figures['energy_uj']:>10.4f}")
+        print(f"{name:<10} {figures['span_ns']:>12.1f} {figures['cycles']:>11.1f} {figures['total_mw']:>13.3f} "
+              f"{figures['pad_mw']:>9.3f} {figures['energy_uj']:>10.4f} {figures['opensta_total_mw']:>11.3f} "
+              f"{figures['opensta_energy_uj']:>11.4f}")
+    print("energy is taken from the corrected totals, OpenSTA's uncorrected figures are shown for comparison")
+
+    failures = []
+    try:
+        check_energy(windows, {name: figures["energy_uj"] for name, figures in energy.items()})
+        consistent = True
+    except CheckFailed as error:
+        failures.append(str(error))
+        consistent = False
+    if energy["frame"]["opensta_energy_uj"] < energy["decoding"]["opensta_energy_uj"]:
+        print("note: OpenSTA's uncorrected frame energy is below the decoding window's, as expected from "
+              "independent enable duties")
+
+    # DROP
+    # The drop is judged at 1.25 times the corrected power of the heavier
+    # workload, since that is the current the grid carries. The sign-off
+    # report's power is OpenSTA's, so OpenSTA's own ratio is printed beside it
+    # as the like-for-like figure.
+    heavier = max(WORKLOADS, key=lambda name: power_mw[name]["corrected_core_mw"])
+    signoff_core = signoff["power_mw"] - signoff["pad_power_mw"]
+    ratio = MARGIN * power_mw[heavier]["corrected_core_mw"] / signoff_core
+    opensta_ratio = MARGIN * power_mw[heavier]["opensta_core_mw"] / signoff_core
 
     print()
     print(f"heavier workload: {heavier}")
     print(f"sign-off power: {signoff['power_mw']:.3f} mW on {signoff['run']}, {signoff_core:.3f} mW without pads")
-    print(f"scale: {MARGIN} x {core[heavier]:.3f} / {signoff_core:.3f} = {ratio:.4f}")
+    print(f"scale, corrected (judged): {MARGIN} x {power_mw[heavier]['corrected_core_mw']:.3f} / "
+          f"{signoff_core:.3f} = {ratio:.4f}")
+    print(f"scale, OpenSTA like for like: {MARGIN} x {power_mw[heavier]['opensta_core_mw']:.3f} / "
+          f"{signoff_core:.3f} = {opensta_ratio:.4f}")
 
-    failures = []
-    print(f"{'rail':<6} {'sign-off %':>11} {'at 1.25x heavier %':>19} {'limit %':>8}")
+    print(f"{'rail':<6} {'sign-off %':>11} {'1.25x corrected %':>18} {'1.25x OpenSTA %':>16} {'limit %':>8}")
     for rail, drop in sorted(signoff["rails"].items()):
         scaled = drop * ratio
-        print(f"{rail:<6} {drop:>11.4f} {scaled:>19.4f} {DROP_LIMIT_PCT:>8.2f}")
+        print(f"{rail:<6} {drop:>11.4f} {scaled:>18.4f} {drop * opensta_ratio:>16.4f} {DROP_LIMIT_PCT:>8.2f}")
         if scaled > DROP_LIMIT_PCT:
-            failures.append(f"{rail} drops {scaled:.3f}% at 1.25 times the {heavier} power")
+            failures.append(f"{rail} drops {scaled:.3f}% at 1.25 times the corrected {heavier} power")
 
     table = inputs["config"].get("power", {})
     expected = WORKLOADS[heavier]
@@ -568,17 +711,24 @@ def main():
         failures.append(f"the sign-off report's power comes from the run {signoff['run']}, not from "
                         f"the [power] workload {named[0]!r}")
 
-    summary = {"heavier": heavier, "ratio": ratio, "signoff": signoff,
+    summary = {"heavier": heavier, "ratio": ratio, "opensta_ratio": opensta_ratio,
+               "drop_basis": "corrected power of the heavier workload", "signoff": signoff,
                "design": {"netlist": str(inputs["netlist"]), "netlist_sha256": file_sha256(inputs["netlist"]),
                           "odb": str(inputs["odb"]), "odb_sha256": file_sha256(inputs["odb"])},
                "parasitics": {"spef": str(spef), "sha256": file_sha256(spef)},
                "period_ns": period_ns,
-               "workloads": {name: {"start_ns": recorded[name]["start_ns"], "end_ns": recorded[name]["end_ns"],
+               "workloads": {name: {"start_ns": windows[name][0], "end_ns": windows[name][1],
                                     "mode": WINDOWS[name]["mode"], "saif": str(saifs[name]),
                                     "saif_sha256": file_sha256(saifs[name]), "groups_mw": groups,
-                                    "core_mw": core[name], "annotation": annotation}
-                             for name, (groups, annotation) in results.items()},
+                                    "core_mw": power_mw[name]["opensta_core_mw"], **power_mw[name],
+                                    "cycles_counted": counts[name]["cycles"],
+                                    "macro_ports": [dict(zip(("macro", "port", "clock_pin_mw", "independent_mw",
+                                                              "per_cycle_mw", "difference_mw"), row))
+                                                    for row in corrections[name][1]],
+                                    "annotation": annotation}
+                             for name, (groups, annotation, _, _) in results.items()},
                "energy": energy,
+               "energy_consistent": consistent,
                "failures": failures}
     (work / "summary.json").write_text(json.dumps(summary, indent=1))
 

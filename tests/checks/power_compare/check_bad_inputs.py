@@ -11,6 +11,7 @@ SCRIPT = ROOT / "checks/power_compare/run.py"
 
 sys.path.insert(0, str(SCRIPT.parent))
 import breakdown  # noqa: E402
+import probe  # noqa: E402
 import run as power_check  # noqa: E402
 
 PERIOD_NS = 8.68
@@ -76,6 +77,62 @@ def window_cases(build):
                                                                         "frame_end_ns": 290000.0 + 8192 * 34.728})),
     ]
     return results
+
+
+# ENERGY CASES
+# The windows come from the stand-in's FIGUREs, the energies in uJ are given.
+def energy_check(build, name, figures, energy):
+    program = bench_stand_in(build, name, figures)
+    runs = {"test=workload": ["+test=workload"]}
+    found, log = power_check.run_figures("test=workload", program, runs, PERIOD_NS, build / name)
+    windows = {window: power_check.window_of(window, power_check.WINDOWS[window], found, PERIOD_NS, log)
+               for window in power_check.ENERGY_WINDOWS}
+    power_check.check_energy(windows, energy)
+
+
+def energy_cases(build):
+    frame = {"frame_start_ns": 290000.0, "frame_end_ns": 290000.0 + 32768 * PERIOD_NS}
+    inside = frame | {"decode_start_ns": 300000.0, "decode_end_ns": 474615.6}
+    early = frame | {"decode_start_ns": 280000.0, "decode_end_ns": 454615.6}
+    return [
+        expect_failure("a decoding window that starts before the frame period", "does not lie inside the frame period",
+                       lambda: energy_check(build, "early_decoding", early, {"frame": 30.27, "decoding": 26.92})),
+        expect_failure("a frame period with less energy than the decoding window", "less than the 25.9273 uJ",
+                       lambda: energy_check(build, "low_frame", inside, {"frame": 25.5567, "decoding": 25.9273})),
+        expect_pass("a frame period with more energy than the decoding window",
+                    lambda: energy_check(build, "good_energy", inside, {"frame": 30.2662, "decoding": 26.9172})),
+    ]
+
+
+# MACRO CASES
+# One port of a two-port macro enabled in 20 of 100 cycles.
+def macro_case(trace):
+    plan = {"ports": [{"macro": "u_core.u_sv0.g_256.u_macro", "port": "A", "side": "A", "pins": "A_"}]}
+    counts = {"cycles": 100, "ports": {0: (0, [80, 0, 0, 0, 0, 20, 0, 0])}}
+    activity = {("u_core.u_sv0.g_256.u_macro", "A_CLK"): (2.304e8, 0.5),
+                **{("u_core.u_sv0.g_256.u_macro", f"A_{bit}"): (1e6, 0.2) for bit in ("MEN", "REN")},
+                ("u_core.u_sv0.g_256.u_macro", "A_WEN"): (0.0, 0.0)}
+    return probe.macro_states(activity, trace, plan, counts, 100)
+
+
+# Read in 20% of the cycles, where independent duties give 4%.
+def expect_correction(rows, expected_mw):
+    difference = sum(row[5] for row in rows)
+    if abs(difference - expected_mw) > 1e-4:
+        raise power_check.CheckFailed(f"correction {difference:.5f} mW, not {expected_mw} mW")
+
+
+def macro_cases():
+    row = {"when": "(A_MEN*!A_WEN)*A_REN", "density": 0.23, "duty": 0.04, "energy": 1.8e-11,
+           "power": 1.8e-11 * 2.304e8 * 0.04}
+    traced = {"u_core.u_sv0.g_256.u_macro": {"internal": {}, "switching": {}, "rows": [("A_CLK", row)]}}
+    no_rows = {"u_core.u_sv0.g_256.u_macro": {"internal": {}, "switching": {}, "rows": []}}
+    return [
+        expect_failure("a macro missing from the power trace", "not in the power trace", lambda: macro_case({})),
+        expect_failure("a macro clock pin without rows in the trace", "no internal power rows",
+                       lambda: macro_case(no_rows)),
+        expect_pass("a macro read in 20 of 100 cycles", lambda: expect_correction(macro_case(traced), 0.66355)),
+    ]
 
 
 # BREAKDOWN CASES
@@ -191,7 +248,7 @@ def main():
         else:
             print(f"WRONG: {name} exited {code} without '{expected}', see {build / f'case_{index}.log'}")
             failed += 1
-    for result in window_cases(build) + breakdown_cases(build):
+    for result in window_cases(build) + energy_cases(build) + macro_cases() + breakdown_cases(build):
         passed += result
         failed += not result
     print(f"{passed} passed, {failed} failed")
