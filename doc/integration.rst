@@ -374,7 +374,9 @@ end of the run. ``make check-power`` (``checks/power_compare/run.py``)
 records the activity of each window from the final netlist in the testbench
 and computes its power at the typical corner, with parasitics extracted with
 the kit's rules. It scales the sign-off drop by the ratio of the powers,
-without the pads, whose current the drop analysis leaves out.
+without the pads, whose current the drop analysis leaves out, with the
+macro power taken from per-cycle enable states (see *Macro power from
+per-cycle enables*).
 
 .. list-table:: Power per workload, typical corner (run 008)
    :header-rows: 1
@@ -462,13 +464,81 @@ span, the average power with the pads' part, and the energy, which is the
 average power times the span. Both go into ``summary.json``. The frame
 period is not a workload for the drop.
 
+Macro power from per-cycle enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Note that ``report_power`` takes the duty of a Liberty ``when`` condition as
 if its pins were independent. The energy of an SRAM access sits on the
 macro's clock pin under conditions on MEN, WEN and REN, which rise and fall
 together, so a window in which a macro is enabled only part of the time gets
-too little macro power. Over the frame period this can make the frame's
-energy smaller than that of the decoding window inside it. The breakdown
-gives the size of the error.
+too little macro power. Over the frame period this made the frame's energy
+smaller than that of the decoding window inside it.
+
+``make check-power`` therefore takes the macros' clock pin power again in
+every window. A second Verilator model of the same netlist and testbench
+(the probe) counts, at each falling edge of ``clk`` in the window, the state
+of MEN, WEN and REN of every port, for the functional and the BIST set of
+pins. Each clock pin row of the ``report_power`` trace is weighted with the
+fraction of cycles in which its condition held, in place of the product of
+the pins' duties. The difference is the macro correction, and OpenSTA's
+total plus the correction is the corrected total. The check stops if a row
+does not match its energy, clock activity and independent duties within 2%,
+or if a port's enabled cycles differ from the SAIF's duty of MEN by more
+than 2.5 cycles and 0.1%.
+
+We use the corrected totals as follows:
+
+- The energies of the frame period and of the decoding window are the
+  corrected totals times the spans. OpenSTA's uncorrected energies are
+  printed beside them.
+- The decoding window must lie inside the frame period, as the FIGUREs place
+  them, and the frame period must then take at least the decoding window's
+  energy. The check fails otherwise.
+- The drop is judged at 1.25 times the corrected power of the heavier
+  workload, since that is the current that the grid carries. The sign-off
+  report's power is OpenSTA's, so the like-for-like ratio of OpenSTA's power
+  to it is printed as well, but it is not held to the limit.
+
+All of these figures go into ``summary.json``. The power figures of run 008
+above are OpenSTA's, and the correction has not been run on run 008. On the
+earlier layout (the release 1.2 data) the check gives:
+
+.. list-table:: Macro correction on the earlier layout, typical corner
+   :header-rows: 1
+
+   * - Window
+     - OpenSTA
+     - Macro correction
+     - Corrected
+     - Energy, corrected
+     - Energy, OpenSTA
+   * - Decoding
+     - 148.48 mW
+     - +5.67 mW
+     - 154.15 mW
+     - 26.917 uJ
+     - 25.927 uJ
+   * - Frame period
+     - 89.83 mW
+     - +16.55 mW
+     - 106.39 mW
+     - 30.266 uJ
+     - 25.557 uJ
+   * - BIST
+     - 46.34 mW
+     - +19.59 mW
+     - 65.93 mW
+     -
+     -
+
+With the correction the frame period takes more energy than the decoding
+window inside it, where OpenSTA's own energies would fail the check. The
+corrected decoding power raises the drop scale from 1.254 to 1.304, and the
+drop at 1.25 times the heavier workload from 1.024% to 1.065% on VDD and
+from 0.557% to 0.579% on VSS. Decoding stays the heavier workload (148.38
+against 61.38 mW without pads), although the BIST window gains the largest
+correction. The trace gives each row's energy to three digits, so the
+correction is good to about 0.5%.
 
 Power breakdown
 ~~~~~~~~~~~~~~~
@@ -498,9 +568,8 @@ per window go to ``reports/power_breakdown`` in the build folder.
   clock pads count with the pads. Each macro is listed with its reads and
   writes per cycle.
 - By register. A register loads in a cycle when any of its bits differs from
-  the cycle before. A second Verilator model of the same netlist and
-  testbench counts this at every falling edge of ``clk`` in the window, and
-  each count must lie between the SAIF's transitions of the register's
+  the cycle before. The probe counts this at every falling edge of ``clk``
+  in the window, and each count must lie between the SAIF's transitions of the register's
   busiest bit and the sum over its bits. Its clock power is the internal
   power of its flops' clock pins plus a share of every clock tree cell above
   them. A tree cell's power, with the switching of the net that it drives,
@@ -515,8 +584,9 @@ per window go to ``reports/power_breakdown`` in the build folder.
   without use there. The saving is an upper bound, since it counts the
   registers' full share of the tree and no cost for a new gate.
 - SRAM clock pins. The clock pin rows of ``report_power``, computed again
-  with the states of MEN, WEN and REN that the second model counts in each
-  cycle.
+  with the states of MEN, WEN and REN that the probe counts in each cycle,
+  with the same code as the power check. Their difference must equal
+  the power check's macro correction within 1 uW and 0.1%.
 
 OpenSTA adds a pin's internal power group without a ``when`` condition to
 the groups with one. The kit's flops give their clock pin one group for each
