@@ -143,10 +143,9 @@ complete after its 8,192nd symbol. Gaps (``ch_valid`` low) may fall anywhere.
 
 At the sustained rate (a symbol at every ``ch_clk`` edge) a frame arrives in
 32,768 ``clk`` cycles. Decoding starts when a frame is complete, the decoder is
-idle and the previous frame's output has ended. ``CTRL.ENABLE`` decides only
-whether a frame is taken at its ``ch_sof``. It ends
-within 24,000 ``clk`` cycles of the frame's last symbol, and the last byte
-leaves within 26,500.
+idle and the previous frame's output has ended. It ends within 24,000 ``clk``
+cycles of the frame's last symbol, and the last byte leaves within 26,500.
+``CTRL.ENABLE`` decides only whether a frame is taken at its ``ch_sof``.
 
 Output bus
 ----------
@@ -339,10 +338,18 @@ final word with ``refused`` (0x0C00 after a passing run), while
 ``BIST_RESULT`` reads the run's own result (0x0400). The ``tck`` side's flag
 is cleared by ``trst_n`` and by the next start that is not refused.
 
+The two views of a refusal differ by design. ``BIST_RESULT.refused`` is set
+only when the ``clk`` side refuses a request, that is when ``CTRL.ENABLE`` is
+1 or capture, decoding or output is busy. A refusal on the ``tck`` side sets
+only the ``tck`` side's own flag, which Capture-DR of ``BIST_STATUS`` ORs into
+bit 11, and never reaches ``BIST_RESULT``. After a start refused during a
+passing run, ``BIST_STATUS`` therefore reads 0x0C00 and ``BIST_RESULT`` reads
+0x0400.
+
 Release 1.0 differs here. Its ``tck`` side does not look at ``running``, so a
-start during a run raises the request, the ``clk`` side acknowledges it with
-``BIST_RESULT.refused``, and ``BIST_STATUS`` shows that refusal only with the
-run's result.
+start during a run raises the request and the ``clk`` side refuses it.
+``BIST_RESULT.refused`` is then set at once, and ``BIST_STATUS`` shows the
+refusal only after the run, together with the run's result.
 
 The ``clk`` side accepts a request at the third rising edge of ``clk`` after
 the request rises (the fourth if the synchronizer needs one more edge), which

@@ -178,3 +178,19 @@ fails = "bench:run/test=tap"
 name = "revision_reverted_spi"
 patch = "tests/faults/revision_reverted.patch"
 fails = "bench:run/test=spi"
+
+# Checks added to the bench for release 2.0, each with the fault it must catch
+[[fault]]
+name = "bist_status_refusal_dropped"
+patch = "tests/faults/bist_status_refusal_dropped.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
+name = "bist_accept_ignores_traffic"
+patch = "tests/faults/bist_accept_ignores_traffic.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
+name = "bist_accept_ignores_enable"
+patch = "tests/faults/bist_accept_ignores_enable.patch"
+fails = "bench:run/test=bist_busy"

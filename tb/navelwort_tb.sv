@@ -189,7 +189,7 @@ module navelwort_tb;
       "bist_end":   watchdog_us = 12000.0;
       "badinput":   watchdog_us = 4000.0;
       "iterations": watchdog_us = 4000.0;
-      "bist_busy":  watchdog_us = 7000.0;
+      "bist_busy":  watchdog_us = 8000.0;
       default: begin
         fail($sformatf("unknown run +test=%s", test_name));
         watchdog_us = 1.0;
@@ -1796,6 +1796,65 @@ module navelwort_tb;
       check_busy_run("BIST busy, last run");
       check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT after the last run");
     end
+
+    refusals_in_traffic();
+  endtask
+
+  // STARTS DURING TRAFFIC
+  // With CTRL.ENABLE at 1 the clk side refuses every start, while frames are
+  // captured, decoded and sent and once they have left. Its refusal keeps
+  // the last run's result, so both views read 0x0C00, no macro sees BIST_EN
+  // rise, and both frames leave bit-exact.
+  task automatic refusal_in_traffic(input string phase, input logic [15:0] status_mask,
+                                    input logic [15:0] status_expected);
+    logic [15:0] value;
+
+    check_register(REG_STATUS, status_mask, status_expected, $sformatf("BIST busy: STATUS %s", phase));
+    u_tap.request_bist(1'b1);
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== BUSY_FINAL) begin
+      fail($sformatf("BIST busy: BIST_STATUS %04h after a start %s, expected %04h (refused by the clk side, last result kept)",
+                     value, phase, BUSY_FINAL));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_FINAL, $sformatf("BIST busy: BIST_RESULT after a start %s", phase));
+  endtask
+
+  task automatic refusals_in_traffic();
+    int  received;
+    real traffic_start;
+
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT before the traffic");
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+    traffic_start = $realtime;
+    fork
+      begin
+        send_expected(0, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+
+    // Frame 0 decodes while frame 1 arrives, then leaves, then frame 1 decodes
+    wait_symbol(FRAME_SYMBOLS - 1, cycles_ns(40000));
+    wait_symbol(2000, cycles_ns(40000));
+    refusal_in_traffic("while frame 0 decodes and frame 1 arrives", 16'h001F, 16'h0005);
+    `BENCH_WAIT(u_monitor.frame_open, cycles_ns(30000), "BIST busy: frame 0 output never started")
+    refusal_in_traffic("while frame 0 leaves and frame 1 arrives", 16'h001F, 16'h0009);
+    `BENCH_WAIT(!u_source.busy, cycles_ns(40000), "BIST busy: frame 1 not sent")
+    #(cycles_ns(100));
+    refusal_in_traffic("while frame 1 decodes", 16'h001F, 16'h0004);
+    wait_frames(received + 2, 30000, "BIST busy: frames 0 and 1 with refused starts");
+    refusal_in_traffic("after the frames with ENABLE 1", 16'h001F, 16'h0000);
+
+    foreach (sram_pins_pkg::macros[index]) begin
+      if (sram_pins_pkg::macros[index].enable_rise > traffic_start) begin
+        fail($sformatf("BIST busy: %s saw BIST_EN rise at %0.3f ns during the traffic",
+                       sram_pins_pkg::macros[index].name, sram_pins_pkg::macros[index].enable_rise));
+      end
+    end
+    check_register(REG_FRAMES, 16'hFFFF, 16'd2, "BIST busy: FRAMES after the traffic");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "BIST busy: LOST_FRAMES after the traffic");
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_FINAL, "BIST busy: BIST_RESULT after the traffic");
   endtask
 
   // BAD INPUT
