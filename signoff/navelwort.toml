@@ -194,3 +194,10 @@ fails = "bench:run/test=bist_busy"
 name = "bist_accept_ignores_enable"
 patch = "tests/faults/bist_accept_ignores_enable.patch"
 fails = "bench:run/test=bist_busy"
+
+# Without the reset BIST_EN falls a few cycles after the release, inside the
+# collars' hold of the enables, so only the macro pins show the fault.
+[[fault]]
+name = "collar_enable_reset_dropped"
+patch = "tests/faults/collar_enable_reset_dropped.patch"
+fails = "bench:run/test=resets"

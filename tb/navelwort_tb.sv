@@ -704,12 +704,54 @@ module navelwort_tb;
       fail("BIST sweep never hit a request still high at the release of rst_n");
     end
 
+    // rst_n of the minimum length halfway through a run, then the final frame
+    reset_in_bist_run();
+
     // Final frame after the sweep
     u_spi.write(REG_CTRL, CTRL_ON_SIX);
     received = u_monitor.frames_received;
     send_expected(1, SIX_ITERATIONS, 0, 1'b0);
     wait_frames(received + 1, 30000, "frame after the BIST sweep");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after the sweep");
+  endtask
+
+  // RESET IN THE MIDDLE OF A RUN
+  // rst_n clears every clk register, the collars' BIST_EN with them, so each
+  // macro must sample BIST_EN low before rst_n rises again. Afterwards no run
+  // is left in the result, the status or the TAP's copy.
+  task automatic reset_in_bist_run();
+    logic [15:0] value;
+    real         reset_fall;
+    real         reset_rise;
+    real         enable_fall;
+
+    u_tap.load_ir(IR_BIST_START);
+    start_bist();
+    #(cycles_ns(BIST_ACCEPT_EDGE + BIST_RUN_CYCLES / 2) - ($realtime - request_edge_time));
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_RUNNING, "BIST_RESULT halfway through a run");
+    reset_fall = $realtime;
+    pulse_reset();
+    reset_rise = $realtime;
+    note($sformatf("rst_n low for %0.1f ns, %0.0f clk cycles into a BIST run", reset_rise - reset_fall,
+                   (reset_fall - request_edge_time) / clk_period_ns - BIST_ACCEPT_EDGE));
+
+    foreach (sram_pins_pkg::macros[index]) begin
+      enable_fall = sram_pins_pkg::macros[index].enable_fall;
+      if (sram_pins_pkg::macros[index].enable_rise < request_edge_time) begin
+        fail($sformatf("rst_n in a run: %s saw no BIST_EN rise in the run", sram_pins_pkg::macros[index].name));
+      end else if (enable_fall < reset_fall) begin
+        fail($sformatf("rst_n in a run: %s still sampled BIST_EN high when rst_n rose, %0.1f ns after it fell",
+                       sram_pins_pkg::macros[index].name, reset_rise - reset_fall));
+      end
+    end
+
+    #1000.0;
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after rst_n in a run");
+    check_register(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS after rst_n in a run");
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("BIST_STATUS %04h after rst_n in a run, expected 0000", value));
+    end
   endtask
 
   // SPI
