@@ -201,3 +201,8 @@ fails = "bench:run/test=bist_busy"
 name = "collar_enable_reset_dropped"
 patch = "tests/faults/collar_enable_reset_dropped.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name = "decode_count_short"
+patch = "tests/faults/decode_count_short.patch"
+fails = "bench:run/test=workload"

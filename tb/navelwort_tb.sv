@@ -12,6 +12,9 @@ module navelwort_tb;
   localparam int  FIFO_STEPS      = 10;
   localparam int  POWER_FRAME     = 1;     // workload frame whose decoding gives the power window
   localparam int  LAUNCH_CYCLES   = 3;     // byte launch to the board's out_clk edge
+  localparam int  CROSSING_SYNC   = 3;     // clk edges from the FIFO write to the symbol leaving it
+  localparam int  FORMATTER_START = 15;    // last counted decode cycle to the first byte at the board
+  localparam int  READ_SLOT_WAIT  = 3;     // most clk cycles spent waiting for the out_clk read slot
   localparam int  MARCH_CYCLES    = 10240;
 
   // CLOCKS
@@ -398,6 +401,8 @@ module navelwort_tb;
                        pin_latency, latency_value));
       end
 
+      check_decode_at_pins(frame, decode_value, last_symbol_ns[frame], u_monitor.first_byte_time);
+
       if (int'(decode_value) > max_decode) begin
         max_decode = decode_value;
       end
@@ -433,6 +438,33 @@ module navelwort_tb;
     end
     $display("FIGURE frame_start_ns %0.3f", last_symbol_ns[POWER_FRAME]);
     $display("FIGURE frame_end_ns %0.3f", last_symbol_ns[POWER_FRAME + 1]);
+  endtask
+
+  // DECODE_CYCLES AT THE PINS
+  // The pins bound the count from both ends. The last symbol's ch_clk edge
+  // leads its exit from the FIFO by one ch_clk period and two to three clk
+  // periods, depending on where the write falls in the clk period. The first
+  // byte reaches the board a fixed start-up after the last counted cycle,
+  // plus up to three cycles while the formatter waits for its out_clk read
+  // slot. What is left of the pin interval after the count must lie in that
+  // window, which a late synchronizer widens by sync_slack.
+  task automatic check_decode_at_pins(input int frame, input int decode_value, input real last_symbol_ns,
+                                      input real first_byte_ns);
+    real pin_cycles;
+    real residual;
+    real lowest;
+    real highest;
+
+    pin_cycles = (first_byte_ns - last_symbol_ns) / clk_period_ns;
+    residual = pin_cycles - real'(decode_value);
+    lowest = 2.0 * ch_half_ns / clk_period_ns + real'(CROSSING_SYNC - 1 + FORMATTER_START);
+    highest = lowest + 1.0 + real'(READ_SLOT_WAIT + sync_slack);
+    note($sformatf("frame %0d: last symbol to first byte %0.2f clk cycles at the pins, %0.2f beyond DECODE_CYCLES",
+                   frame, pin_cycles, residual));
+    if (residual <= lowest - 0.001 || residual > highest + 0.001) begin
+      fail($sformatf("frame %0d: DECODE_CYCLES %0d against %0.2f clk cycles from the last symbol to the first byte at the pins, leaving %0.2f, expected more than %0.2f and at most %0.2f",
+                     frame, decode_value, pin_cycles, residual, lowest, highest));
+    end
   endtask
 
   // DECODING WINDOW
