@@ -206,3 +206,8 @@ fails = "bench:run/test=resets"
 name = "decode_count_short"
 patch = "tests/faults/decode_count_short.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+name = "ctrl_write_alias"
+patch = "tests/faults/ctrl_write_alias.patch"
+fails = "bench:run/test=spi"

@@ -814,12 +814,7 @@ module navelwort_tb;
     end
 
     // Read-only registers ignore writes
-    for (int address = 0; address < REGISTER_COUNT; address++) begin
-      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE) begin
-        u_spi.write(7'(address), 16'hFFFF);
-        check_register(7'(address), 16'hFFFF, expected_values[address], "read-only register after a write");
-      end
-    end
+    check_read_only_writes(1'b0, "at reset");
 
     // CTRL and IRQ_ENABLE
     u_spi.write(REG_CTRL, 16'hFFF5);
@@ -942,13 +937,44 @@ module navelwort_tb;
                    set_count, trials));
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'(1 + trials), "LOST_FRAMES after the restarts");
 
-    // Read-only registers ignore writes with their counts non-zero
+    // Read-only registers ignore writes with their counts non-zero. One more
+    // restart sets SHORT_FRAME and ENABLE is cleared after it, so that a
+    // write landing on IRQ_STATUS or CTRL changes what they read.
+    u_source.send_part(0, 0, 1, 1'b1, 0, 1'b0);
+    u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_SHORT_FRAME, "IRQ_STATUS before the read-only writes");
+    check_read_only_writes(1'b0, "with counts non-zero");
+    check_read_only_writes(1'b1, "with counts non-zero");
+  endtask
+
+  // READ-ONLY REGISTERS
+  // Every register is read before and after a write to each read-only one,
+  // so that a write decoded onto another address shows as well.
+  localparam int READ_ONLY_COUNT = 9;
+  localparam logic [6:0] READ_ONLY [READ_ONLY_COUNT] = '{REG_ID, REG_STATUS, REG_FRAMES, REG_CRC_ERRORS,
+                                                         REG_LOST_FRAMES, REG_DECODE_CYCLES, REG_LATENCY_CYCLES,
+                                                         REG_BIST_RESULT, REG_REVISION};
+
+  task automatic check_read_only_writes(input bit complement, input string what);
+    logic [15:0] earlier [REGISTER_COUNT];
+    logic [15:0] after;
+    logic [15:0] pattern;
+    string       written;
+
     for (int address = 0; address < REGISTER_COUNT; address++) begin
-      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE
-          && address != REG_STATUS) begin
-        read_register(7'(address), value);
-        u_spi.write(7'(address), ~value);
-        check_register(7'(address), 16'hFFFF, value, "read-only register after writing its complement");
+      read_register(7'(address), earlier[address]);
+    end
+    written = "";
+    foreach (READ_ONLY[index]) begin
+      pattern = complement ? ~earlier[READ_ONLY[index]] : 16'hFFFF;
+      u_spi.write(READ_ONLY[index], pattern);
+      written = {written, $sformatf(" %02h=%04h", READ_ONLY[index], pattern)};
+    end
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      read_register(7'(address), after);
+      if (after !== earlier[address]) begin
+        fail($sformatf("read-only writes %s (%s): register %02h reads %04h, %04h before them", what, written,
+                       address, after, earlier[address]));
       end
     end
   endtask
