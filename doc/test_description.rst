@@ -825,3 +825,80 @@ that the checks see the change.
 
 The decoder unit benches and the other peripheral benches were not run for
 release 1.2, since their RTL is unchanged from release 1.1.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the mainline that holds releases 1.1 and 1.2 and silicon
+revision 3. Its testbench adds the checks below. Each passes on the RTL and
+was shown to fail on a copy of the RTL with the fault in the last column (the
+``faults`` check of ``signoff run signoff/navelwort.toml``). No layout of
+release 2.0 exists yet, so none of them has run on a netlist.
+
+.. list-table:: Release 2.0 testbench checks
+   :header-rows: 1
+
+   * - What
+     - Run
+     - Planted fault
+   * - A start during a run is refused on the ``tck`` side. ``BIST_STATUS``
+       reads 0x2800 at the next capture and 0x0C00 after the passing run,
+       while ``BIST_RESULT`` reads 0x0400.
+     - ``bist_busy``
+     - ``BIST_STATUS`` captured without the ``tck`` side's flag in bit 11
+   * - Starts with ``CTRL.ENABLE`` at 1 while frame 0 decodes and frame 1
+       arrives, while frame 0 leaves, while frame 1 decodes and after both
+       have left. Each is refused on the ``clk`` side, so ``BIST_STATUS``
+       and ``BIST_RESULT`` read 0x0C00, no macro sees BIST_EN rise, both
+       frames are bit-exact and ``LOST_FRAMES`` stays 0.
+     - ``bist_busy``
+     - acceptance that ignores ``CTRL.ENABLE`` and the busy terms, and
+       acceptance that ignores ``CTRL.ENABLE`` alone
+   * - ``rst_n`` for 200 ns halfway through a BIST run. Every macro samples
+       BIST_EN low while ``rst_n`` is low, ``BIST_RESULT``, ``STATUS`` and
+       ``BIST_STATUS`` then read 0, and the next frame is bit-exact.
+     - ``resets``
+     - the collars' BIST_EN without its synchronous reset
+   * - ``DECODE_CYCLES`` of each of the four frames against the pins, as
+       below
+     - ``workload``
+     - a count 256 cycles short, with ``LATENCY_CYCLES`` unchanged
+   * - A write to each read-only register (``ID``, ``STATUS``, ``FRAMES``,
+       ``CRC_ERRORS``, ``LOST_FRAMES``, ``DECODE_CYCLES``,
+       ``LATENCY_CYCLES``, ``BIST_RESULT``, ``REVISION``) leaves all twelve
+       registers as they were. This is checked at reset with 0xFFFF, then
+       with the counts non-zero, ``ENABLE`` at 0 and ``SHORT_FRAME`` set,
+       with 0xFFFF and with each register's complement.
+     - ``spi``
+     - a ``CTRL`` write decode that ignores address bit 3, so that a write
+       to ``LATENCY_CYCLES`` lands in ``CTRL``
+
+The BIST_EN check follows from the reset table in *Interface* (Resets), since
+``rst_n`` clears every register of the ``clk`` domain. Without the collars'
+reset the frame after the reset is still bit-exact, because BIST_EN then
+falls a few cycles after the release, inside the collars' own hold of the
+enables. Only the macro pins show the fault.
+
+The workload run takes, for every frame, the interval from the ``ch_clk``
+edge that takes its last symbol to the ``out_clk`` edge at which the board
+takes its first byte, in ``clk`` periods, and subtracts ``DECODE_CYCLES``.
+What is left is the crossing into ``clk`` ahead of the count and the
+formatter's start-up after it. The specification gives neither, so we derive
+them from the registers in the path:
+
+- The input register takes the symbol, the FIFO stores it at the next
+  ``ch_clk`` edge, and it leaves the FIFO at the third ``clk`` edge after
+  that, once the write pointer has passed the two synchronizer stages. The
+  crossing therefore takes one ``ch_clk`` period and two to three ``clk``
+  periods. The ``ch_clk`` edge can fall anywhere in a ``clk`` period, so the
+  crossing's spread is one ``clk`` period (8.68 ns). In silicon a
+  synchronizer that needs one more edge would add one more.
+- From the last cycle that ``DECODE_CYCLES`` counts, the first byte reaches
+  the board's ``out_clk`` edge 15 ``clk`` cycles later, 3 of them from its
+  launch. The formatter's first bank read also waits for the read slot of
+  ``out_clk``, which adds 0 to 3 cycles.
+
+With the bench's ``ch_clk`` of 34.728 ns, the remainder must be more than
+21.001 and at most 25.001 ``clk`` cycles. The window is the crossing's spread
+and the read slot's three cycles. In the workload run it was 21.25 to 24.80
+over the four frames, and a count 256 cycles short leaves 277.25 to 280.80.
