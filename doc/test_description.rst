@@ -832,8 +832,8 @@ Release 2.0
 Release 2.0 is the mainline that holds releases 1.1 and 1.2 and silicon
 revision 3. Its testbench adds the checks below. Each passes on the RTL and
 was shown to fail on a copy of the RTL with the fault in the last column (the
-``faults`` check of ``signoff run signoff/navelwort.toml``). No layout of
-release 2.0 exists yet, so none of them has run on a netlist.
+``faults`` check of ``signoff run signoff/navelwort.toml``). None of them
+has run on a netlist yet.
 
 .. list-table:: Release 2.0 testbench checks
    :header-rows: 1
@@ -873,6 +873,10 @@ release 2.0 exists yet, so none of them has run on a netlist.
      - a ``CTRL`` write decode that ignores address bit 3, so that a write
        to ``LATENCY_CYCLES`` lands in ``CTRL``
 
+The first check has been in the ``bist_busy`` run since release 1.1. Release
+2.0 gives it a fault of its own, since ``tck_refusal_reverted`` changes
+``BIST_RESULT`` as well.
+
 The BIST_EN check follows from the reset table in *Interface* (Resets), since
 ``rst_n`` clears every register of the ``clk`` domain. Without the collars'
 reset the frame after the reset is still bit-exact, because BIST_EN then
@@ -892,7 +896,8 @@ them from the registers in the path:
   crossing therefore takes one ``ch_clk`` period and two to three ``clk``
   periods. The ``ch_clk`` edge can fall anywhere in a ``clk`` period, so the
   crossing's spread is one ``clk`` period (8.68 ns). In silicon a
-  synchronizer that needs one more edge would add one more.
+  synchronizer that needs one more edge would add one more, and the bench's
+  ``+sync_slack=1`` widens the window by that cycle.
 - From the last cycle that ``DECODE_CYCLES`` counts, the first byte reaches
   the board's ``out_clk`` edge 15 ``clk`` cycles later, 3 of them from its
   launch. The formatter's first bank read also waits for the read slot of
