@@ -186,3 +186,36 @@ name = "collar_hold_dropped"
 patch = "tests/faults/collar_hold_dropped.patch"
 command = "env BUILD=faults_work/unit_test JOBS=2 tb/unit/test/run.sh bist"
 says = "inside the hold"
+
+# Checks added to the bench for release 2.0, each with the fault it must catch
+[[fault]]
+name = "bist_status_refusal_dropped"
+patch = "tests/faults/bist_status_refusal_dropped.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
+name = "bist_accept_ignores_traffic"
+patch = "tests/faults/bist_accept_ignores_traffic.patch"
+fails = "bench:run/test=bist_busy"
+
+[[fault]]
+name = "bist_accept_ignores_enable"
+patch = "tests/faults/bist_accept_ignores_enable.patch"
+fails = "bench:run/test=bist_busy"
+
+# Without the reset BIST_EN falls a few cycles after the release, inside the
+# collars' hold of the enables, so only the macro pins show the fault.
+[[fault]]
+name = "collar_enable_reset_dropped"
+patch = "tests/faults/collar_enable_reset_dropped.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "decode_count_short"
+patch = "tests/faults/decode_count_short.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "ctrl_write_alias"
+patch = "tests/faults/ctrl_write_alias.patch"
+fails = "bench:run/test=spi"

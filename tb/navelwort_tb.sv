@@ -12,6 +12,9 @@ module navelwort_tb;
   localparam int  FIFO_STEPS      = 10;
   localparam int  POWER_FRAME     = 1;     // workload frame whose decoding gives the power window
   localparam int  LAUNCH_CYCLES   = 3;     // byte launch to the board's out_clk edge
+  localparam int  CROSSING_SYNC   = 3;     // clk edges from the FIFO write to the symbol leaving it
+  localparam int  FORMATTER_START = 15;    // last counted decode cycle to the first byte at the board
+  localparam int  READ_SLOT_WAIT  = 3;     // most clk cycles spent waiting for the out_clk read slot
   localparam int  MARCH_CYCLES    = 10240;
 
   // CLOCKS
@@ -189,7 +192,7 @@ module navelwort_tb;
       "bist_end":   watchdog_us = 12000.0;
       "badinput":   watchdog_us = 4000.0;
       "iterations": watchdog_us = 4000.0;
-      "bist_busy":  watchdog_us = 7000.0;
+      "bist_busy":  watchdog_us = 8000.0;
       default: begin
         fail($sformatf("unknown run +test=%s", test_name));
         watchdog_us = 1.0;
@@ -398,6 +401,8 @@ module navelwort_tb;
                        pin_latency, latency_value));
       end
 
+      check_decode_at_pins(frame, decode_value, last_symbol_ns[frame], u_monitor.first_byte_time);
+
       if (int'(decode_value) > max_decode) begin
         max_decode = decode_value;
       end
@@ -433,6 +438,33 @@ module navelwort_tb;
     end
     $display("FIGURE frame_start_ns %0.3f", last_symbol_ns[POWER_FRAME]);
     $display("FIGURE frame_end_ns %0.3f", last_symbol_ns[POWER_FRAME + 1]);
+  endtask
+
+  // DECODE_CYCLES AT THE PINS
+  // The pins bound the count from both ends. The last symbol's ch_clk edge
+  // leads its exit from the FIFO by one ch_clk period and two to three clk
+  // periods, depending on where the write falls in the clk period. The first
+  // byte reaches the board a fixed start-up after the last counted cycle,
+  // plus up to three cycles while the formatter waits for its out_clk read
+  // slot. What is left of the pin interval after the count must lie in that
+  // window, which a late synchronizer widens by sync_slack.
+  task automatic check_decode_at_pins(input int frame, input int decode_value, input real last_symbol_ns,
+                                      input real first_byte_ns);
+    real pin_cycles;
+    real residual;
+    real lowest;
+    real highest;
+
+    pin_cycles = (first_byte_ns - last_symbol_ns) / clk_period_ns;
+    residual = pin_cycles - real'(decode_value);
+    lowest = 2.0 * ch_half_ns / clk_period_ns + real'(CROSSING_SYNC - 1 + FORMATTER_START);
+    highest = lowest + 1.0 + real'(READ_SLOT_WAIT + sync_slack);
+    note($sformatf("frame %0d: last symbol to first byte %0.2f clk cycles at the pins, %0.2f beyond DECODE_CYCLES",
+                   frame, pin_cycles, residual));
+    if (residual <= lowest - 0.001 || residual > highest + 0.001) begin
+      fail($sformatf("frame %0d: DECODE_CYCLES %0d against %0.2f clk cycles from the last symbol to the first byte at the pins, leaving %0.2f, expected more than %0.2f and at most %0.2f",
+                     frame, decode_value, pin_cycles, residual, lowest, highest));
+    end
   endtask
 
   // DECODING WINDOW
@@ -704,12 +736,54 @@ module navelwort_tb;
       fail("BIST sweep never hit a request still high at the release of rst_n");
     end
 
+    // rst_n of the minimum length halfway through a run, then the final frame
+    reset_in_bist_run();
+
     // Final frame after the sweep
     u_spi.write(REG_CTRL, CTRL_ON_SIX);
     received = u_monitor.frames_received;
     send_expected(1, SIX_ITERATIONS, 0, 1'b0);
     wait_frames(received + 1, 30000, "frame after the BIST sweep");
     check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after the sweep");
+  endtask
+
+  // RESET IN THE MIDDLE OF A RUN
+  // rst_n clears every clk register, the collars' BIST_EN with them, so each
+  // macro must sample BIST_EN low before rst_n rises again. Afterwards no run
+  // is left in the result, the status or the TAP's copy.
+  task automatic reset_in_bist_run();
+    logic [15:0] value;
+    real         reset_fall;
+    real         reset_rise;
+    real         enable_fall;
+
+    u_tap.load_ir(IR_BIST_START);
+    start_bist();
+    #(cycles_ns(BIST_ACCEPT_EDGE + BIST_RUN_CYCLES / 2) - ($realtime - request_edge_time));
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0001 << BIST_RUNNING, "BIST_RESULT halfway through a run");
+    reset_fall = $realtime;
+    pulse_reset();
+    reset_rise = $realtime;
+    note($sformatf("rst_n low for %0.1f ns, %0.0f clk cycles into a BIST run", reset_rise - reset_fall,
+                   (reset_fall - request_edge_time) / clk_period_ns - BIST_ACCEPT_EDGE));
+
+    foreach (sram_pins_pkg::macros[index]) begin
+      enable_fall = sram_pins_pkg::macros[index].enable_fall;
+      if (sram_pins_pkg::macros[index].enable_rise < request_edge_time) begin
+        fail($sformatf("rst_n in a run: %s saw no BIST_EN rise in the run", sram_pins_pkg::macros[index].name));
+      end else if (enable_fall < reset_fall) begin
+        fail($sformatf("rst_n in a run: %s still sampled BIST_EN high when rst_n rose, %0.1f ns after it fell",
+                       sram_pins_pkg::macros[index].name, reset_rise - reset_fall));
+      end
+    end
+
+    #1000.0;
+    check_register(REG_BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after rst_n in a run");
+    check_register(REG_STATUS, 16'hFFFF, 16'h0000, "STATUS after rst_n in a run");
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("BIST_STATUS %04h after rst_n in a run, expected 0000", value));
+    end
   endtask
 
   // SPI
@@ -740,12 +814,7 @@ module navelwort_tb;
     end
 
     // Read-only registers ignore writes
-    for (int address = 0; address < REGISTER_COUNT; address++) begin
-      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE) begin
-        u_spi.write(7'(address), 16'hFFFF);
-        check_register(7'(address), 16'hFFFF, expected_values[address], "read-only register after a write");
-      end
-    end
+    check_read_only_writes(1'b0, "at reset");
 
     // CTRL and IRQ_ENABLE
     u_spi.write(REG_CTRL, 16'hFFF5);
@@ -868,13 +937,44 @@ module navelwort_tb;
                    set_count, trials));
     check_register(REG_LOST_FRAMES, 16'hFFFF, 16'(1 + trials), "LOST_FRAMES after the restarts");
 
-    // Read-only registers ignore writes with their counts non-zero
+    // Read-only registers ignore writes with their counts non-zero. One more
+    // restart sets SHORT_FRAME and ENABLE is cleared after it, so that a
+    // write landing on IRQ_STATUS or CTRL changes what they read.
+    u_source.send_part(0, 0, 1, 1'b1, 0, 1'b0);
+    u_spi.write(REG_CTRL, CTRL_OFF_SIX);
+    check_register(REG_IRQ_STATUS, 16'hFFFF, 16'h0001 << IRQ_SHORT_FRAME, "IRQ_STATUS before the read-only writes");
+    check_read_only_writes(1'b0, "with counts non-zero");
+    check_read_only_writes(1'b1, "with counts non-zero");
+  endtask
+
+  // READ-ONLY REGISTERS
+  // Every register is read before and after a write to each read-only one,
+  // so that a write decoded onto another address shows as well.
+  localparam int READ_ONLY_COUNT = 9;
+  localparam logic [6:0] READ_ONLY [READ_ONLY_COUNT] = '{REG_ID, REG_STATUS, REG_FRAMES, REG_CRC_ERRORS,
+                                                         REG_LOST_FRAMES, REG_DECODE_CYCLES, REG_LATENCY_CYCLES,
+                                                         REG_BIST_RESULT, REG_REVISION};
+
+  task automatic check_read_only_writes(input bit complement, input string what);
+    logic [15:0] earlier [REGISTER_COUNT];
+    logic [15:0] after;
+    logic [15:0] pattern;
+    string       written;
+
     for (int address = 0; address < REGISTER_COUNT; address++) begin
-      if (address != REG_CTRL && address != REG_IRQ_STATUS && address != REG_IRQ_ENABLE
-          && address != REG_STATUS) begin
-        read_register(7'(address), value);
-        u_spi.write(7'(address), ~value);
-        check_register(7'(address), 16'hFFFF, value, "read-only register after writing its complement");
+      read_register(7'(address), earlier[address]);
+    end
+    written = "";
+    foreach (READ_ONLY[index]) begin
+      pattern = complement ? ~earlier[READ_ONLY[index]] : 16'hFFFF;
+      u_spi.write(READ_ONLY[index], pattern);
+      written = {written, $sformatf(" %02h=%04h", READ_ONLY[index], pattern)};
+    end
+    for (int address = 0; address < REGISTER_COUNT; address++) begin
+      read_register(7'(address), after);
+      if (after !== earlier[address]) begin
+        fail($sformatf("read-only writes %s (%s): register %02h reads %04h, %04h before them", what, written,
+                       address, after, earlier[address]));
       end
     end
   endtask
@@ -1796,6 +1896,65 @@ module navelwort_tb;
       check_busy_run("BIST busy, last run");
       check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT after the last run");
     end
+
+    refusals_in_traffic();
+  endtask
+
+  // STARTS DURING TRAFFIC
+  // With CTRL.ENABLE at 1 the clk side refuses every start, while frames are
+  // captured, decoded and sent and once they have left. Its refusal keeps
+  // the last run's result, so both views read 0x0C00, no macro sees BIST_EN
+  // rise, and both frames leave bit-exact.
+  task automatic refusal_in_traffic(input string phase, input logic [15:0] status_mask,
+                                    input logic [15:0] status_expected);
+    logic [15:0] value;
+
+    check_register(REG_STATUS, status_mask, status_expected, $sformatf("BIST busy: STATUS %s", phase));
+    u_tap.request_bist(1'b1);
+    u_tap.read_bist_status(1'b1, value);
+    if (value !== BUSY_FINAL) begin
+      fail($sformatf("BIST busy: BIST_STATUS %04h after a start %s, expected %04h (refused by the clk side, last result kept)",
+                     value, phase, BUSY_FINAL));
+    end
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_FINAL, $sformatf("BIST busy: BIST_RESULT after a start %s", phase));
+  endtask
+
+  task automatic refusals_in_traffic();
+    int  received;
+    real traffic_start;
+
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_PASSED, "BIST busy: BIST_RESULT before the traffic");
+    u_spi.write(REG_CTRL, CTRL_ON_SIX);
+    received = u_monitor.frames_received;
+    traffic_start = $realtime;
+    fork
+      begin
+        send_expected(0, SIX_ITERATIONS, 0, 1'b0);
+        send_expected(1, SIX_ITERATIONS, 0, 1'b0);
+      end
+    join_none
+
+    // Frame 0 decodes while frame 1 arrives, then leaves, then frame 1 decodes
+    wait_symbol(FRAME_SYMBOLS - 1, cycles_ns(40000));
+    wait_symbol(2000, cycles_ns(40000));
+    refusal_in_traffic("while frame 0 decodes and frame 1 arrives", 16'h001F, 16'h0005);
+    `BENCH_WAIT(u_monitor.frame_open, cycles_ns(30000), "BIST busy: frame 0 output never started")
+    refusal_in_traffic("while frame 0 leaves and frame 1 arrives", 16'h001F, 16'h0009);
+    `BENCH_WAIT(!u_source.busy, cycles_ns(40000), "BIST busy: frame 1 not sent")
+    #(cycles_ns(100));
+    refusal_in_traffic("while frame 1 decodes", 16'h001F, 16'h0004);
+    wait_frames(received + 2, 30000, "BIST busy: frames 0 and 1 with refused starts");
+    refusal_in_traffic("after the frames with ENABLE 1", 16'h001F, 16'h0000);
+
+    foreach (sram_pins_pkg::macros[index]) begin
+      if (sram_pins_pkg::macros[index].enable_rise > traffic_start) begin
+        fail($sformatf("BIST busy: %s saw BIST_EN rise at %0.3f ns during the traffic",
+                       sram_pins_pkg::macros[index].name, sram_pins_pkg::macros[index].enable_rise));
+      end
+    end
+    check_register(REG_FRAMES, 16'hFFFF, 16'd2, "BIST busy: FRAMES after the traffic");
+    check_register(REG_LOST_FRAMES, 16'hFFFF, 16'd0, "BIST busy: LOST_FRAMES after the traffic");
+    check_register(REG_BIST_RESULT, 16'hFFFF, BUSY_FINAL, "BIST busy: BIST_RESULT after the traffic");
   endtask
 
   // BAD INPUT
