@@ -594,3 +594,51 @@ the project's power tables and the kit's Liberty.
 R27 and the gate rule of R28 apply to the clock gates of the power work and
 are judged on its first placed and routed runs. R26, R29, R30 and the reset
 test of R28 are closed on the mainline before the bench is frozen.
+
+Results on the mainline (run 011 and the bench as frozen):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Finding
+     - Run
+     - Result
+   * - R26
+     - testbench ``workload``; the fault ``decode_count_short``; ``make
+       check-power`` on run 011
+     - the run prints ``frame_start_ns`` 574,360.858 and ``frame_end_ns``
+       858,852.634 beside the decoding window (574,423.800 to 749,039.360)
+       and checks ``DECODE_CYCLES`` of every frame against the pins (21.25 to
+       24.80 cycles left, window 21.001 to 25.001); the count 256 cycles short
+       fails it (``leaving 280.80``); the power check gives 30.249 uJ for the
+       frame period and 26.909 uJ for the decoding window inside it, both
+       with the macros' access energy from per-cycle enables
+   * - R27
+     - none yet
+     - belongs to the power work
+   * - R28
+     - testbench ``resets``: ``rst_n`` for 200 ns halfway through a BIST run;
+       the fault ``collar_enable_reset_dropped``
+     - pass: every macro samples BIST_EN low while ``rst_n`` is low, the
+       status registers read 0 and the next frame is bit-exact; without the
+       collars' synchronous reset the run fails at all ten macros
+       (``u_ch0.u_macro still sampled BIST_EN high when rst_n rose``), while
+       the frame alone would still decode correctly. The gate rule belongs
+       to the power work.
+   * - R29
+     - ``make release-1.0``, ``release-1.1`` and ``release-1.2`` with
+       ``RELEASE_ONLY=design,bench``, each in a worktree outside the build
+       folder at its release commit
+     - design and bench pass for all three (14 and 14, 14 and 15, 14 and 15
+       items); lock not applicable in a worktree; a shallow clone fails
+       with one line
+   * - R30
+     - BIST unit bench ``+test=hold`` on the testbench, kit and four-state kit
+       macros; the fault ``collar_hold_dropped`` in the faults check of run
+       011
+     - pass: every enable of all ten macros is 0 at edges 3 to 7 and 10,257
+       to 10,261 with a read and a write requested in every cycle; without
+       the hold term the bench fails (``inside the hold``) at all 18 ports.
+       Requests sampled at edges 1 and 2 reach the macro before the collar
+       sees the run, which *Interface* states and March C- makes harmless.

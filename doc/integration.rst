@@ -15,7 +15,9 @@ project's own checks passed, the clock-tree check included. The sign-off run
 with the release bars passed on the same build, and run 008 is release 1.0.
 Release 1.1 (run 009) is an ECO on that layout, and release 1.2 (run 010) a
 metal-only revision of release 1.1. Both are described at the end of this
-note. The known weaknesses that remain are listed before them.
+note, with silicon revision 3, the mainline of run 011 that holds both and
+is the baseline of release 2.0. The known weaknesses that remain are listed
+before them.
 
 Supplies and pads
 -----------------
@@ -378,29 +380,35 @@ without the pads, whose current the drop analysis leaves out, with the
 macro power taken from per-cycle enable states (see *Macro power from
 per-cycle enables*).
 
-.. list-table:: Power per workload, typical corner (run 008)
+.. list-table:: Power per workload, typical corner (run 011)
    :header-rows: 1
 
    * - Workload
      - Window
-     - Total
+     - OpenSTA
+     - Corrected
      - Pads
-     - Without pads
+     - Corrected, without pads
      - VDD current at 1.20 V, without pads
    * - Decoding
      - 20,117 ``clk`` cycles
-     - 148.47 mW
+     - 148.43 mW
+     - 154.10 mW
      - 5.77 mW
-     - 142.70 mW
-     - 118.9 mA
+     - 148.33 mW
+     - 123.6 mA
    * - BIST
      - 10,265.2 ``clk`` cycles
-     - 46.34 mW
+     - 46.25 mW
+     - 65.85 mW
      - 4.55 mW
-     - 41.79 mW
-     - 34.8 mA
+     - 61.29 mW
+     - 51.1 mA
 
-.. list-table:: Sign-off power in the decoding window, by group (run 008)
+The corrected figures take the macros' access energy from their enable
+states in every cycle (*Macro power from per-cycle enables* below).
+
+.. list-table:: Sign-off power in the decoding window, by group (run 011)
    :header-rows: 1
 
    * - Group
@@ -408,47 +416,48 @@ per-cycle enables*).
    * - Macros
      - 56.73 mW
    * - Sequential cells
-     - 41.44 mW
+     - 41.50 mW
    * - Clock tree
-     - 33.01 mW
+     - 32.71 mW
    * - Combinational cells
-     - 11.03 mW
+     - 11.23 mW
    * - Pads
      - 5.77 mW
    * - Total (leakage 0.014 mW)
-     - 147.99 mW
+     - 147.95 mW
 
 The drop is static, with the supply held ideal at the Metal5 pin shapes of
 the VDD and VSS pads. The pads' own current is left out, and IOVDD and IOVSS
 are not analysed.
 
-.. list-table:: Static IR drop (run 008)
+.. list-table:: Static IR drop (run 011)
    :header-rows: 1
 
    * - Case
      - VDD
      - VSS
      - Limit
-   * - Decoding window, at its own power
-     - 0.817% (9.80 mV)
-     - 0.444% (5.33 mV)
+   * - Decoding window, at sign-off's power
+     - 0.835% (10.02 mV)
+     - 0.430% (5.16 mV)
      - 1.6%
-   * - Decoding, at 1.25 times its power
-     - 1.024%
-     - 0.557%
+   * - Decoding, at 1.25 times its corrected power (1.304 times sign-off's)
+     - 1.089%
+     - 0.561%
      - 2%
-   * - BIST window, scaled from decoding by its power
-     - 0.240%
-     - 0.130%
+   * - BIST window, scaled from decoding by its corrected power
+     - 0.360%
+     - 0.185%
      -
 
-In run 008 the worst VDD drop sits at a hold buffer, at (1752.5, 884.4) um,
-and the worst VSS drop at (1069.9, 1705.1) um. The current in the grid stays
-under 70% of the kit's DC limit on every layer. ``make
-check-current-density``, which reads the sign-off run's IR output, finds at
-most 26.6% in the metal of VDD (a Metal1 cell pin) and 46.6% in the metal of
-VSS (the TopMetal1 supply pin of a pad filler on the east side). Among the
-vias the highest is 47.5%, in a TopVia2 array on VDD.
+In run 011 the worst VDD drop sits at a clock buffer of engine 3, at
+(1753.2, 885.0) um, and the worst VSS drop at a clock buffer of engine 1, at
+(1653.8, 1644.7) um. The current in the grid stays under 70% of the kit's DC
+limit on every layer. ``make check-current-density``, which reads the
+sign-off run's IR output, finds at most 26.1% in the metal of VDD (a Metal1
+followpin) and 46.6% in the metal of VSS (the TopMetal1 supply pin of a pad
+filler on the east side). Among the vias the highest is 47.5%, in a TopVia2
+array on VDD.
 
 Energy per frame
 ~~~~~~~~~~~~~~~~
@@ -499,11 +508,9 @@ We use the corrected totals as follows:
   report's power is OpenSTA's, so the like-for-like ratio of OpenSTA's power
   to it is printed as well, but it is not held to the limit.
 
-All of these figures go into ``summary.json``. The power figures of run 008
-above are OpenSTA's, and the correction has not been run on run 008. On the
-earlier layout (the release 1.2 data) the check gives:
+All of these figures go into ``summary.json``. On run 011 the check gives:
 
-.. list-table:: Macro correction on the earlier layout, typical corner
+.. list-table:: Energies and macro correction (run 011), typical corner
    :header-rows: 1
 
    * - Window
@@ -512,33 +519,32 @@ earlier layout (the release 1.2 data) the check gives:
      - Corrected
      - Energy, corrected
      - Energy, OpenSTA
-   * - Decoding
-     - 148.48 mW
-     - +5.67 mW
-     - 154.15 mW
-     - 26.917 uJ
-     - 25.927 uJ
-   * - Frame period
-     - 89.83 mW
+   * - Frame period, 284,491.8 ns
+     - 89.77 mW
      - +16.55 mW
-     - 106.39 mW
-     - 30.266 uJ
-     - 25.557 uJ
-   * - BIST
-     - 46.34 mW
+     - 106.33 mW
+     - 30.249 uJ
+     - 25.540 uJ
+   * - Decoding, 174,615.6 ns
+     - 148.43 mW
+     - +5.67 mW
+     - 154.10 mW
+     - 26.909 uJ
+     - 25.919 uJ
+   * - BIST, 89,102.1 ns
+     - 46.25 mW
      - +19.59 mW
-     - 65.93 mW
+     - 65.85 mW
      -
      -
 
 With the correction the frame period takes more energy than the decoding
-window inside it, where OpenSTA's own energies would fail the check. The
-corrected decoding power raises the drop scale from 1.254 to 1.304, and the
-drop at 1.25 times the heavier workload from 1.024% to 1.065% on VDD and
-from 0.557% to 0.579% on VSS. Decoding stays the heavier workload (148.38
-against 61.38 mW without pads), although the BIST window gains the largest
-correction. The trace gives each row's energy to three digits, so the
-correction is good to about 0.5%.
+window inside it, where OpenSTA's own energies would fail the check.
+Decoding stays the heavier workload (148.33 against 61.29 mW without pads),
+although the BIST window gains the largest correction. The trace gives each
+row's energy to three digits, so the correction is good to about 0.5%. The
+frame energy of run 011, 30.249 uJ, is the baseline of release 2.0, whose
+target is at most 85% of it (25.71 uJ).
 
 Power breakdown
 ~~~~~~~~~~~~~~~
@@ -599,18 +605,13 @@ has a Liberty model in a unit.
 Not yet met
 -----------
 
-Sign-off of run 008 passes, and so do all of the project's own checks on
-run 008. The items below are among the known weaknesses of the project.
-The tri-state loads, the grid current density, the scan wire, the
-``BIST_STATUS`` read at the end of a run and the TAP's update edge, which
-were open in run 006, are met in run 007. The ``clk`` tree targets of
-*Clock trees*, which run 007 missed with a register spread of 0.874 ns and
-the latest register at 4.255 ns, are met in run 008. At the slow corner the
-``clk`` registers spread 0.470 ns (3.668 to 4.138 ns) against 0.6 ns, the
-latest stays under 4.2 ns, and the SRAM clocks are 0.800 ns ahead of the
-register mean.
+Sign-off of run 011 passes, and so do all of the project's own checks on
+run 011, as they did on run 008. The items below are among the known
+weaknesses of the project. At the slow corner the ``clk`` registers of run
+011 spread 0.439 ns (3.614 to 4.053 ns) against 0.6 ns, the latest stays
+under 4.2 ns, and the SRAM clocks are 0.841 ns ahead of the register mean.
 
-.. list-table:: Open items (run 008)
+.. list-table:: Open items (runs 008 and 011)
    :header-rows: 1
 
    * - Item
@@ -633,8 +634,9 @@ register mean.
 Release 1.1
 -----------
 
-Release 1.1 is built by ``make signoff`` as an ECO on the routed database of
-release 1.0, before fill. For the board it differs from release 1.0 in one
+Release 1.1 was built as an ECO on the routed database of release 1.0,
+before fill. ``make release-1.1`` builds it again at its release commit
+560268a. For the board it differs from release 1.0 in one
 behaviour of the TAP and in its netlist.
 
 - A BIST start during a run is refused on the ``tck`` side. ``BIST_STATUS``
@@ -679,14 +681,14 @@ behaviour of the TAP and in its netlist.
      - 3.668 to 4.138 ns
      - 3.668 to 4.140 ns
 
-The hand-off views of release 1.1 are built the same way into
-``build/navelwort_1p1/views``.
+The hand-off views of release 1.1 are built by its own make at that commit.
 
 Release 1.2
 -----------
 
-Release 1.2 is built by ``make signoff`` as a revision of release 1.1's final
-layout that changes only Metal1, Via1, Metal2, Via2 and Metal3. Every other
+Release 1.2 was built as a revision of release 1.1's final layout, and
+``make release-1.2`` builds it again at its release commit ed21b8a. It is a
+revision of that layout that changes only Metal1, Via1, Metal2, Via2 and Metal3. Every other
 mask, the base layers and their fill included, is release 1.1's, so a wafer
 start of release 1.2 needs these five new masks and no other.
 Its sign-off run of run 010 passed all 30 of its checks, every own check
@@ -730,5 +732,19 @@ earlier releases (*Interface*, Registers and Test access port).
      - 0x0000 (unused address)
      - 0x0002
 
-The hand-off views of release 1.2 are built the same way into
-``build/navelwort_1p2/views``.
+The hand-off views of release 1.2 are built by its own make at that commit.
+
+Silicon revision 3
+------------------
+
+The mainline holds releases 1.1 and 1.2 in its sources and steps the
+silicon revision again: ``IDCODE`` reads 0x35CCC001 and ``REVISION`` reads
+0x0003. No other register changes its value, so host software written for
+release 1.1 runs unchanged. It is a new layout on every mask, built by
+``make signoff`` with release 1.0's flow (run 011), and the baseline that
+release 2.0 is measured against. Its scan chains are ordered from its own
+placement, so the shift order differs from releases 1.0 to 1.2 although the
+chain count, lengths and test pins are the same. The test house selects the
+test program by ``IDCODE`` before it loads a chain (*Test description*).
+The pins, pads and their order, the clocks and the die are those of release
+1.0.

@@ -840,9 +840,10 @@ Release 1.2 is a metal revision of release 1.1 that changes only what the
 chip reports about itself. ``IDCODE`` reads 0x25CCC001 and the new
 ``REVISION`` register reads 0x0002, as *Interface* (Registers, Test access
 port) states. The test pins and the BIST procedure are those of release 1.1.
-No layout of release 1.2 exists yet, so the gate simulation, the
-scan shift and the four-state check have not run on it, and every figure
-above still comes from runs 008 and 009.
+Run 010 built its layout and passed the gate simulation (20 of 20), the scan
+shift and the four-state check on it. Releases 1.1 and 1.2 are built at
+their release commits (560268a and ed21b8a), whose patches and sign-off
+configurations the mainline no longer carries.
 
 The testbench and the unit benches were run on release 1.2's RTL, and again
 with release 1.1's ``csr`` and ``jtag_tap`` put back in their place to show
