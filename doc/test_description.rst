@@ -891,8 +891,10 @@ Release 2.0
 Release 2.0 is the mainline that holds releases 1.1 and 1.2 and silicon
 revision 3. Its testbench adds the checks below. Each passes on the RTL and
 was shown to fail on a copy of the RTL with the fault in the last column (the
-``faults`` check of ``signoff run signoff/navelwort.toml``). None of them
-has run on a netlist yet.
+``faults`` check of ``signoff run signoff/navelwort.toml``). With the
+testbench as frozen, all ten runs passed the gate simulation on run 011's
+synthesized and final netlists (20 of 20 items, from three random starts
+and from all ones).
 
 .. list-table:: Release 2.0 testbench checks
    :header-rows: 1
