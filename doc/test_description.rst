@@ -794,7 +794,8 @@ that ``flow/scan_order.py`` writes from run 009's final database equals run
 differs is the refusal of a start during a run, in the table of refused
 starts above, and the bench run that covers it. The bench runs on release
 1.1's patched RTL and on its synthesized and final netlists (``signoff run
-signoff/navelwort_1p1.toml``).
+signoff/navelwort_1p1.toml``). The commands in this section are those of
+the release commit 560268a, which ``make release-1.1`` checks out.
 
 .. list-table:: Release 1.1 runs (run 009)
    :header-rows: 1
