@@ -16,7 +16,7 @@ their fault, the mainline's Makefile and the kept ECO tools. None of them
 changes the RTL, the constraints or a flow script that a stage up to the
 views reads, so every stage ran from the files of c71541d, and the sign-off
 run and the own checks from those of 6282cd3. Synthesis to the hand-off
-views took 74 minutes, the sign-off run 51 minutes and the own checks 24;
+views took 74 minutes, the sign-off run 55 minutes and the own checks 20;
 make ended without an error after 2 hours 29 minutes.
 
 Sign-off

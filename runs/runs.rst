@@ -120,3 +120,15 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
      - 0.885
+   * - 011 mainline baseline for release 2.0: releases 1.1 and 1.2 folded
+       in, silicon revision 3, release 1.0's flow from an empty build folder,
+       whole sign-off and every own check, power baseline
+     - c71541d / 6282cd3
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks pass, frame energy
+       30.249 uJ
+     - +0.799 (func)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0 counted
+     - 0.878
