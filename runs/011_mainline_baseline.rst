@@ -85,10 +85,11 @@ bench as frozen was run after it (last section).
      - board loads
      - 37 of 37
      - 37 of 37
-   * - Static IR drop, decoding, at its own power and at 1.25 times
+   * - Static IR drop, decoding, at sign-off's power and at 1.25 times
      - <= 1.6% and <= 2%
      - 0.817% / 0.444%, 1.024% / 0.557%
-     - 0.835% / 0.430%, 1.048% / 0.539% (VDD / VSS)
+     - 0.835% / 0.430%, 1.048% / 0.539% (VDD / VSS); 1.089% / 0.561% at
+       1.25 times the corrected power (power baseline below)
    * - Grid current density
      - < 70% of the DC limit
      - 47.5% (TopVia2)

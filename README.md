@@ -31,7 +31,8 @@ build folder (`runs/011_mainline_baseline.rst`). It ends **SIGNOFF PASS**
 for `navelwort`: 29 checks pass, and lock, frozen, rebuilt, levels and record
 have nothing to judge. Every one of the project's own checks passes, and the
 pending list is empty. The ECO-tools check, added to `make signoff` while
-the run went on, and the frame energy ran afterwards on its build and pass.
+the run went on, and the power check with the frame energy and the macro
+correction ran afterwards on its build, and both pass.
 The bench and its frame data (`tb/` and `tests/cases/`) are frozen for the
 power work at commit 29d1154, and passed design, bench, coverage, mutants,
 gate simulation and all 15 faults on run 011's build. No closure work was done on it, since release 2.0
@@ -60,7 +61,7 @@ a row names another run.
 | Global route | no overflow | 0 overflow on Metal2 to Metal5 |
 | DRC, LVS | clean | 0 counted by sign-off; LVS passes; the kit's recommended rule Pad.fR marks all 73 pads, as the kit's own pad-ring arrangement does (design review, R18) |
 | Electrical | board loads of 10 pF, 9.5 pF on `tdo` and `spi_miso` | 37 of 37 items pass |
-| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.835% VDD, 0.430% VSS at its own power; 1.048% and 0.539% at 1.25 times; BIST window 46.3 mW against 148.4 mW |
+| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.835% VDD, 0.430% VSS at sign-off's power; 1.089% and 0.561% at 1.25 times the corrected decoding power; BIST window 61.3 mW against 148.3 mW, both without pads and corrected |
 | Grid current density | < 70% of the DC limit | worst 47.5% (TopVia2); Metal1 28.2% |
 | Hold buffers | < 8% of cell area | 1.81% (2,179 buffers) |
 | Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.439 ns (3.614 to 4.053 ns), SRAMs 0.841 ns ahead; `ch_clk` 0.084 ns, `tck` 0.062 ns |
