@@ -137,6 +137,10 @@ window. The record gives the tables (`runs/011_mainline_baseline.rst`).
   slot. The crossing and the formatter's start-up are derived from the RTL,
   since no specification gives them (*Test description*, Release 2.0).
   The saturation of `DECODE_CYCLES` at 65,535 is never reached by a run.
+- CI takes 23 minutes 42 seconds on an idle machine, over its 20 minutes,
+  because the bench's runs all compile into one C++ coroutine (section
+  Use). Splitting the test dispatcher would shorten the build without
+  changing what the bench checks, but it is a change to the frozen bench.
 - The mask digest does not merge polygons, so the same area drawn as other
   polygons counts as a change.
 - The ECO-tools test makes one trial revision with one spare buffer. Cutting
@@ -207,14 +211,14 @@ through detailed placement with scan stitching, `signoff run --early` on the
 global placement, the floorplan check, the bad-input tests of the project's
 own checks and the unit benches (`make unit`). Each lane's output is printed
 whole when the lane ends, with its start and end times. From a clean clone
-with an empty HOME it passed in 24 minutes 51 seconds at commit 5a41b20,
-with a sign-off run of two threads beside it for its first ten minutes
-(lanes: 24 min 51 s and 11 min 24 s). The sign-off lane waits on the
-Verilator build of the bench's coverage model: the bench's test dispatcher
-compiles into one coroutine of about 121,000 lines of C++, which takes
-about 7 minutes alone and over 20 beside the other builds. The three-lane
-CI of release 1.2 took 15 minutes 7 seconds, before the bench grew for its
-freeze.
+with an empty HOME on an otherwise idle machine it passed in 23 minutes 42
+seconds at commit 8acd7fb (lanes: 23 min 42 s and 8 min 6 s), over the 20
+minutes that CI should take. The sign-off lane waits on the Verilator build
+of the bench's coverage model: the bench's test dispatcher compiles into one
+coroutine of about 121,000 lines of C++, which took 7 minutes to build
+alone for the plain bench and about 22 minutes for the coverage model. The
+three-lane CI of release 1.2 took 15 minutes 7 seconds, before the bench
+grew for its freeze.
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
