@@ -8,7 +8,7 @@ source $sdc_dir/clocks.tcl
 # bypassed, so the three clock pads act as one tester clock.
 set_case_analysis 1 [get_ports test_mode]
 
-# Scan capture: every flop loads its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# Scan capture: scan_en is left free, so that its change at mid-period is
+# timed to every pin it reaches. test_mode alone holds the functional side.
 
 source $sdc_dir/ports.tcl

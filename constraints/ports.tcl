@@ -17,8 +17,10 @@ if {$navelwort_mode in {func bist}} {
   set_input_delay -clock ch_clk -min 2.0 $channel_inputs
 
   # OUTPUT BUS
+  # The board gets 6 ns of hold after the out_clk edge that samples a byte.
+  set bus_hold 6.0
   set_output_delay -clock out_clk -max 15.0 $output_bus
-  set_output_delay -clock out_clk -min 0.0 $output_bus
+  set_output_delay -clock out_clk -min [expr {-$bus_hold}] $output_bus
 
   # The bus registers load one clk cycle after out_clk rises, so a byte has
   # three clk cycles to the next rising edge of out_clk and changes again
@@ -58,9 +60,13 @@ if {$navelwort_mode in {func bist}} {
   set_output_delay -clock tck -max [expr {0.45 * $tck_period}] [get_ports tdo]
   set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
-  # SCAN DATA
-  set_input_delay -clock clk -max [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
-  set_input_delay -clock clk -min [expr {0.5 * $clk_period}] [get_ports {scan_in[*]}]
+  # SCAN DATA AND ENABLE
+  # The tester changes scan_en at mid-period like the data. It is held
+  # constant in shift and timed in capture, to every scan flop, clock gate
+  # and SRAM enable that it reaches.
+  set scan_inputs [get_ports {scan_in[*] scan_en}]
+  set_input_delay -clock clk -max [expr {0.5 * $clk_period}] $scan_inputs
+  set_input_delay -clock clk -min [expr {0.5 * $clk_period}] $scan_inputs
   set_output_delay -clock clk -max [expr {0.45 * $clk_period}] [get_ports {scan_out[*]}]
   set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 }
@@ -73,17 +79,28 @@ set spi_outputs [get_ports {spi_miso irq}]
 set_input_delay 0.0 -clock clk $spi_inputs
 set_output_delay 0.0 -clock clk $spi_outputs
 
-# The SPI inputs are asynchronous and sampled by synchronizers in clk.
-set_max_delay 8.68 -ignore_clock_latency -from $spi_inputs
+# spi_miso must be valid 40 ns after a falling edge of spi_sclk. The MISO
+# register loads at most three clk periods (26.04 ns) after the edge reaches
+# the SCLK synchronizer, so the pin paths and the clock spread between the
+# two registers share 13.96 ns: 4 ns in, 8 ns out, and the 0.6 ns register
+# spread that Clocking allows. The 4 ns also keeps spi_mosi within its setup
+# and hold window at the synchronizers.
+set_max_delay 4.0 -ignore_clock_latency -from $spi_inputs
 
 # No hold check on asynchronous inputs.
 set_false_path -hold -from $spi_inputs
 
-# spi_miso and irq are read by an asynchronous host.
-set_max_delay 8.68 -ignore_clock_latency -to $spi_outputs
+# spi_miso and irq are read by an asynchronous host, with 8 ns out of the
+# 40 ns above.
+set_max_delay 8.0 -ignore_clock_latency -to $spi_outputs
 
 # No hold check on asynchronous outputs.
 set_false_path -hold -to $spi_outputs
+
+# The select turns the spi_miso driver off without a register between them.
+# This path gets the one clk period that Integration (SPI timing) gives for
+# the release, in place of the two bounds above.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # RESETS
 # As for SPI, the zero delays only give the timer a clock.
