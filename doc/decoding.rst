@@ -397,5 +397,6 @@ The channel word of steps ``r`` to ``r + 3`` is read once for all four engines
 at ``k = r + ACQ + 5`` and loaded into a 16-bit shift register per engine, from
 segment ``e - 1`` during acquisition, segment ``e + 1`` in the tail (0 for
 engine 3) and segment ``e`` otherwise. ``decode_cycles`` is
-``timestamp - frame_stamp`` in the cycle of ``decode_done``, with
-``frame_stamp`` taken at ``decode_start``, and saturates at 65,535.
+``timestamp - frame_stamp`` in the cycle before ``decode_done``, where
+``frame_stamp`` is the timestamp of the cycle that stores the frame's last
+symbol, latched at ``decode_start``. It saturates at 65,535.

@@ -284,8 +284,10 @@ Channel input and TAP
 of ``ch_clk``. They may change from 2 ns after an edge and must be stable
 17 ns after it, which leaves 17.72 ns of setup to the next edge. TDI and TMS
 are sampled at the rising edge of TCK with 25 ns of setup and hold at 20 MHz.
-TDO changes at the falling edge and is valid 22.5 ns after it. The margins of
-the TAP pins are listed in *Test description* (Test access port).
+TDO changes at the falling edge and is valid 27.5 ns after the falling edge
+that launched it, which at 20 MHz leaves the tester 45% of the period before
+its strobe at the next falling edge. The margins of the TAP pins are listed
+in *Test description* (Test access port).
 
 .. list-table:: Channel input margins (run 008)
    :header-rows: 1
@@ -322,10 +324,14 @@ of SCLK). The core samples ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` with
      - at least 50 ns
    * - ``spi_cs_n`` high between transfers
      - at least 100 ns
+   * - ``spi_mosi`` stable around each rising edge of SCLK
+     - from 10 ns before to 20 ns after
    * - ``spi_miso`` valid after a falling edge of SCLK
      - at most 40 ns
    * - ``spi_miso`` driven
-     - while ``spi_cs_n`` is low and ``rst_n`` is high
+     - in a transfer that is taken, from the second or third rising edge of
+       ``clk`` after ``spi_cs_n`` falls until ``spi_cs_n`` rises or ``rst_n``
+       falls
 
 At 10 MHz a half period of SCLK is 50 ns, so ``spi_miso`` is valid 10 ns
 before the rising edge where the host samples it, less the delay of the
@@ -623,7 +629,7 @@ under 4.2 ns, and the SRAM clocks are 0.841 ns ahead of the register mean.
        as black boxes, so that join is not checked
      - the bond pad connection of every pad is unverified
    * - ``spi_miso`` enable
-     - follows ``spi_cs_n`` combinationally
+     - turns off combinationally as ``spi_cs_n`` rises
      - none within the SPI timing above
    * - Hand-off views
      - the LEF abstract obstructs Metal1 to TopMetal1 over the whole die and

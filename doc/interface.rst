@@ -82,7 +82,9 @@ Pins
      - out (tri-state)
      - north
      - async
-     - driven only while ``spi_cs_n`` is low and ``rst_n`` is high
+     - driven in a transfer that is taken, from the second or third rising
+       edge of ``clk`` after ``spi_cs_n`` falls until ``spi_cs_n`` rises or
+       ``rst_n`` falls
    * - ``irq``
      - out
      - north
@@ -121,8 +123,10 @@ Channel input
 ``ch_clk``, 2 ns hold and 17 ns setup before the edge's 34.72 ns period ends
 (input delay 2 ns min, 17 ns max). A sample with ``ch_valid`` high is a
 symbol. A symbol with ``ch_sof`` high starts a frame, and the frame is
-complete after its 8,192nd symbol. Gaps (``ch_valid`` low) may fall anywhere.
-``ch_sof`` without ``ch_valid`` is ignored.
+complete after its 8,192nd symbol. A symbol enters the input FIFO at the next
+rising edge of ``ch_clk``, so ``ch_clk`` must give one more rising edge after
+a frame's last symbol before it stops. Gaps (``ch_valid`` low) may fall
+anywhere. ``ch_sof`` without ``ch_valid`` is ignored.
 
 - Symbols outside a frame (before the first ``ch_sof``, or after the 8,192nd)
   are ignored.
@@ -169,15 +173,18 @@ Mode 0: ``spi_mosi`` is sampled at the rising edge of ``spi_sclk`` and
 with ``clk``, so SCLK high and low times are at least 50 ns, ``spi_cs_n`` falls
 at least 50 ns before the first rising edge of SCLK and rises at least 50 ns
 after the last falling edge, and stays high at least 100 ns between
-transfers. ``spi_miso`` is valid 40 ns after a falling edge of ``spi_sclk``.
+transfers. ``spi_mosi`` must be stable from 10 ns before to 20 ns after each
+rising edge of ``spi_sclk``.
+``spi_miso`` is valid 40 ns after a falling edge of ``spi_sclk``.
 
 A transfer is 24 bits, MSB first: a read/write bit (1 = write), a 7-bit
 register address and 16 data bits. For a write the target stores the data at
 the 24th rising edge. For a read the target takes the register's value at the
 8th rising edge and shifts it out on ``spi_miso`` from the 8th falling edge,
-so the master samples data bit 15 at the 9th rising edge. During the first
-eight bits ``spi_miso`` is 0. A transfer cut short by ``spi_cs_n`` rising is
-dropped, and a write takes no effect. Bits after the 24th are ignored.
+so the master samples data bit 15 at the 9th rising edge. ``spi_miso`` is 0
+during the first eight bits, during the data bits of a write and after the
+24th bit. A transfer cut short by ``spi_cs_n`` rising is dropped, and a write
+takes no effect. Bits after the 24th are ignored.
 
 Registers
 ---------
@@ -214,8 +221,9 @@ writes, and so do unused bits.
      - ``IRQ_STATUS``
      - R, write 1 to clear
      - 0
-     - [0] ``FRAME_DONE`` (last byte sent); [1] ``CRC_ERROR``; [2] ``LOST``;
-       [3] ``SHORT_FRAME``; [4] ``BIST_DONE``
+     - [0] ``FRAME_DONE`` (set two ``clk`` cycles after the last byte is
+       launched); [1] ``CRC_ERROR``; [2] ``LOST``; [3] ``SHORT_FRAME``;
+       [4] ``BIST_DONE``
    * - 0x04
      - ``IRQ_ENABLE``
      - RW
@@ -241,7 +249,10 @@ writes, and so do unused bits.
      - R
      - 0
      - ``clk`` cycles from the last decoded frame's last symbol leaving the
-       input FIFO to its decoder finishing, saturating at 65,535
+       input FIFO to its decoder finishing, saturating at 65,535; with the
+       decoder idle as the frame completes, the decode time of *Decoding*
+       (Iteration controller) plus one, 20,117 at ``D`` = 30 and six
+       iterations
    * - 0x09
      - ``LATENCY_CYCLES``
      - R
@@ -273,7 +284,9 @@ release 1.1 runs unchanged. Every later revision, metal-only or not, steps
 one cycle leave the bit set. A counter read in the cycle it increments gives
 either value, and the order is free. ``ITERATIONS`` is taken when a frame's
 decoding starts, so a write applies to every frame whose decoding starts after
-it. ``ENABLE`` is taken at each ``ch_sof``.
+it. ``ENABLE`` is taken at each ``ch_sof``. A write whose 24th rising edge of
+SCLK comes before the ``ch_clk`` edge that samples ``ch_sof`` applies to that
+frame, and one that comes 50 ns or more after that edge does not.
 
 Test access port
 ----------------
@@ -281,8 +294,9 @@ Test access port
 The TAP follows IEEE 1149.1 without a boundary-scan register. TDI and TMS are
 sampled at the rising edge of TCK, and TDO changes at the falling edge. TDO is
 driven in Shift-IR and Shift-DR only and is high impedance otherwise. The
-tester strobes TDO at the next falling edge of TCK; TDO is valid 22.5 ns after
-the falling edge that launched it (45% of the TCK period). TDI and TMS have
+tester strobes TDO at the next falling edge of TCK. TDO is valid 27.5 ns after
+the falling edge that launched it, which at 20 MHz leaves the tester 45% of the
+period before its strobe at the next falling edge. TDI and TMS have
 25 ns of setup and hold at the rising edge.
 
 The instruction register is 4 bits and captures 0b0101. Its update stage
@@ -325,11 +339,12 @@ acknowledge. The ``clk`` side accepts it only when ``CTRL.ENABLE`` is 0 and
 capture, decoding and output are idle (``STATUS`` bits [3:0] all 0, no
 partial frame). Otherwise it sets ``BIST_RESULT.refused``, leaves the other
 result bits as they are, and runs nothing. A start made while ``rst_n`` is
-low, while an earlier request has not finished its handshake, or while the
-synchronized ``running`` of the ``tck`` copy (see below) is 1, is refused on
-the ``tck`` side. The request is then not raised, and ``refused`` is set in
-the captured status. A request found already high when the ``clk`` side
-leaves reset is acknowledged with ``aborted`` and runs nothing.
+low or before the ``tck`` view of the core reset is released, while an earlier
+request has not finished its handshake, or while the synchronized ``running``
+of the ``tck`` copy (see below) is 1, is refused on the ``tck`` side. The
+request is then not raised, and ``refused`` is set in the captured status. A
+request found already high when the ``clk`` side leaves reset is acknowledged
+with ``aborted`` and runs nothing.
 
 A new 1 must be shifted into ``BIST_START`` for every start, so the next
 Update-DR comes at least five TCK periods after the last one, by which time
@@ -579,11 +594,12 @@ Resets
 synchronizer in each of ``clk`` and ``ch_clk``, so each domain leaves reset at
 its second or third rising edge after ``rst_n`` rises. Nothing is accepted
 while a domain is in reset: symbols, ``ch_sof`` and SPI transfers are ignored,
-and a transfer whose ``spi_cs_n`` fell while ``rst_n`` was low, or less than
-50 ns after it rose, is ignored until ``spi_cs_n`` rises again. A transfer whose
-``spi_cs_n`` falls 100 ns or more after ``rst_n`` rises is taken. Between 50 and
-100 ns either can happen, since the target samples its pins with ``clk``. A
-``ch_sof`` at the third ``ch_clk`` edge after ``rst_n`` rises, or later, is
+and a transfer under way when ``rst_n`` falls, or whose ``spi_cs_n`` fell while
+``rst_n`` was low or less than 50 ns after it rose, is ignored until
+``spi_cs_n`` rises again. A transfer whose ``spi_cs_n`` falls 100 ns or more
+after ``rst_n`` rises is taken. Between 50 and 100 ns either can happen,
+since the target samples its pins with ``clk``. A ``ch_sof`` at the third
+``ch_clk`` edge after ``rst_n`` rises, or later, is
 taken by the capture logic, and starts a frame once ``CTRL.ENABLE`` is 1. Since
 ``ENABLE`` resets to 0, the first frame after a reset starts at the first
 ``ch_sof`` after the SPI write that sets it. Outputs during reset:

@@ -324,8 +324,9 @@ is specified in *Interface* (Test access port, Resets). For the tester:
 - TDI and TMS are sampled at the rising edge of TCK and change at the falling
   edge, which gives them 25 ns of setup and hold at 20 MHz.
 - TDO changes at the falling edge of TCK and is strobed at the next falling
-  edge. It is valid 22.5 ns after the falling edge that launched it (45% of
-  the period) and is high impedance outside Shift-IR and Shift-DR. In
+  edge. It is valid 27.5 ns after the falling edge that launched it, which at
+  20 MHz leaves the tester 45% of the period before its strobe at the next
+  falling edge. It is high impedance outside Shift-IR and Shift-DR. In
   Shift-DR, TDO shows bit 0 from the first falling edge, and each bit is
   strobed at the falling edge that launches the next one.
 - The instruction register is 4 bits long and captures 0b0101, which leaves
@@ -375,7 +376,7 @@ is specified in *Interface* (Test access port, Resets). For the tester:
    * - Item
      - Slow corner
      - Fast corner
-   * - TDO setup slack against 22.5 ns after the falling edge
+   * - TDO setup slack against the 45% output delay at the next falling edge
      - 18.72 ns
      - 22.89 ns
    * - TDO hold slack at the strobe edge
@@ -606,7 +607,8 @@ TAP's copy before the earliest capture that can follow the request.
      - 0x1000 (``aborted``), no run
    * - ``rst_n`` during a run
      - the run stops, ``BIST_RESULT`` and the TAP's copy clear, and the status
-       reads 0x0000 apart from the ``tck`` side's refusal flag
+       reads 0x0000 apart from the ``tck`` side's refusal flag, or 0x1000
+       (``aborted``) if TCK stopped before the run's request handshake ended
    * - ``trst_n`` during a run
      - the run goes on, and a new ``BIST_STATUS`` read shows its result
 

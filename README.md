@@ -117,7 +117,7 @@ window. The record gives the tables (`runs/011_mainline_baseline.rst`).
   although the controller is idle (*Interface*, BIST status in the TAP). A
   program that polls bit 13 of `BIST_STATUS` before its next start never
   meets it.
-- The SPI MISO enable follows `spi_cs_n` combinationally.
+- The SPI MISO enable turns off combinationally as `spi_cs_n` rises.
 - A functional request that a macro samples at the first two `clk` edges
   after a BIST start is accepted reaches the macro as an ordinary access,
   since the collar sees the run only from edge 2. March C- writes every word
