@@ -219,7 +219,8 @@ The bus registers load one ``clk`` cycle after each rising edge of
 holds until about one cycle after the next. The board samples ``out_data``,
 ``out_valid``, ``out_last`` and ``out_crc_ok`` at the rising edge of
 ``out_clk``. The specification budgets 15 ns of output delay before that
-edge for the board's setup time and traces, and 8.68 ns of hold after it. A
+edge for the board's setup time and traces, and the bus holds at least 6 ns
+after it. A
 frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
 ``out_valid`` high, and ``out_last`` and ``out_crc_ok`` go with byte 511.
 
@@ -274,7 +275,7 @@ most 9.5 pF from the board. The 16 mA output pads have delay tables up to
 behind it.
 
 Both tri-state lines float when they are not driven (``tdo`` outside the
-shift states, ``spi_miso`` while ``spi_cs_n`` is high), so the board holds
+shift states, ``spi_miso`` outside a transfer that is taken), so the board holds
 them with its own pull resistor where a defined level is needed.
 
 Channel input and TAP
@@ -332,11 +333,25 @@ of SCLK). The core samples ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` with
      - in a transfer that is taken, from the second or third rising edge of
        ``clk`` after ``spi_cs_n`` falls until ``spi_cs_n`` rises or ``rst_n``
        falls
+   * - ``spi_miso`` high impedance after ``spi_cs_n`` rises
+     - at most 8.68 ns
 
 At 10 MHz a half period of SCLK is 50 ns, so ``spi_miso`` is valid 10 ns
 before the rising edge where the host samples it, less the delay of the
 board. A transfer is 24 bits, most significant bit first (read/write, a 7-bit
 address and 16 data bits), as *Interface* (SPI) gives.
+
+The 40 ns follows from the synchronizers. The MISO register loads at most
+three ``clk`` periods (26.04 ns) after an SCLK edge reaches the first stage of
+its synchronizer. The constraints bound the paths from the SPI pins to the
+synchronizers to 4 ns and the paths from the MISO register and its enable to
+the pin to 8 ns, and *Clocking* (Targets) holds the ``clk`` registers within
+0.6 ns of each other, which adds up to 38.64 ns. ``spi_mosi`` is sampled at
+the edge where the SCLK synchronizer first sees SCLK high. With the same
+bounds, that sample reads the pin between 4.6 ns before and 13.3 ns after the
+SCLK edge, before the flops' own setup and hold, which is inside the window of
+the table. The select turns the driver off with no register on the way, and
+that path is bounded to one ``clk`` period.
 
 Process-monitor keep-out
 ------------------------

@@ -120,8 +120,9 @@ Channel input
 -------------
 
 ``ch_soft``, ``ch_valid`` and ``ch_sof`` are sampled at the rising edge of
-``ch_clk``, 2 ns hold and 17 ns setup before the edge's 34.72 ns period ends
-(input delay 2 ns min, 17 ns max). A sample with ``ch_valid`` high is a
+``ch_clk``. They may change from 2 ns after an edge and must be stable 17 ns
+after it (input delay 2 ns min, 17 ns max), which leaves 17.72 ns of setup to
+the next edge. A sample with ``ch_valid`` high is a
 symbol. A symbol with ``ch_sof`` high starts a frame, and the frame is
 complete after its 8,192nd symbol. A symbol enters the input FIFO at the next
 rising edge of ``ch_clk``, so ``ch_clk`` must give one more rising edge after
@@ -156,9 +157,10 @@ Output bus
 
 ``out_clk`` is ``clk`` divided by four, high for two ``clk`` cycles and low for
 two. The bus changes one ``clk`` cycle (8.68 ns) after each rising edge of
-``out_clk`` and holds until one cycle after the next, so the board samples it
-at the rising edge of ``out_clk`` with 8.68 ns of hold and at most 15 ns of
-output delay. Each byte stands for one ``out_clk`` period. A frame's 512 bytes
+``out_clk`` and holds until one cycle after the next. The board samples it at
+the rising edge of ``out_clk`` with at least 6 ns of hold and at most 15 ns of
+output delay at the pins, since the pad and clock paths of the bus and of
+``out_clk`` differ. Each byte stands for one ``out_clk`` period. A frame's 512 bytes
 leave on 512 consecutive ``out_clk`` periods with ``out_valid`` high, byte
 ``n`` carrying ``u[8n]`` in bit 7 down to ``u[8n+7]`` in bit 0. ``out_last``
 and ``out_crc_ok`` go with byte 511. Between frames ``out_valid``,

@@ -99,9 +99,10 @@ capture pulse on all three pads is safe.
    * - ``scan_out`` strobe
      - any time from 22 ns to 40 ns
 
-``scan_en`` is held constant in the timing of each mode, so its change
-between shift and capture is not analysed. We change it at 20 ns, like the
-data inputs, which leaves it half a period before the next rising edge.
+``scan_en`` also changes at 20 ns. It is held at 1 in the timing of shift and
+left free in capture, where its 20 ns input time is timed to every scan flop,
+clock gate and SRAM enable that it reaches. That covers the first capture
+edge after a load and the first shift edge after a capture.
 
 .. list-table:: Scan pin margins (run 008)
    :header-rows: 1
@@ -600,8 +601,9 @@ TAP's copy before the earliest capture that can follow the request.
      - refused on the ``tck`` side although the controller is idle: 0x2800
        up to the third edge, then the final word with ``refused`` (0x0C00
        after a passing run); a start at a later falling edge runs
-   * - Start while ``rst_n`` is low, or before the previous request has
-       finished its handshake
+   * - Start while ``rst_n`` is low or before the ``tck`` view of the core
+       reset is released, or before the previous request has finished its
+       handshake
      - ``refused`` set on the ``tck`` side, ``BIST_RESULT`` untouched
    * - Request still high when ``rst_n`` is released
      - 0x1000 (``aborted``), no run
