@@ -99,8 +99,9 @@ set_false_path -hold -to $spi_outputs
 
 # The select turns the spi_miso driver off without a register between them.
 # This path gets the one clk period that Integration (SPI timing) gives for
-# the release, in place of the two bounds above.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# the release, in place of the two bounds above. It is named through the
+# pad's pin, since it ends at the bond pad as well as at the port.
+set_max_delay 8.68 -ignore_clock_latency -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/pad]
 
 # RESETS
 # As for SPI, the zero delays only give the timer a clock.
