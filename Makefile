@@ -358,6 +358,7 @@ check-own-tests:
 	$${PYTHON_EXE:-python3} tests/checks/test_tm2_spacing.py $(BUILD)/check_tests
 	python3 tests/checks/power_compare/check_bad_inputs.py --build $(BUILD)/check_tests/power_compare
 	openroad -python -exit -no_splash tests/checks/test_floorplan_spares.py $(BUILD)/check_tests --start $(BUILD)/5_2_dplace.odb
+	openroad -python -exit -no_splash tests/checks/test_scan_chains.py $(BUILD)/check_tests --start $(BUILD)/5_2_dplace.odb --threads $(THREADS)
 	$${PYTHON_EXE:-python3} tests/checks/test_gds_masks.py $(BUILD)/check_tests
 
 # A trial revision on a copy of the routed database before fill: the spare
@@ -392,6 +393,10 @@ early: $(BUILD)/5_1_gplace.odb
 check-floorplan: $(BUILD)/5_2_dplace.odb
 	openroad -python -exit -no_splash checks/floorplan_check.py $(BUILD)/5_2_dplace.odb
 
+# The placed database has no routed wire, so the scan wire target (5% of
+# routed signal wire) is not judged here and the check says so. It prints
+# the spanning-tree estimate instead, which fails only at the limit. The
+# target itself is judged by check-scan-final.
 check-scan: $(BUILD)/5_2_dplace.odb
 	openroad -python -exit -no_splash checks/scan_chains.py $(BUILD)/5_2_dplace.odb --report $(REPORTS)/scan_chains.txt --json $(REPORTS)/scan_chains.json
 	python3 checks/scan_shift/run.py $(BUILD)/5_2_dplace.odb
@@ -408,10 +413,10 @@ unit:
 
 # The test command. Two lanes with no file in common run side by side,
 # each on $(THREADS) threads: the mainline's sign-off checks that need no
-# layout, and the flow to detailed placement with the own checks' tests and
-# the unit benches. Each lane's output is printed whole when it ends, and
-# make stops with an error if either lane fails. The earlier releases are
-# not built here.
+# layout, and the flow to detailed placement with the floorplan and chain
+# checks on it, the own checks' tests and the unit benches. Each lane's
+# output is printed whole when it ends, and make stops with an error if
+# either lane fails. The earlier releases are not built here.
 ci:
 	signoff lock
 	$(MAKE) -j 2 --output-sync=recurse ci-signoff ci-flow
@@ -425,6 +430,7 @@ ci-flow:
 	@echo "ci-flow started $$(date -u +%T)"
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-scan
 	$(MAKE) check-own-tests
 	$(MAKE) unit
 	@echo "ci-flow ended $$(date -u +%T)"

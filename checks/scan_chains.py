@@ -812,6 +812,7 @@ def measure_wire(netlist, chains):
             if net.getWire() is not None:
                 scan += scan_only_length(net, {term.getId() for term in terms})
         method = "routed wire; on a shared net only the branches that serve scan inputs alone"
+        routed = True
     else:
         import numpy as np
 
@@ -829,7 +830,8 @@ def measure_wire(netlist, chains):
                 scan += tree_distance(edges, np.array(term.getAvgXY()[1:], dtype=float))
         method = ("placement; each scan input's distance to the spanning tree of its net's other pins, "
                   "against the spanning-tree length of every signal net (edges as half-perimeters)")
-    return {"scan_mm": scan / dbu / 1000, "signal_mm": total / dbu / 1000, "method": method}
+        routed = False
+    return {"scan_mm": scan / dbu / 1000, "signal_mm": total / dbu / 1000, "method": method, "routed": routed}
 
 
 # REPORT
@@ -877,11 +879,20 @@ def main():
     elif spread > SPREAD_LIMIT:
         violations.append(f"chain lengths differ by {spread:.2f}%, over {SPREAD_LIMIT}%")
 
+    # The wire limit is on routed wire. Without routing the spanning-tree
+    # estimate still fails at the limit, but a pass leaves the target not
+    # judged, since the estimate does not bound the routed figure.
     wire = measure_wire(netlist, chains)
-    if wire is not None and wire["signal_mm"] > 0:
+    not_judged = []
+    if wire is None or not wire["routed"]:
+        not_judged.append("scan wire")
+    if wire is not None and wire["signal_mm"] <= 0:
+        violations.append("scan wire: no signal wire measured")
+    elif wire is not None:
         wire["percent"] = 100.0 * wire["scan_mm"] / wire["signal_mm"]
         if wire["percent"] >= WIRE_LIMIT:
-            violations.append(f"scan wire is {wire['percent']:.2f}% of signal wire, not under {WIRE_LIMIT}%")
+            figure = "scan wire" if wire["routed"] else "scan wire estimate"
+            violations.append(f"{figure} is {wire['percent']:.2f}% of signal wire, not under {WIRE_LIMIT}%")
 
     lines = [f"design: {args.design}", f"scan flops: {len(scan_flops)}", "",
              "chain  length  parity  first flop / last flop"]
@@ -911,13 +922,23 @@ def main():
                   + ", ".join(f"{master} ({count})" for master, count in sorted(design.unknown_masters.items()))]
     lines.append("")
     if wire is None:
-        lines.append("scan wire: not measured, a netlist has no placement")
-    elif "percent" in wire:
+        lines.append("scan wire: NOT JUDGED, a netlist has no placement")
+    elif "percent" not in wire:
+        lines.append("scan wire: no signal wire measured")
+    elif wire["routed"]:
         lines.append(f"scan wire: {wire['scan_mm']:.2f} mm of {wire['signal_mm']:.2f} mm signal wire, "
                      f"{wire['percent']:.2f}% (limit {WIRE_LIMIT}%)")
         lines.append(f"  measured on {wire['method']}")
+    else:
+        lines.append(f"scan wire: NOT JUDGED, the {WIRE_LIMIT}% limit is on routed wire and this database has none")
+        lines.append(f"  estimate {wire['scan_mm']:.2f} mm of {wire['signal_mm']:.2f} mm signal wire, "
+                     f"{wire['percent']:.2f}%, which fails only at or over the limit")
+        lines.append(f"  measured on {wire['method']}")
     lines += ["", f"violations: {len(violations)}"] + [f"  {violation}" for violation in violations]
-    lines.append("SCAN CHAINS " + ("FAIL" if violations else "PASS"))
+    verdict = "FAIL" if violations else "PASS"
+    if not_judged:
+        verdict += f" ({', '.join(not_judged)} not judged)"
+    lines.append("SCAN CHAINS " + verdict)
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:
@@ -930,7 +951,7 @@ def main():
                         "lockups": chain.get("lockups", []),
                         "elements": [element["name"] for element in chain["elements"]]} for chain in chains],
             "off_chain": off_chain, "plain_flops": plain_flops, "latches": latches,
-            "spread_percent": spread, "wire": wire, "violations": violations,
+            "spread_percent": spread, "wire": wire, "violations": violations, "not_judged": not_judged,
         }
         Path(args.json).write_text(json.dumps(summary, indent=1) + "\n")
     sys.exit(1 if violations else 0)

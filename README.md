@@ -208,17 +208,19 @@ It runs `signoff lock`, then two lanes side by side, each on the threads
 that `THREADS` gives (four in `.ci/run`): the sign-off checks lock, design,
 bench, coverage and mutants of `signoff/navelwort.toml`; and the flow
 through detailed placement with scan stitching, `signoff run --early` on the
-global placement, the floorplan check, the bad-input tests of the project's
-own checks and the unit benches (`make unit`). Each lane's output is printed
-whole when the lane ends, with its start and end times. From a clean clone
-with an empty HOME on an otherwise idle machine it passed in 23 minutes 42
-seconds at commit 8acd7fb (lanes: 23 min 42 s and 8 min 6 s), over the 20
-minutes that CI should take. The sign-off lane waits on the Verilator build
-of the bench's coverage model: the bench's test dispatcher compiles into one
-coroutine of about 121,000 lines of C++, which took 7 minutes to build
-alone for the plain bench and about 22 minutes for the coverage model. The
-three-lane CI of release 1.2 took 15 minutes 7 seconds, before the bench
-grew for its freeze.
+global placement, the floorplan check, the chain check and scan shift
+simulation on the placed database (`make check-scan`, where the scan wire
+target is not judged for want of routed wire), the bad-input tests of the
+project's own checks and the unit benches (`make unit`). Each lane's output
+is printed whole when the lane ends, with its start and end times. From a
+clean clone with an empty HOME on an otherwise idle machine it passed in 23
+minutes 42 seconds at commit 8acd7fb (lanes: 23 min 42 s and 8 min 6 s),
+over the 20 minutes that CI should take. The sign-off lane waits on the
+Verilator build of the bench's coverage model: the bench's test dispatcher
+compiles into one coroutine of about 121,000 lines of C++, which took 7
+minutes to build alone for the plain bench and about 22 minutes for the
+coverage model. The three-lane CI of release 1.2 took 15 minutes 7 seconds,
+before the bench grew for its freeze.
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
@@ -261,7 +263,7 @@ Other targets:
 | `make picture`, `make picture-units` | the layout pictures from the final DEF |
 | `make check-keepout` | no shape below TopMetal1 in the monitor keep-out of the filled GDS |
 | `make check-floorplan` | the placed design against the floorplan targets |
-| `make check-scan` | chain lengths, lockup latches, scan wire, and the scan shift simulation |
+| `make check-scan` | chain lengths, lockup latches, the scan wire estimate (the routed target is judged on the final database), and the scan shift simulation |
 | `make check-x` | four-state simulation: no control output unknown after reset |
 | `make synth DEPTH=N` | a synthesis trial at another reliability depth |
 
