@@ -59,8 +59,21 @@ proc extract_corners {db tag} {
 # SCENES
 set ::clock_tree_built 1
 set modes {func bist shift capture}
+
+# The scenes of one session share out_clk's latency, so the fast scenes see
+# the slow corner's forwarded clock, and hold repair would add about 3 ns of
+# buffers to every bus output. The bus hold of func and bist is left to
+# sign-off, which times one corner at a time.
 foreach mode $modes {
-  read_sdc -mode $mode $constraint_dir/$mode.sdc
+  set sdc_file $constraint_dir/$mode.sdc
+  if {$mode in {func bist}} {
+    set sdc_file $spef_dir/${mode}_repair.sdc
+    set handle [open $sdc_file w]
+    puts $handle "source $constraint_dir/$mode.sdc"
+    puts $handle {set_false_path -hold -to [get_ports {out_data[*] out_valid out_last out_crc_ok}]}
+    close $handle
+  }
+  read_sdc -mode $mode $sdc_file
 }
 
 proc define_scenes {tag} {

@@ -10,3 +10,9 @@ unset_case_analysis [get_pins {u_core.*u_collar.bist_enable*/Q}]
 # hold would ask for delay at every scan enable pin, and capture checks it.
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# The bus hold is left to sign-off, which times one corner at a time. With
+# both corners loaded in one session, the fast corner gets the slow corner's
+# out_clk latency, and hold repair would add about 3 ns of buffers to every
+# bus output.
+set_false_path -hold -to [get_ports {out_data[*] out_valid out_last out_crc_ok}]
