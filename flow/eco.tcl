@@ -141,6 +141,43 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# SRAM INPUTS
+# The macros allow 0.595 ns of input slew at the slow corner, and the long
+# nets to their pin rows give more than placement estimates show. The pins
+# of one net that are over 85% of the limit get a buffer beside them. The
+# second pass looks again on its own extraction, since the first pass's
+# design repair can leave a long wire to a pin (run 012: a buf_4 over
+# 454 um to an address pin, 0.617 ns).
+proc buffer_sram_inputs {} {
+  global block sram_cells prefix
+  set sram_nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_cells} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 0.506} {
+        dict lappend sram_nets [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  set sram_buffers 0
+  dict for {net pins} $sram_nets {
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set cell [expr {[string match *CLK [get_full_name [lindex $pins 0]]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name sram_slew_$prefix$sram_buffers -net_name sram_slew_net_$prefix$sram_buffers
+    incr sram_buffers
+  }
+  puts "SRAM input nets buffered: $sram_buffers"
+}
+
+
 if {$pass eq "full"} {
 
 # UNLOADED BUFFERS
@@ -284,43 +321,7 @@ foreach pin $slow_pins {
 }
 puts "clock buffers added: $clock_buffers"
 
-
-# SRAM INPUTS
-# The macros allow 0.595 ns of input slew at the slow corner, and the long
-# nets to their pin rows give more than placement estimates show. The pins
-# of one net that are over 85% of the limit get a buffer beside them. The
-# second pass looks again on its own extraction, since the first pass's
-# design repair can leave a long wire to a pin (run 012: a buf_4 over
-# 454 um to an address pin, 0.617 ns).
-proc buffer_sram_inputs {} {
-  global block sram_cells prefix
-  set sram_nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_cells} {
-      continue
-    }
-    foreach pin [get_pins -quiet [$inst getName]/*] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > 0.506} {
-        dict lappend sram_nets [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-  }
-  set sram_buffers 0
-  dict for {net pins} $sram_nets {
-    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
-    set cell [expr {[string match *CLK [get_full_name [lindex $pins 0]]] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name sram_slew_$prefix$sram_buffers -net_name sram_slew_net_$prefix$sram_buffers
-    incr sram_buffers
-  }
-  puts "SRAM input nets buffered: $sram_buffers"
-}
-
+# SRAM INPUT SLEW
 buffer_sram_inputs
 
 }
