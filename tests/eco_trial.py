@@ -36,6 +36,15 @@ design.readDb(str(start_db))
 block = design.getBlock()
 summary = {"start": str(arguments.start)}
 
+# START
+# The routed database before fill can hold antenna diodes that the ECO
+# stage's last repair added after its global connect, with their supply pins
+# off the nets until fill connects them (two in run 013). The start is
+# connected first, so that the spares' own global connect moves no supply
+# pin of a kept cell.
+design.evalTclString("global_connect")
+design.evalTclString(f"write_db {start_db}")
+
 # SPARE GROUPS
 spares = eco_spares.insert_spares(design)
 eco_spares.print_summary(spares)
