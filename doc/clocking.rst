@@ -199,7 +199,8 @@ Note that a session with two corners mixes the latencies of a generated
 clock, and so do the scenes of one session. Only ``out_clk`` is generated.
 At the fast corner it takes the slow corner's latency (about 8 ns at the pin
 against 3.5 ns), so hold repair would see a 3 ns miss on a bus that holds
-about 7.8 ns against the 6 ns that *Interface* promises. The placement,
+7.7 ns at the slow corner and 8.0 ns at the fast one (run 013) against the
+6 ns that *Interface* promises. The placement,
 tree and routing repairs and the ECO stage therefore leave the bus hold of
 ``func`` and ``bist`` to sign-off, which times one corner at a time. The
 clock report of the tree stage is written in a separate session for each

@@ -224,30 +224,27 @@ after it. A
 frame leaves as 512 bytes on 512 consecutive ``out_clk`` periods with
 ``out_valid`` high, and ``out_last`` and ``out_crc_ok`` go with byte 511.
 
-.. list-table:: Bus timing against ``out_clk`` at the pins (run 008)
+.. list-table:: Bus timing against ``out_clk`` at the pins (run 013)
    :header-rows: 1
 
    * - Corner
-     - Bus change after the ``out_clk`` rise
      - Setup slack against 15 ns
-     - Hold slack against 0 ns
+     - Hold slack against 6 ns
    * - Slow
-     - 7.33 to 10.27 ns
-     - 8.73 ns
-     - 7.60 ns
+     - 8.38 ns
+     - 1.69 ns
    * - Typical
-     - 7.64 to 9.70 ns
-     - 9.17 ns
-     - 7.78 ns
+     - 9.05 ns
+     - 1.86 ns
    * - Fast
-     - 7.87 to 9.40 ns
      - 9.41 ns
-     - 7.95 ns
+     - 2.01 ns
 
 The slacks include the clock uncertainty (1.042 ns for setup, 0.05 ns for
-hold) and come from sign-off's timing of run 008 in the ``func`` mode. At the
+hold). They were read with ``runs/013_pin_checks.tcl`` on run 013's final
+database, with the SPEF of the hand-off views, in the ``func`` mode. At the
 slow corner, therefore, each byte is valid at the pins from at least
-23.73 ns before to at least 7.60 ns after the edge that samples it, and the
+23.38 ns before to at least 7.69 ns after the edge that samples it, and the
 skew of the board's traces between ``out_clk`` and the bus comes out of
 those two margins.
 
@@ -352,6 +349,32 @@ bounds, that sample reads the pin between 4.6 ns before and 13.3 ns after the
 SCLK edge, before the flops' own setup and hold, which is inside the window of
 the table. The select turns the driver off with no register on the way, and
 that path is bounded to one ``clk`` period.
+
+.. list-table:: SPI paths of run 013 (``func``, ``runs/013_pin_checks.tcl``)
+   :header-rows: 1
+
+   * - Path
+     - Slow corner
+     - Fast corner
+   * - ``spi_sclk`` pin to its synchronizer, bound 4 ns
+     - 1.15 ns
+     - 0.47 ns
+   * - ``spi_mosi`` and ``spi_cs_n`` pins to their synchronizers
+     - 1.26 ns, 1.23 ns
+     - 0.52 ns, 0.49 ns
+   * - MISO register clock against the SCLK synchronizer's
+     - -0.027 ns
+     - -0.013 ns
+   * - MISO register to ``spi_miso``, bound 8 ns
+     - 5.71 ns
+     - 2.40 ns
+   * - ``spi_cs_n`` to ``spi_miso`` released, bound 8.68 ns
+     - 6.14 ns
+     - 2.61 ns
+   * - ``spi_miso`` valid after a falling edge of SCLK: the SCLK, clock and
+       MISO rows with three ``clk`` periods
+     - 32.87 ns
+     - 28.90 ns
 
 Process-monitor keep-out
 ------------------------

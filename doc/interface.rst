@@ -156,11 +156,11 @@ Output bus
 ----------
 
 ``out_clk`` is ``clk`` divided by four, high for two ``clk`` cycles and low for
-two. The bus changes one ``clk`` cycle (8.68 ns) after each rising edge of
-``out_clk`` and holds until one cycle after the next. The board samples it at
-the rising edge of ``out_clk`` with at least 6 ns of hold and at most 15 ns of
-output delay at the pins, since the pad and clock paths of the bus and of
-``out_clk`` differ. Each byte stands for one ``out_clk`` period. A frame's 512 bytes
+two. The bus registers load one ``clk`` cycle (8.68 ns) after each rising
+edge of ``out_clk``, and the bus holds until one cycle after the next. The
+pad and clock paths of the bus and of ``out_clk`` differ by up to about 1 ns,
+so the board samples the bus at the rising edge of ``out_clk`` with at least
+6 ns of hold and at most 15 ns of output delay at the pins. Each byte stands for one ``out_clk`` period. A frame's 512 bytes
 leave on 512 consecutive ``out_clk`` periods with ``out_valid`` high, byte
 ``n`` carrying ``u[8n]`` in bit 7 down to ``u[8n+7]`` in bit 0. ``out_last``
 and ``out_crc_ok`` go with byte 511. Between frames ``out_valid``,

@@ -104,35 +104,45 @@ left free in capture, where its 20 ns input time is timed to every scan flop,
 clock gate and SRAM enable that it reaches. That covers the first capture
 edge after a load and the first shift edge after a capture.
 
-.. list-table:: Scan pin margins (run 008)
+.. list-table:: Scan pin margins (run 013)
    :header-rows: 1
 
    * - Item
      - Slow corner
      - Fast corner
    * - ``scan_in`` setup slack against the 20 ns input time
-     - 20.51 ns
-     - 19.61 ns
+     - 20.48 ns
+     - 19.58 ns
    * - ``scan_in`` hold slack
-     - 16.69 ns
-     - 18.49 ns
+     - 16.61 ns
+     - 18.44 ns
+   * - ``scan_en`` setup slack against the 20 ns input time, in capture
+     - 12.75 ns
+     - 16.79 ns
+   * - ``scan_en`` hold slack, in capture
+     - 18.53 ns
+     - 18.99 ns
    * - ``scan_out`` setup slack against the 22 ns valid time
-     - 10.34 ns
-     - 16.45 ns
+     - 10.12 ns
+     - 16.38 ns
    * - ``scan_out`` hold slack after the next rising edge
-     - 7.91 ns
-     - 3.14 ns
+     - 7.94 ns
+     - 3.18 ns
    * - Worst setup slack in shift and capture
-     - +0.982 ns
-     - +5.583 ns
+     - +1.705 ns
+     - +3.327 ns
    * - Worst hold slack in shift and capture
-     - +0.094 ns
-     - +0.049 ns
+     - +0.106 ns
+     - +0.052 ns
 
-The figures come from sign-off's timing of run 008's final database in the
-``shift`` and ``capture`` modes. The setup slacks include 1.2 ns of clock
-uncertainty. The worst setup path in both modes is the ``spi_miso`` enable
-under its one-period ``set_max_delay``, not a scan path. A chain shifts one bit
+The pin figures were read with ``runs/013_pin_checks.tcl`` on run 013's final
+database, with the SPEF of the hand-off views, and the worst slacks come from
+sign-off's timing of the same database in the ``shift`` and ``capture``
+modes. The setup slacks include 1.2 ns of clock uncertainty. The worst
+``scan_en`` setup path ends at the BIST enable pins of the macro in
+``u_ex3``. The worst setup path in both modes is the release of ``rst_n``
+into ``u_engine0`` under its one-period ``set_max_delay``, not a scan path.
+A chain shifts one bit
 per cycle, with no extra cycle at a lockup latch, so a full load or unload
 takes as many cycles as the longest chain has flops. On a shorter chain the
 first bits shifted in fall out at ``scan_out`` and are don't-care.

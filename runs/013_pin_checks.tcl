@@ -17,6 +17,15 @@ puts "== scan_en, $mode, $corner"
 report_checks -from [get_ports scan_en] -path_delay max -format end -group_path_count 3
 report_checks -from [get_ports scan_en] -path_delay min -format end -group_path_count 3
 
+# SCAN DATA
+if {$mode in {shift capture}} {
+  puts "== scan data, $mode, $corner"
+  report_checks -from [get_ports {scan_in[*]}] -path_delay max -format end -group_path_count 1
+  report_checks -from [get_ports {scan_in[*]}] -path_delay min -format end -group_path_count 1
+  report_checks -to [get_ports {scan_out[*]}] -path_delay max -format end -group_path_count 1
+  report_checks -to [get_ports {scan_out[*]}] -path_delay min -format end -group_path_count 1
+}
+
 # SPI
 puts "== SPI pins, $mode, $corner"
 report_checks -from [get_ports {spi_sclk spi_cs_n spi_mosi}] -format end -group_path_count 5
@@ -37,6 +46,9 @@ foreach pattern {u_core.u_spi.u_sclk_sync.stage1* u_core.u_spi.spi_miso*} {
 # OUTPUT BUS
 if {$mode eq "func"} {
   set output_bus [get_ports {out_data[*] out_valid out_last out_crc_ok}]
+  puts "== output bus setup, $corner"
+  report_checks -to $output_bus -path_delay max -format end -group_path_count 3
+
   puts "== output bus hold as constrained, $corner"
   report_checks -to $output_bus -path_delay min -format end -group_path_count 3
 

@@ -132,3 +132,24 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted
      - 0.878
+   * - 012 pin checks at their promised figures: ``scan_en`` in capture,
+       SPI bounds for the 40 ns of ``spi_miso``, 6 ns of bus hold; stopped in
+       DRC after the electrical check failed
+     - 474a6ae
+     - GDS, sign-off stopped (electrical: two macro input slews over)
+     - +0.805 (func)
+     - 0
+     - +0.076 (fast)
+     - 0
+     - not run
+     - -
+   * - 013 pin checks with the flow fixes of run 012, whole sign-off and
+       every own check
+     - dce3f85 / 67b0820
+     - GDS, sign-off with 28 checks passed and the fault runs going when recorded, own checks pass
+     - +0.773 (func)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
+     - 0.880

@@ -10,9 +10,9 @@ tested through full scan and a JTAG TAP that runs March C- on its ten SRAM
 macros. The whole chip, with its 73-pad ring, is one sign-off level named
 `navelwort`.
 
-![Layout of run 011 by unit](doc/images/navelwort_units.png)
+![Layout of run 013 by unit](doc/images/navelwort_units.png)
 
-The picture is drawn from run 011's final DEF by `make picture-units`
+The picture is drawn from run 013's final DEF by `make picture-units`
 (`flow/picture_units.py`): standard cells coloured by unit, the ten SRAM
 macros labelled, the monitor keep-out hatched, wiring and grid left out.
 `make picture` draws the grid view (`doc/images/navelwort_final.png`, run
@@ -24,51 +24,57 @@ folded in (the `tck`-side refusal of a BIST start during a run, and the SPI
 register `REVISION`) and silicon revision 3: IDCODE reads 0x35CCC001 and
 `REVISION` reads 0x0003. The bench is complete for its freeze (*Test
 description*, Release 2.0 testbench checks). `make signoff` builds the
-mainline with release 1.0's flow and signs off `signoff/navelwort.toml`.
+mainline and signs off `signoff/navelwort.toml`.
 
-Run 011 is that baseline, `make signoff` on a clean clone with an empty
-build folder (`runs/011_mainline_baseline.rst`). It ends **SIGNOFF PASS**
-for `navelwort`: 29 checks pass, and lock, frozen, rebuilt, levels and record
-have nothing to judge. Every one of the project's own checks passes, and the
-pending list is empty. The ECO-tools check, added to `make signoff` while
-the run went on, and the power check with the frame energy and the macro
-correction ran afterwards on its build, and both pass.
+Run 013 is the latest `make signoff` on a clean clone with an empty build
+folder (`runs/013_pin_checks_signoff.rst`). It checks every pin figure that
+*Interface* and *Integration* promise at that figure: `scan_en` with its
+20 ns input delay in `capture`, `spi_miso` valid 40 ns after a falling edge
+of SCLK, and 6 ns of hold on the output bus. When this was written, 28 of
+its sign-off checks had passed, with lock, frozen, rebuilt and levels not
+applicable, and its fault runs were still going. The project's own checks were run on
+its build beside it and passed, except the power check, which needs the
+sign-off report and was not run. Run 013 is therefore not yet signed off,
+and the README says so until its record is complete.
+
+Run 011 is the power baseline of release 2.0 (`runs/011_mainline_baseline.rst`).
 The bench and its frame data (`tb/` and `tests/cases/`) are frozen for the
 power work at commit 29d1154, and passed design, bench, coverage, mutants,
-gate simulation and all 15 faults on run 011's build. No closure work was done on it, since release 2.0
-redoes the layout.
+gate simulation and all 15 faults on run 011's build.
 
 Earlier releases are built at the commit that signed each off, by
 `make release-1.0`, `release-1.1` and `release-1.2` (section Releases).
 
 ## Targets and results
 
-Figures are from run 011 (fold and revision c71541d, sign-off and own
-checks 6282cd3), recorded in `runs/011_mainline_baseline.rst`, except where
+Figures are from run 013 (`runs/013_pin_checks_signoff.rst`), except where
 a row names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup, slow corner | 115.2 MHz, WNS >= 0 in every mode | func and bist +0.799 ns, shift and capture +0.890 ns; TNS 0 |
-| Hold | >= 0 at every corner and mode | +0.025 ns (fast corner), +0.165 ns (slow corner) |
+| Setup, slow corner | 115.2 MHz, WNS >= 0 in every mode | func and bist +0.773 ns, shift and capture +1.705 ns; TNS 0 |
+| Hold | >= 0 at every corner and mode | +0.052 ns (fast corner), +0.106 ns (slow corner) |
 | Decode time, six iterations | <= 24,000 cycles | 20,117 cycles, checked against the pins |
 | Last soft bit to last byte | <= 26,500 cycles | 22,186 cycles |
-| Size | about 31,000 cells (the locked ceiling is 62,000) | 31,439 logic cells, 7,555 flops (depth 30) |
+| Size | about 31,000 cells (the locked ceiling is 62,000) | 31,437 logic cells, 7,555 flops (depth 30) |
 | Scan chains | 8, lengths within 1% | 944 to 945 flops, 0.11% spread, 4 lockup latches; shift simulation passes on the final netlist |
-| Scan wire | < 5% of signal wire | 3.20% of routed signal wire (86.1 of 2,689.4 mm) |
+| Scan wire | < 5% of signal wire | 3.21% of routed signal wire (87.3 of 2,721.8 mm) |
 | Utilization | 52% on the final database | 50.3% (cells without fill, and macros, over the core less the keep-out) |
 | Die | square, 73 pads, at most 2,820 um | 2,820 um square, 73 pads |
 | Global route | no overflow | 0 overflow on Metal2 to Metal5 |
 | DRC, LVS | clean | 0 counted by sign-off; LVS passes; the kit's recommended rule Pad.fR marks all 73 pads, as the kit's own pad-ring arrangement does (design review, R18) |
 | Electrical | board loads of 10 pF, 9.5 pF on `tdo` and `spi_miso` | 37 of 37 items pass |
-| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.835% VDD, 0.430% VSS at sign-off's power; 1.089% and 0.561% at 1.25 times the corrected decoding power; BIST window 61.3 mW against 148.3 mW, both without pads and corrected |
-| Grid current density | < 70% of the DC limit | worst 47.5% (TopVia2); Metal1 28.2% |
-| Hold buffers | < 8% of cell area | 1.81% (2,179 buffers) |
-| Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.439 ns (3.614 to 4.053 ns), SRAMs 0.841 ns ahead; `ch_clk` 0.084 ns, `tck` 0.062 ns |
+| `scan_en` in capture (*Test description*) | 20 ns input delay | setup +12.75 ns, hold +18.53 ns (slow); +16.79 ns and +18.99 ns (fast) |
+| `spi_miso` after a falling edge of SCLK (*Interface*) | valid within 40 ns | bounds allow 38.64 ns; 32.87 ns on the layout (slow) |
+| Output bus hold (*Interface*) | 6 ns after the `out_clk` edge | +1.69 ns slack (slow), +2.01 ns (fast) |
+| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | sign-off's check passes; the scaled figure of the power check was not run for run 013 (run 011: 1.089% VDD, 0.561% VSS) |
+| Grid current density | < 70% of the DC limit | worst 47.6% (TopVia2); Metal1 33.4% |
+| Hold buffers | < 8% of cell area | 2.03% (2,448 buffers) |
+| Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.567 ns (3.583 to 4.149 ns), SRAMs 0.771 ns ahead; `ch_clk` 0.007 ns, `tck` 0.060 ns |
 | TopMetal2 spacing | 5 um between wide lines side by side over 50 um | no violation |
 | Monitor keep-out | no cells, no routing below TopMetal1, no fill | none in the filled GDS |
-| Bench coverage | 90% lines and branches | 99.58% lines, 97.52% branches (bench as frozen) |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control (bench as frozen) |
+| Bench coverage | 90% lines and branches | sign-off's check passes (run 011: 99.58% lines, 97.52% branches, bench as frozen) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control |
 | Hand-off views | LEF, Liberty, SPEF, netlist, SDC, GDS | read back clean by `make check-views` |
 
 ## Power baseline
@@ -104,10 +110,24 @@ window. The record gives the tables (`runs/011_mainline_baseline.rst`).
 - The clock tree meets its targets only after the ECO stage sets it again
   on the routed database. The tree stage balances on placement estimates,
   which put the branches up to 0.2 ns apart from where routing leaves them.
-- The worst setup path of run 011 runs inside engine 3 from its branch
-  metrics into the ACS survivor word (+0.799 ns). In run 008 it was the
-  controller's handover bus into engine 1, where an `a22oi_1` drove 0.14 pF
-  with a 1.3 ns slew.
+- The worst setup path of run 013 is a macro read: `u_ex3`'s SRAM into its
+  read register `read_q[23]` (+0.773 ns). In run 011 it ran inside engine 3
+  from its branch metrics into the ACS survivor word (+0.799 ns).
+- The ECO stage's last antenna repair comes after its global connect, so
+  its diodes reach the supply nets only at fill (two in run 013's
+  `6_5_hold.odb`). The ECO tools' test connects its start first.
+- The flow's repairs leave the output bus hold of `func` and `bist` to
+  sign-off: a session with both corners, or the ECO stage's scenes, gives
+  the fast corner the slow corner's `out_clk` latency and would ask for
+  3 ns of hold buffers on every bus output (run 012). A layout that cut the
+  bus hold below 6 ns would be found at sign-off only.
+- The flow times `scan_en` as a `clk` input with no delay, as a loose guard
+  on its tree. Its 20 ns budget is judged only in sign-off's `capture`
+  timing.
+- The 40 ns of `spi_miso` rests on the clock spread between the SCLK
+  synchronizer and the MISO register, which the SPI bounds ignore. The
+  register spread target of *Clocking* (0.6 ns) bounds it, and
+  `make check-clock-tree` judges that target at the slow corner only.
 - The bond pads meet their pad cells as the kit's own arrangement places
   them, and the kit's recommended rule Pad.fR marks all 73 pads. LVS takes
   the pad cells as black boxes, so that join is not checked here.
@@ -220,7 +240,11 @@ Verilator build of the bench's coverage model: the bench's test dispatcher
 compiles into one coroutine of about 121,000 lines of C++, which took 7
 minutes to build alone for the plain bench and about 22 minutes for the
 coverage model. The three-lane CI of release 1.2 took 15 minutes 7 seconds,
-before the bench grew for its freeze.
+before the bench grew for its freeze. With the chain check added, CI passed
+at be466bc in 31 minutes 54 seconds and at 085b56f in 35 minutes 46
+seconds, each beside a `make signoff` run on seven threads (lanes at
+be466bc: 31 min 52 s and 17 min 38 s). It was not timed on an idle machine
+since.
 
 The project's own checks stand beside the sign-off, for targets that
 `signoff` does not measure: scan chains and scan wire
