@@ -32,10 +32,10 @@ folder (`runs/013_pin_checks_signoff.rst`). It checks every pin figure that
 20 ns input delay in `capture`, `spi_miso` valid 40 ns after a falling edge
 of SCLK, and 6 ns of hold on the output bus. When this was written, 28 of
 its sign-off checks had passed, with lock, frozen, rebuilt and levels not
-applicable, and its fault runs were still going. The project's own checks were run on
-its build beside it and passed, except the power check, which needs the
-sign-off report and was not run. Run 013 is therefore not yet signed off,
-and the README says so until its record is complete.
+applicable, and its fault runs were still going. The project's own checks
+were run on its build beside it and passed, except the power check, which
+needs the sign-off report and was not run. Run 013 is therefore not signed
+off yet.
 
 Run 011 is the power baseline of release 2.0 (`runs/011_mainline_baseline.rst`).
 The bench and its frame data (`tb/` and `tests/cases/`) are frozen for the
