@@ -19,9 +19,9 @@ passed. The bus outputs got no hold buffer.
 Sign-off
 --------
 
-When this record was written, 28 sign-off checks had passed, lock, frozen,
-rebuilt and levels had nothing to judge, and the fault runs (15 planted
-faults) were still going, so the run has no verdict line yet::
+**SIGNOFF PASS** for ``navelwort``: 29 checks pass, and lock, frozen,
+rebuilt, levels and record have nothing to judge. All 15 planted faults were
+caught::
 
   PASS  electrical   37 of 37 items passed, 3286 s
   PASS  slack        78 of 78 items passed, 3289 s
@@ -29,6 +29,12 @@ faults) were still going, so the run has no verdict line yet::
   PASS  sdc          44 of 44 items passed, 3835 s
   PASS  exceptions   3 of 3 items passed, 3834 s
   PASS  drc          3 of 3 items passed, 4897 s
+  PASS  faults       15 of 15 items passed, 1565 s
+  SIGNOFF PASS navelwort: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+Sign-off's figures: 31,439 logic cells and 7,555 registers, coverage
+99.58% of lines and 97.52% of branches, every mutant caught, 148.3 mW in
+the decoding window and 0.802% of static drop at that power.
 
 The project's own checks were run on the same build beside the sign-off
 run (``make -k`` of the list in ``make signoff``, less the current density
@@ -37,8 +43,9 @@ scan wire 3.21%), shift simulation, four-state simulation, keep-out, clock
 trees, views, hold buffers (2.03%), TopMetal2 spacing, the own checks'
 tests, and the ECO tools' test once its start was connected (below). The
 current density check passed afterwards on the sign-off run's IR output
-(worst 47.6%, TopVia2). The power check needs the sign-off report and was
-not run.
+(worst 47.6%, TopVia2). The power check needs the sign-off report, and it
+was still running in ``make signoff`` and beside it when this record was
+written.
 
 .. list-table:: Targets (run 013 against run 011)
    :header-rows: 1
@@ -166,8 +173,9 @@ as not judged there and is judged on the final database only.
 Not checked
 -----------
 
-- The fault runs and the power check of this run had not ended when the
-  record was written (see Sign-off).
+- The power check of this run (frame energy and the drop at 1.25 times the
+  corrected power) was still running in ``make signoff`` when the record
+  was written.
 - The ECO tools' test failed its good revision on run 013's routed database
   before fill: two antenna diodes from the ECO stage's last repair had
   their supply pins off the nets, and the trial's global connect joined

@@ -146,7 +146,8 @@ mm2. A dash means the stage did not produce the figure.
    * - 013 pin checks with the flow fixes of run 012, whole sign-off and
        every own check
      - dce3f85 / 67b0820
-     - GDS, sign-off with 28 checks passed and the fault runs going when recorded, own checks pass
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks pass except the
+       power check, not ended when recorded
      - +0.773 (func)
      - 0
      - +0.052 (fast)

@@ -7,17 +7,17 @@ navelwort,bench_decode_start_ns,574424
 navelwort,bench_frame_end_ns,858853
 navelwort,bench_frame_start_ns,574361
 navelwort,bench_latency_cycles,22186
-navelwort,cell_area_um2,877553
+navelwort,cell_area_um2,880066
 navelwort,core_area_um2,4.36864e+06
 navelwort,die_area_um2,7.9524e+06
-navelwort,excepted_endpoints,2760
+navelwort,excepted_endpoints,2768
 navelwort,exceptions,22
-navelwort,hold_slack_ns,0.025051
-navelwort,max_delays_ns,8.68
+navelwort,hold_slack_ns,0.052424
+navelwort,max_delays_ns,20.68
 navelwort,multicycles,6
 navelwort,period_ns,8.68
-navelwort,power_mw,147.952
-navelwort,setup_slack_ns,0.798758
+navelwort,power_mw,148.32
+navelwort,setup_slack_ns,0.773261
 navelwort,synth_cells,39865
-navelwort,timed_endpoints,67636
-navelwort,wire_length_um,2.66757e+06
+navelwort,timed_endpoints,75198
+navelwort,wire_length_um,2.69991e+06

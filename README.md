@@ -30,12 +30,11 @@ Run 013 is the latest `make signoff` on a clean clone with an empty build
 folder (`runs/013_pin_checks_signoff.rst`). It checks every pin figure that
 *Interface* and *Integration* promise at that figure: `scan_en` with its
 20 ns input delay in `capture`, `spi_miso` valid 40 ns after a falling edge
-of SCLK, and 6 ns of hold on the output bus. When this was written, 28 of
-its sign-off checks had passed, with lock, frozen, rebuilt and levels not
-applicable, and its fault runs were still going. The project's own checks
-were run on its build beside it and passed, except the power check, which
-needs the sign-off report and was not run. Run 013 is therefore not signed
-off yet.
+of SCLK, and 6 ns of hold on the output bus. It ends **SIGNOFF PASS** for
+`navelwort`: 29 checks pass, and lock, frozen, rebuilt, levels and record
+have nothing to judge. The project's own checks were run on its build beside
+the sign-off run and passed, except the power check, which was still running
+in `make signoff` when this was written (section Power baseline).
 
 Run 011 is the power baseline of release 2.0 (`runs/011_mainline_baseline.rst`).
 The bench and its frame data (`tb/` and `tests/cases/`) are frozen for the
@@ -56,7 +55,7 @@ a row names another run.
 | Hold | >= 0 at every corner and mode | +0.052 ns (fast corner), +0.106 ns (slow corner) |
 | Decode time, six iterations | <= 24,000 cycles | 20,117 cycles, checked against the pins |
 | Last soft bit to last byte | <= 26,500 cycles | 22,186 cycles |
-| Size | about 31,000 cells (the locked ceiling is 62,000) | 31,437 logic cells, 7,555 flops (depth 30) |
+| Size | about 31,000 cells (the locked ceiling is 62,000) | 31,439 logic cells, 7,555 flops (depth 30) |
 | Scan chains | 8, lengths within 1% | 944 to 945 flops, 0.11% spread, 4 lockup latches; shift simulation passes on the final netlist |
 | Scan wire | < 5% of signal wire | 3.21% of routed signal wire (87.3 of 2,721.8 mm) |
 | Utilization | 52% on the final database | 50.3% (cells without fill, and macros, over the core less the keep-out) |
@@ -67,13 +66,13 @@ a row names another run.
 | `scan_en` in capture (*Test description*) | 20 ns input delay | setup +12.75 ns, hold +18.53 ns (slow); +16.79 ns and +18.99 ns (fast) |
 | `spi_miso` after a falling edge of SCLK (*Interface*) | valid within 40 ns | bounds allow 38.64 ns; 32.87 ns on the layout (slow) |
 | Output bus hold (*Interface*) | 6 ns after the `out_clk` edge | +1.69 ns slack (slow), +2.01 ns (fast) |
-| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | sign-off's check passes; the scaled figure of the power check was not run for run 013 (run 011: 1.089% VDD, 0.561% VSS) |
+| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.802% at sign-off's power (148.3 mW); the scaled figure of the power check is run 011's (1.089% VDD, 0.561% VSS at 1.25 times the corrected decoding power) |
 | Grid current density | < 70% of the DC limit | worst 47.6% (TopVia2); Metal1 33.4% |
 | Hold buffers | < 8% of cell area | 2.03% (2,448 buffers) |
 | Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.567 ns (3.583 to 4.149 ns), SRAMs 0.771 ns ahead; `ch_clk` 0.007 ns, `tck` 0.060 ns |
 | TopMetal2 spacing | 5 um between wide lines side by side over 50 um | no violation |
 | Monitor keep-out | no cells, no routing below TopMetal1, no fill | none in the filled GDS |
-| Bench coverage | 90% lines and branches | sign-off's check passes (run 011: 99.58% lines, 97.52% branches, bench as frozen) |
+| Bench coverage | 90% lines and branches | 99.58% lines, 97.52% branches (bench as frozen) |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 control |
 | Hand-off views | LEF, Liberty, SPEF, netlist, SDC, GDS | read back clean by `make check-views` |
 
