@@ -277,17 +277,23 @@ check-views: views
 	python3 tests/checks/test_views.py $(BUILD)/check_tests/views --views $(VIEWS)
 
 # 11 SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final layout.
-# The own checks run whatever the verdict, and either failure fails the
-# target.
+# The whole sign-off run, then the project's own checks on the final layout,
+# one make each. The own checks run whatever the verdict. The last line
+# names every part that failed, and any failure fails the target. The tests
+# of the own checks print the output of each bad input indented under a
+# case header, so only a failure on the design starts a line with 'FAIL:'.
 OWN_CHECKS := check-floorplan-final check-scan-final check-scan-shift-final check-x-final check-keepout check-clock-tree check-views \
   check-hold-buffers check-tm2-spacing check-current-density check-power check-own-tests check-eco-tools
 
 signoff: $(BUILD)/6_final.gds views
-	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	@failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) --record || failed="signoff-run"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "make signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$(printf ' %s' $$failed)" >&2; exit 1; fi; \
+	echo "make signoff: PASS, signoff run and $(words $(OWN_CHECKS)) own checks"
 
 # Insertion delay, register spread and SRAM offset of each clock at every
 # corner and mode, on the final database with its extracted wires, judged

@@ -3,6 +3,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 CHECK = Path(__file__).resolve().parents[2] / "checks" / "clock_tree" / "judge.py"
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "bist", "shift", "capture"]
@@ -29,9 +33,9 @@ def write_folder(folder, clk_max=3.9, sram_mean=2.9, skip=None):
             path.write_text(json.dumps({"corner": corner, "mode": mode, "groups": groups}))
 
 
-def run_check(folder):
+def run_check(folder, expected):
     result = subprocess.run([sys.executable, str(CHECK), str(folder)], capture_output=True, text=True)
-    print(result.stdout[-400:], end="")
+    show("test_clock_tree", folder.name, expected, result.returncode, result.stdout[-400:])
     return result.returncode
 
 
@@ -39,22 +43,22 @@ work = Path(sys.argv[1]) / "clock_tree"
 failures = []
 
 write_folder(work / "good")
-if run_check(work / "good") != 0:
+if run_check(work / "good", "pass") != 0:
     failures.append("a tree within its targets fails")
 
 # Registers spread by 0.8 ns
 write_folder(work / "spread", clk_max=4.3)
-if run_check(work / "spread") == 0:
+if run_check(work / "spread", "fail") == 0:
     failures.append("a register spread of 0.8 ns passes")
 
 # SRAM clock 1.9 ns ahead, as in run 006
 write_folder(work / "early", sram_mean=1.8)
-if run_check(work / "early") == 0:
+if run_check(work / "early", "fail") == 0:
     failures.append("an SRAM offset of 1.9 ns passes")
 
 # One corner and mode missing
 write_folder(work / "missing", skip=("slow_1p08V_125C", "shift"))
-if run_check(work / "missing") == 0:
+if run_check(work / "missing", "fail") == 0:
     failures.append("a missing report passes")
 
 for failure in failures:

@@ -6,6 +6,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 CHECK = Path(__file__).resolve().parents[2] / "checks" / "current_density.py"
 LEF = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"
 CELL_LEF = LEF.with_name("sg13g2_stdcell.lef")
@@ -71,10 +74,10 @@ def pin_rows(pin_ma):
             + f"Metal1,{x + 0.59:.4f},{FOLLOWPIN_Y:.4f},Metal1,{x + 5.0:.4f},{FOLLOWPIN_Y:.4f},{pin_ma / 1000:.3e}\n")
 
 
-def run_check(folder):
+def run_check(folder, expected):
     command = ["openroad", "-python", "-exit", "-no_splash", str(CHECK), str(folder), "--lef", str(LEF)]
     result = subprocess.run(command, capture_output=True, text=True)
-    print(result.stdout, end="")
+    show("test_current_density", folder.name, expected, result.returncode, result.stdout)
     return result.returncode, result.stdout
 
 
@@ -103,7 +106,7 @@ failed = []
 for name, rows in cases.items():
     folder = work / f"current_{name}"
     write_case(folder, database, rows)
-    code, output = run_check(folder)
+    code, output = run_check(folder, "fail")
     if code != 1:
         failed.append(f"{name} passed")
     if name == "cell_pin_at_77pct" and f"of {CELL_NAME} ({CELL_MASTER})" not in output:
@@ -111,7 +114,7 @@ for name, rows in cases.items():
 
 folder = work / "current_good"
 write_case(folder, database, good_rows)
-code, output = run_check(folder)
+code, output = run_check(folder, "pass")
 if code != 0:
     failed.append("good grid failed")
 if "cell supply pins of 1 instances: Metal1 2" not in output:
@@ -120,7 +123,7 @@ if "cell supply pins of 1 instances: Metal1 2" not in output:
 folder = work / "current_no_database"
 write_case(folder, database, good_rows)
 (folder / "layout" / "final.odb").unlink()
-if run_check(folder)[0] != 1:
+if run_check(folder, "fail")[0] != 1:
     failed.append("missing database passed")
 
 assert not failed, ", ".join(failed)

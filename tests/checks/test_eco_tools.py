@@ -11,18 +11,21 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "flow"))
 import eco_wires  # noqa: E402
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 FLOORPLAN = ROOT / "checks" / "floorplan_check.py"
 WIRING = ROOT / "checks" / "eco_wiring.py"
 
 
-def openroad(*command, threads=1):
+def openroad(*command, case, expected="pass", threads=1):
     result = subprocess.run(["openroad", "-python", "-exit", "-no_splash", "-threads", str(threads), *map(str, command)],
                             capture_output=True, text=True, timeout=1800)
     lines = [line for line in result.stdout.splitlines()
              if line.startswith(("FAIL:", "eco", "cells:", "nets:", "net ", "spares: 1", "spares: used", "floorplan check"))]
-    print("\n".join(lines))
     if result.returncode not in (0, 1):
-        print(result.stdout[-2000:] + result.stderr[-2000:])
+        lines.append(result.stdout[-2000:] + result.stderr[-2000:])
+    show("test_eco_tools", f"{case} ({Path(command[0]).name})", expected, result.returncode, "\n".join(lines))
     return result.returncode, result.stdout + result.stderr
 
 
@@ -50,7 +53,7 @@ misses = []
 
 # TRIAL REVISION
 code, output = openroad(ROOT / "tests" / "eco_trial.py", arguments.start, trial, "--threads", arguments.threads,
-                   threads=arguments.threads)
+                        case="trial revision", threads=arguments.threads)
 if code != 0 or not (trial / "eco.odb").exists():
     print("\n".join(output.splitlines()[-5:]))
     print(f"test_eco_tools: MISS the trial revision failed (exit {code}); no check was run")
@@ -139,12 +142,16 @@ else:
     # spare's diffusion.
     _, box = gate_side[0]
     x, y = (box[0] + box[2]) // 20 * 10, (box[1] + box[3]) // 20 * 10
+    # The die is read into numbers: a Rect kept until the interpreter ends
+    # makes the bindings print a memory-leak note at exit.
     die = block.getDieArea()
-    toward_x = length if x < die.xCenter() else -length
-    toward_y = length if y < die.yCenter() else -length
+    die_box = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    del die
+    toward_x = length if x < (die_box[0] + die_box[2]) // 2 else -length
+    toward_y = length if y < (die_box[1] + die_box[3]) // 2 else -length
     for end in ((x + toward_x, y), (x - toward_x, y), (x, y + toward_y), (x, y - toward_y)):
         path = [("path", layer, paths[0][0][2]), ("point", x, y), ("point", *end)]
-        if die.xMin() < end[0] < die.xMax() and die.yMin() < end[1] < die.yMax() \
+        if die_box[0] < end[0] < die_box[2] and die_box[1] < end[1] < die_box[3] \
                 and not eco_wires.shapes_touch(eco_wires.path_shapes(path), driver_side):
             stub = path
             break
@@ -170,7 +177,8 @@ bad["untouched"] = ([other], "wiring differs")
 
 # RUNS
 for case, (names, words) in bad.items():
-    code, output = openroad(WIRING, start, work / f"{case}.odb", "--changed", listed, "--work", work / case)
+    code, output = openroad(WIRING, start, work / f"{case}.odb", "--changed", listed, "--work", work / case,
+                            case=case, expected="fail")
     named = any(line.startswith("FAIL:") and words in line and any(name in line for name in names)
                 for line in output.splitlines())
     if code != 1 or not named:
@@ -181,10 +189,11 @@ for case, (names, words) in bad.items():
                            Path(report).read_text(), re.S)
         if not ratios or "VIOLATED" not in ratios.group(1):
             misses.append(f"antenna: {report} shows no broken Metal1 ratio on {load_name}")
-code, output = openroad(WIRING, start, work / "missing.odb", "--changed", listed, "--work", work / "missing")
+code, output = openroad(WIRING, start, work / "missing.odb", "--changed", listed, "--work", work / "missing",
+                        case="missing", expected="fail")
 if code != 1 or "missing.odb is missing" not in output:
     misses.append(f"missing database: exit {code}")
-code, _ = openroad(WIRING, start, good, "--changed", listed, "--work", work / "good")
+code, _ = openroad(WIRING, start, good, "--changed", listed, "--work", work / "good", case="good")
 if code != 0:
     misses.append(f"good revision: exit {code}, expected a pass")
 
@@ -192,12 +201,13 @@ if code != 0:
 # Without the used spare, the floorplan check must name it as a spare that
 # drives a net. With it, the check must pass.
 (work / "spares_unlisted.txt").write_text("spare_tap_g01_inv_a\n")
-code, output = openroad(FLOORPLAN, good, "--spares", "--used-spares", work / "spares_unlisted.txt")
+code, output = openroad(FLOORPLAN, good, "--spares", "--used-spares", work / "spares_unlisted.txt",
+                        case="used spare unlisted", expected="fail")
 named = any(line.startswith("FAIL:") and spare_name in line and f"drives net {buffered}" in line
             for line in output.splitlines())
 if code != 1 or not named:
     misses.append(f"unlisted used spare: exit {code}, failure naming {spare_name} found: {named}")
-code, _ = openroad(FLOORPLAN, good, "--spares", "--used-spares", used)
+code, _ = openroad(FLOORPLAN, good, "--spares", "--used-spares", used, case="used spare listed")
 if code != 0:
     misses.append(f"floorplan check of the good revision: exit {code}, expected a pass")
 

@@ -8,6 +8,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "checks" / "floorplan_check.py"
 SETTINGS = (ROOT / "flow" / "settings.tcl").read_text()
@@ -29,10 +32,10 @@ def spare(block, pattern):
     return block.findInst(found[0])
 
 
-def run_check(path, *options):
+def run_check(path, expected, *options):
     command = ["openroad", "-python", "-exit", "-no_splash", str(CHECK), str(path), *options]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
-    print(result.stdout, end="")
+    show("test_floorplan_spares", " ".join([path.name, *options]), expected, result.returncode, result.stdout)
     return result.returncode, result.stdout
 
 
@@ -84,9 +87,13 @@ odb.write_db(database, str(work / "spares_channel.odb"))
 # SPARE IN THE KEEP-OUT MARGIN
 # Flush with the keep-out's east edge, so only the margin is entered.
 database, block = read(good)
+# The core is read into numbers: a Rect kept until the interpreter ends
+# makes the bindings print a memory-leak note at exit.
 core = block.getCoreArea()
+core_x, core_y = core.xMin(), core.yMin()
+del core
 moved = spare(block, r"spare_.*_inv_a$")
-moved.setLocation(core.xMin() + round(setting("keepout_size") * dbu), core.yMin() + 100 * dbu)
+moved.setLocation(core_x + round(setting("keepout_size") * dbu), core_y + 100 * dbu)
 bad["margin"] = (moved.getName(), "keep-out or its margin")
 odb.write_db(database, str(work / "spares_margin.odb"))
 
@@ -141,20 +148,20 @@ for case, (name, words) in bad.items():
     options = ["--spares"] if case == "region" else []
     if case in ("idle", "unknown"):
         options = ["--used-spares", str(work / f"spares_{case}.txt")]
-    code, output = run_check(work / f"spares_{case}.odb", *options)
+    code, output = run_check(work / f"spares_{case}.odb", "fail", *options)
     named = any(line.startswith("FAIL:") and name in line and words in line for line in output.splitlines())
     if code != 1 or not named:
         misses.append(f"{case}: exit {code}, failure naming {name} found: {named}")
-code, _ = run_check(work / "spares_region.odb")
+code, _ = run_check(work / "spares_region.odb", "pass")
 if code != 0:
     misses.append(f"region without --spares: exit {code}, expected a pass")
-code, _ = run_check(work / "spares_missing.odb", "--spares")
+code, _ = run_check(work / "spares_missing.odb", "fail", "--spares")
 if code != 1:
     misses.append(f"missing database: exit {code}")
-code, _ = run_check(good, "--spares")
+code, _ = run_check(good, "pass", "--spares")
 if code != 0:
     misses.append(f"good database: exit {code}")
-code, _ = run_check(work / "spares_used.odb", "--spares", "--used-spares", str(work / "spares_used.txt"))
+code, _ = run_check(work / "spares_used.odb", "pass", "--spares", "--used-spares", str(work / "spares_used.txt"))
 if code != 0:
     misses.append(f"listed used spare: exit {code}, expected a pass")
 for miss in misses:

@@ -5,6 +5,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 CHECK = Path(__file__).resolve().parents[2] / "checks" / "hold_buffers.py"
 LEF = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lef"
 
@@ -27,10 +30,10 @@ def write_database(path, hold, other, fill):
     odb.write_db(database, str(path))
 
 
-def run_check(path):
+def run_check(path, expected):
     command = ["openroad", "-python", "-exit", "-no_splash", str(CHECK), str(path)]
     result = subprocess.run(command, capture_output=True, text=True)
-    print(result.stdout, end="")
+    show("test_hold_buffers", path.name, expected, result.returncode, result.stdout)
     return result.returncode
 
 
@@ -45,9 +48,9 @@ write_database(bad, hold=9, other=91, fill=100)
 good = work / "hold_good.odb"
 write_database(good, hold=7, other=93, fill=100)
 
-bad_code = run_check(bad)
-missing_code = run_check(work / "hold_missing.odb")
-good_code = run_check(good)
+bad_code = run_check(bad, "fail")
+missing_code = run_check(work / "hold_missing.odb", "fail")
+good_code = run_check(good, "pass")
 assert bad_code == 1, f"hold buffers passed a 9% share (exit {bad_code})"
 assert missing_code == 1, f"hold buffers passed a missing database (exit {missing_code})"
 assert good_code == 0, f"hold buffers failed a 7% share (exit {good_code})"

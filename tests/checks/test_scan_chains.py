@@ -9,6 +9,9 @@ from pathlib import Path
 
 import odb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import shown  # noqa: E402
+
 ROOT = Path(__file__).resolve().parents[2]
 
 parser = argparse.ArgumentParser()
@@ -36,12 +39,11 @@ def run_check(path, *options):
     return result.returncode, result.stdout, result.stderr
 
 
-def show(case, path, code, output, errors, complete=False):
-    print(f"== {case}: {path.name}, exit {code}")
+def show(case, path, expected, code, output, errors, complete=False):
     lines = output.splitlines()
     start = next((index for index, line in enumerate(lines) if line.startswith("violations:")), 0)
-    shown = lines if complete else lines[start:]
-    print("\n".join(shown + errors.splitlines()[-20:]))
+    kept = lines if complete else lines[start:]
+    shown.show("test_scan_chains", f"{case}, {path.name}", expected, code, "\n".join(kept + errors.splitlines()[-20:]))
 
 
 def clock_net(inst):
@@ -64,7 +66,7 @@ shutil.copy(arguments.start, good)
 summary_path = work / "chains_good.json"
 summary_path.unlink(missing_ok=True)
 code, output, errors = run_check(good, "--json", str(summary_path))
-show("good copy", good, code, output, errors, complete=True)
+show("good copy", good, "pass", code, output, errors, complete=True)
 if not summary_path.exists():
     sys.exit("test_scan_chains: FAIL, the check wrote no chains for the good copy")
 summary = json.loads(summary_path.read_text())
@@ -203,15 +205,15 @@ with ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
 
 for case, (path, expected) in bad.items():
     code, output, errors = results[case]
-    show(case, path, code, output, errors)
+    show(case, path, "fail", code, output, errors)
     if code != 1 or "SCAN CHAINS FAIL" not in output or expected not in output:
         misses.append(f"{case}: exit {code}, expected a failure naming '{expected}'")
 code, output, errors = results["unbalanced within 1%"]
-show("unbalanced within 1%", near, code, output, errors)
+show("unbalanced within 1%", near, "pass", code, output, errors)
 if code != 0 or "SCAN CHAINS PASS" not in output:
     misses.append(f"unbalanced within 1%: exit {code}, expected a pass")
 code, output, errors = results["missing database"]
-show("missing database", missing, code, output, errors)
+show("missing database", missing, "fail", code, output, errors)
 if code == 0 or "SCAN CHAINS PASS" in output:
     misses.append(f"missing database: exit {code}, expected a failure")
 

@@ -4,6 +4,9 @@ from pathlib import Path
 
 import klayout.db as kdb
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shown import show  # noqa: E402
+
 CHECK = Path(__file__).resolve().parents[2] / "checks" / "tm2_spacing.py"
 TOP_METAL2 = (134, 0)
 
@@ -18,9 +21,9 @@ def write_lines(path, lines):
     layout.write(str(path))
 
 
-def run_check(path):
+def run_check(path, expected):
     result = subprocess.run([sys.executable, str(CHECK), str(path)], capture_output=True, text=True)
-    print(result.stdout, end="")
+    show("test_tm2_spacing", path.name, expected, result.returncode, result.stdout)
     return result.returncode
 
 
@@ -39,10 +42,10 @@ write_lines(good, [(0, 0, 60, 6), (0, 11, 60, 17), (100, 0, 140, 6), (100, 10, 1
 narrow = work / "tm2_narrow.gds"
 write_lines(narrow, [(0, 0, 60, 6), (0, 10, 60, 12)])
 
-bad_code = run_check(bad)
-narrow_code = run_check(narrow)
-missing_code = run_check(work / "tm2_missing.gds")
-good_code = run_check(good)
+bad_code = run_check(bad, "fail")
+narrow_code = run_check(narrow, "fail")
+missing_code = run_check(work / "tm2_missing.gds", "fail")
+good_code = run_check(good, "pass")
 assert bad_code == 1, f"tm2 spacing passed two 6 um lines 4 um apart over 60 um (exit {bad_code})"
 assert narrow_code == 1, f"tm2 spacing passed a 2 um line 4 um from a 6 um line (exit {narrow_code})"
 assert missing_code == 1, f"tm2 spacing passed a missing GDS (exit {missing_code})"
