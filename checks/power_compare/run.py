@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import tomllib
 from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
@@ -448,10 +449,12 @@ def power_liberty(inputs, work):
             if arcs == 0:
                 raise CheckFailed(f"{library}: no read-data arc")
             # Power runs side by side read these copies, so a copy is
-            # replaced whole and only when it changes.
+            # replaced whole and only when it changes. The windows of one
+            # check prepare them in threads of one process, so the scratch
+            # file is named by process and thread.
             library = folder / library.name
             if not library.is_file() or library.read_text() != text:
-                scratch = library.with_suffix(f".{os.getpid()}.tmp")
+                scratch = library.with_suffix(f".{os.getpid()}.{threading.get_ident()}.tmp")
                 scratch.write_text(text)
                 os.replace(scratch, library)
         libraries.append(library)

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -192,6 +194,39 @@ def breakdown_cases(build):
     ]
 
 
+# LIBERTY COPIES SIDE BY SIDE
+# The check's three windows run OpenSTA side by side, and each prepares the
+# macro Liberty copies on its way. Eight threads of one process prepare them
+# at once in an empty folder, in five rounds: none may fail and every copy
+# must be whole.
+def prepare_copies(build):
+    inputs = power_check.read_design(build / "design", ROOT / "signoff/navelwort.toml")
+    for round_number in range(5):
+        work = build / f"liberty_copies_{round_number}"
+        shutil.rmtree(work, ignore_errors=True)
+        work.mkdir(parents=True)
+        with ThreadPoolExecutor(max_workers=8) as pool:
+            jobs = [pool.submit(power_check.power_liberty, inputs, work) for _ in range(8)]
+            try:
+                lists = [job.result() for job in jobs]
+            except OSError as error:
+                raise power_check.CheckFailed(f"round {round_number}: {error}")
+        copies = [library for library in lists[0] if library.parent == work / "liberty"]
+        if not copies or any(found != lists[0] for found in lists):
+            raise power_check.CheckFailed("the threads were given different Liberty lists")
+        for library in copies:
+            source = next(path for path in inputs["liberty"] if path.name == library.name)
+            if library.read_text() != power_check.drop_group(source.read_text(), "rising_edge")[0]:
+                raise power_check.CheckFailed(f"{library} is not the whole copy")
+        leftovers = sorted(path.name for path in (work / "liberty").iterdir() if path.suffix == ".tmp")
+        if leftovers:
+            raise power_check.CheckFailed(f"scratch files left: {leftovers}")
+
+
+def copy_cases(build):
+    return [expect_pass("eight threads preparing the macro Liberty copies at once", lambda: prepare_copies(build))]
+
+
 def main():
     parser = argparse.ArgumentParser(description="The power comparison must fail on each bad input.")
     parser.add_argument("--build", default=str(ROOT / "build/power/bad_inputs"), help="work folder")
@@ -248,7 +283,7 @@ def main():
         else:
             print(f"WRONG: {name} exited {code} without '{expected}', see {build / f'case_{index}.log'}")
             failed += 1
-    for result in window_cases(build) + energy_cases(build) + macro_cases() + breakdown_cases(build):
+    for result in window_cases(build) + energy_cases(build) + macro_cases() + breakdown_cases(build) + copy_cases(build):
         passed += result
         failed += not result
     print(f"{passed} passed, {failed} failed")

@@ -257,6 +257,16 @@ tools' trial revision (`checks/eco_wiring.py`). The SDC sets no clock slew
 limit of its own (`set_max_transition -clock_path`), so no own clock slew
 check is needed beside sign-off's 150 ps at the typical corner.
 
+`make signoff` runs the sign-off and then each own check in a make of its
+own, whatever the verdict, and its last line is `make signoff: PASS, signoff
+run and 13 own checks` or `make signoff: FAIL:` with the parts that failed
+(`signoff-run`, or the name of each own check's target). The tests of the
+own checks feed the checks bad inputs on purpose. They print each such run
+indented by `    | ` under a header that names the case and says that it
+must fail (`tests/checks/README.rst`), so the failures that they expect
+stand apart from a check's failure on the design, which is printed
+unindented.
+
 The ECO tools serve any later metal-only revision of a mainline layout:
 spare insertion (`flow/eco_spares.py`), the revision steps with the cut,
 the held-wiring branch route and the splice (`flow/eco_revision.py`,
