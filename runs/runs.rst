@@ -154,3 +154,26 @@ mm2. A dash means the stage did not produce the figure.
      - 0
      - 0 counted (953 Pad.fR, as the kit's own pad arrangement gives)
      - 0.880
+   * - 014 clean checkout of 9906ec0 at seven threads, and the same flow
+       at four threads beside it
+     - 9906ec0
+     - GDS, whole sign-off run (SIGNOFF PASS, record equal to run 013's);
+       ``make signoff`` exit 2 on the power check's scratch copies, fixed at
+       fbd71b9; the 13 own checks at fbd71b9 on its build pass
+     - +0.773 (func)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 counted
+     - 0.880
+   * - 015 ``make signoff`` at fbd71b9, default four threads, on a copy
+       of run 014's build folder (no stage rerun)
+     - 9906ec0 / fbd71b9
+     - whole sign-off run (SIGNOFF PASS, record equal to run 014's); own
+       checks still running when recorded
+     - +0.773 (func)
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 counted
+     - 0.880

@@ -26,15 +26,25 @@ register `REVISION`) and silicon revision 3: IDCODE reads 0x35CCC001 and
 description*, Release 2.0 testbench checks). `make signoff` builds the
 mainline and signs off `signoff/navelwort.toml`.
 
-Run 013 is the latest `make signoff` on a clean clone with an empty build
-folder (`runs/013_pin_checks_signoff.rst`). It checks every pin figure that
-*Interface* and *Integration* promise at that figure: `scan_en` with its
-20 ns input delay in `capture`, `spi_miso` valid 40 ns after a falling edge
-of SCLK, and 6 ns of hold on the output bus. It ends **SIGNOFF PASS** for
-`navelwort`: 29 checks pass, and lock, frozen, rebuilt, levels and record
-have nothing to judge. The project's own checks were run on its build beside
-the sign-off run and passed, except the power check, which was still running
-in `make signoff` when this was written (section Power baseline).
+Run 014 is the latest `make signoff` on a clean clone with an empty build
+folder and an empty HOME, at 9906ec0 (`runs/014_clean_checkout.rst`). Its
+sign-off record equals that of run 013 line for line. Run 013 checks every
+pin figure that *Interface* and *Integration* promise at that figure
+(`runs/013_pin_checks_signoff.rst`): `scan_en` with its 20 ns input delay in
+`capture`, `spi_miso` valid 40 ns after a falling edge of SCLK, and 6 ns of
+hold on the output bus. The flow at the default four threads built the same
+databases and netlist as at seven (their GDS files were not compared).
+
+Run 014 ends **SIGNOFF PASS** for `navelwort`: 29 checks pass, and lock,
+frozen, rebuilt, levels and record have nothing to judge. `make signoff`
+itself exited with status 2 there, because the power check stopped with a
+traceback on the clean build folder. That is fixed at fbd71b9. At that
+commit the 13 own checks passed on run 014's build, with the power check's
+and the tests' folders emptied first. Run 015 is `make signoff` at fbd71b9
+at its default four threads, in a fresh clone given a copy of run 014's
+build folder, whose stages make did not rerun since none of their inputs
+changed. Its sign-off run ended SIGNOFF PASS with the same record, and its
+own checks were still running when this was written.
 
 Run 011 is the power baseline of release 2.0 (`runs/011_mainline_baseline.rst`).
 The bench and its frame data (`tb/` and `tests/cases/`) are frozen for the
@@ -46,8 +56,9 @@ Earlier releases are built at the commit that signed each off, by
 
 ## Targets and results
 
-Figures are from run 013 (`runs/013_pin_checks_signoff.rst`), except where
-a row names another run.
+Figures are from run 014 (`runs/014_clean_checkout.rst`), whose sign-off
+record equals run 013's line for line (`runs/013_pin_checks_signoff.rst`
+has the pin figures), except where a row names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -66,7 +77,7 @@ a row names another run.
 | `scan_en` in capture (*Test description*) | 20 ns input delay | setup +12.75 ns, hold +18.53 ns (slow); +16.79 ns and +18.99 ns (fast) |
 | `spi_miso` after a falling edge of SCLK (*Interface*) | valid within 40 ns | bounds allow 38.64 ns; 32.87 ns on the layout (slow) |
 | Output bus hold (*Interface*) | 6 ns after the `out_clk` edge | +1.69 ns slack (slow), +2.01 ns (fast) |
-| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.802% at sign-off's power (148.3 mW); the scaled figure of the power check is run 011's (1.089% VDD, 0.561% VSS at 1.25 times the corrected decoding power) |
+| Static IR drop | <= 2% per rail at 1.25 times the heavier workload | decoding window 0.802% at sign-off's power (148.3 mW); 1.045% VDD and 0.576% VSS at 1.25 times the corrected decoding power (power check at fbd71b9 on run 014's layout) |
 | Grid current density | < 70% of the DC limit | worst 47.6% (TopVia2); Metal1 33.4% |
 | Hold buffers | < 8% of cell area | 2.03% (2,448 buffers) |
 | Clock tree (own target) | `clk` spread <= 0.6 ns, latest <= 4.2 ns, SRAMs 0.6 to 1.0 ns ahead (slow) | spread 0.567 ns (3.583 to 4.149 ns), SRAMs 0.771 ns ahead; `ch_clk` 0.007 ns, `tck` 0.060 ns |
@@ -242,7 +253,9 @@ coverage model. The three-lane CI of release 1.2 took 15 minutes 7 seconds,
 before the bench grew for its freeze. With the chain check added, CI passed
 at be466bc in 31 minutes 54 seconds and at 085b56f in 35 minutes 46
 seconds, each beside a `make signoff` run on seven threads (lanes at
-be466bc: 31 min 52 s and 17 min 38 s). It was not timed on an idle machine
+be466bc: 31 min 52 s and 17 min 38 s), and at fbd71b9 in 32 minutes 48
+seconds beside a `make signoff` on four threads and the own checks on seven
+(lanes: 32 min 46 s and 17 min 56 s). It was not timed on an idle machine
 since.
 
 The project's own checks stand beside the sign-off, for targets that
