@@ -57,8 +57,10 @@ Earlier releases are built at the commit that signed each off, by
 ## Targets and results
 
 Figures are from run 014 (`runs/014_clean_checkout.rst`), whose sign-off
-record equals run 013's line for line (`runs/013_pin_checks_signoff.rst`
-has the pin figures), except where a row names another run.
+record equals run 013's line for line, except where a row names another
+run. The rows of `scan_en`, `spi_miso` and the output bus hold are run
+013's, read with `runs/013_pin_checks.tcl` on its final database
+(`runs/013_pin_checks_signoff.rst`).
 
 | Target | Specification | Measured |
 |---|---|---|
